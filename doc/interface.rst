@@ -524,8 +524,12 @@ BIST is started by a write of 1 to ``BIST_CTRL`` and runs these phases:
 
 March C- is (w0) up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) (r0), ten
 operations a word, so the 256-word macros set the time at 4 x 10 x 256 =
-10,240 cycles, and the sweep adds 256. On an idle slice BIST ends within
-11,000 cycles of the starting write; the limit is 12,000. Configuration
+10,240 cycles, and the sweep adds 256. Counted from the cycle in which the
+starting write enters, on an idle slice the drain and set-up take at most 16
+cycles, the march exactly 10,240 and the sweep exactly 256, so the sweep
+always covers cycles 10,256 to 10,496, and done follows within 8 cycles of
+the sweep's end. BIST therefore ends within 10,520 cycles; the limit is
+12,000. Configuration
 packets are served during BIST, so the status can be polled. A starting write
 while BIST runs is ignored. ``BIST_STATUS`` and ``BIST_FAIL`` keep their
 values until the next start.

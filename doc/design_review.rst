@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and saw only the requirements and the plan. Each finding below was shown
+with a concrete failing case. The first five rows come from that review; rows
+R6 to R10 come from a second review of the same plan, taken on after the
+first and settled in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One arbiter register per bank lane. Bank 0 alone gives a response
+       every two cycles, but the credit of a single register takes three or
+       four cycles to come back, so the bank slows to one response in three
+       or four and the slice drops below one request a cycle.
+     - high
+     - Lane FIFOs with credits (four in the first plan, six after R6).
+     - bench runs ``one_bank`` (500 per kcycle), ``two_banks`` and
+       ``workload`` (1000 per kcycle)
+   * - R2
+     - A configuration reply could only leave in a cycle that no bank wins.
+       With the home agent returning one credit in two cycles and the mesh
+       stop sending without pause, every lane always holds a response, so a
+       BIST status read is never answered.
+     - high
+     - The spine reply goes ahead of the lanes in the next cycle with a
+       response credit.
+     - bench run ``cfg_lanes_full`` (reply two cycles after the next credit)
+   * - R3
+     - Traffic resumed after the BIST done flag but before the post-march
+       sweep reached its set. The sweep then zeroes a freshly allocated
+       line, and a later exclusive request is granted with no snoop, so two
+       cores own the line.
+     - high
+     - Coherence requests are rejected as busy from the BIST start until
+       the sweep has ended, and done rises only after the sweep.
+     - bench run ``bist`` (requests during the sweep and right after done),
+       ``bist_cycles`` goal
+   * - R4
+     - With a free-running read and write phase, a request that reaches its
+       bank on a write slot waits a cycle, so the uncontended worst case is
+       10 cycles and a repeater stage each way would reach 12.
+     - medium
+     - A read may issue in any cycle except three cycles after another read,
+       and the write always follows three cycles after its read. Latency is
+       9 cycles for every bank.
+     - bench run ``latency`` (largest over all banks and arrival cycles),
+       bank pipeline model
+   * - R5
+     - Valid bits with a synchronous reset behind a clock gate enabled by
+       allocation keep their power-up values, because the gate stays closed
+       during reset. A phantom live entry parks the first request to its set
+       forever and the slice stops.
+     - medium
+     - Every gate that clocks a register with a synchronous reset is held
+       open while reset is asserted.
+     - an RTL assertion at each such gate; bench run ``reset`` from random
+       start states on RTL and on both netlists
+   * - R6
+     - The home agent withholds credits while bank 0 takes eight requests
+       to different sets. Reads issued without regard to the lane, so four
+       responses fill the lane, two more wait in the bank's registers, and
+       the seventh overwrites one of them. The directory changed, but a
+       requester never gets its response.
+     - high
+     - A read issues only with a lane credit, taken at issue and returned
+       when the response leaves east. Each lane has six entries and six
+       credits, which cover the seven-cycle credit loop and the arbitration
+       wait at one response every two cycles.
+     - bench run ``credits_withheld``; bank pipeline model (no response lost)
+   * - R7
+     - The home agent granted its response credits by pulses from its first
+       cycle after reset, while the slice's counter was still in reset for
+       three more cycles, so three credits were lost. In the other
+       direction, a slice reset alone in mid-traffic let the slice return
+       eight more credits to a mesh stop that still held five.
+     - high
+     - The slice starts with 16 response credits and the home agent returns
+       pulses only for freed entries. A slice reset resets the credit state
+       of both neighbours, and the slice returns its 8 request credits by
+       pulses after the reset sweep.
+     - bench run ``reset`` (mid-traffic, minimum length, first request in
+       the first allowed cycle, 16 responses before any pulse)
+   * - R8
+     - The plan took the bank from address bits [1:0] and the private set
+       from [9:2], but with ordinary line interleaving bits [3:0] select the
+       slice and are constant in it. Every request went to one bank at half
+       the rate, and only a quarter of that bank's private sets were used.
+     - high
+     - Bits [3:0] select the slice and are kept in the tags, the bank is
+       [5:4], the private set [13:6] and the shared set [11:6].
+     - every bench run holds the slice bits fixed; ``workload`` at 1000 per
+       kcycle
+   * - R9
+     - A read miss steered one cycle before the BIST start write, with
+       same-set requests parked behind it. Nothing made the march wait, so
+       the miss's write could be dropped while the response reported an
+       allocation, and the parked requests read march patterns as directory
+       rows. A request steered just after the start write could also reach
+       its bank before the BIST select did.
+     - high
+     - Every coherence request steered after the start write is rejected as
+       busy by the steering stage itself, and the collars switch only after
+       every bank has returned all its request credits.
+     - bench run ``bist`` (the miss, its parked requests and a request in
+       the cycle after the start write); bank pipeline model
+   * - R10
+     - Functional mode holds ``scan_en`` at 0 and shift mode held it at 1,
+       so no mode timed ``scan_en`` into the scan flops, clock gates and
+       macro chip enables. A late ``scan_en`` at the last shift edge would
+       capture a wrong pattern with a clean sign-off.
+     - medium
+     - Shift mode leaves ``scan_en`` free and times it as an input launched
+       on the falling edge of the 10 ns clock, which the interface states.
+     - shift-mode timing at sign-off (setup and hold from ``scan_en``)
+
+Checked and found to close
+--------------------------
+
+The flit and way formats, the single response per request, area and
+utilization on the real macro sizes, the die outline, the macro arrangement
+and pin edges, the spine routing tracks, the stage timing at SS, the BIST
+cycle count, the scan chain balance, the IR split and the case analysis of
+the three modes were recomputed and held.
