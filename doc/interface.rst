@@ -388,8 +388,19 @@ within one bank, the responses of one set leave in request order. Tags are
 the requester's to keep unique among its outstanding requests.
 
 A configuration write takes effect for every request that entered after it.
-Configuration packets do not wait for coherence requests, and their replies
-can overtake coherence responses.
+Configuration packets leave the request buffer in order with the coherence
+requests, so a BIST start always comes after every request that entered
+before it. Their replies do not wait for coherence responses and can
+overtake them.
+
+The neighbours must keep two rules for the directory to stay exact. The home
+agent completes the snoops of a response before it passes that response's
+grant to the requester, and it delivers a core's grant for a line before any
+later snoop for the same line. A core writes a modified line back before it
+sends ``EVICT``, or answers snoops for it from its write-back buffer until
+``EVICT_ACK`` arrives, and it sends no new request for a line while its
+``EVICT`` for that line is outstanding. A snoop that reaches a core whose
+``EVICT`` for the line is in flight is acknowledged and ignored.
 
 Credits
 -------

@@ -118,8 +118,10 @@ The in-flight table holds every accepted request from its entry until its
 write lands at c+3. A request that enters is compared with the shared set
 index of every live entry in the cycle it enters. If it matches, it is parked
 behind the youngest matching entry and becomes eligible when that entry's
-write has landed. Waiting eligible entries issue ahead of the entering
-request, oldest first. A freed entry returns one request credit to the spine.
+write has landed. An entry whose write lands at the edge that ends the
+entering cycle counts as landed and is left out of the check, because the
+issue rule keeps the new read off that edge anyway. Waiting eligible entries
+issue ahead of the entering request, oldest first. A freed entry returns one request credit to the spine.
 
 Partition interface
 -------------------
