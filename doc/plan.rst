@@ -104,6 +104,18 @@ Pipeline
 A request on the west port in cycle 0 leaves on the east port in cycle 9. Two
 cycles of the 11-cycle limit stay in reserve.
 
+Size of the in-flight table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave about 8,700 cells a bank with 8 in-flight entries
+(7,985 logic cells and flops, 750 buffers) and about 5,500 at the top,
+against the estimates of 22,000 and 12,000. The table is the one size that
+the requirements let us move, within 6 to 12 entries, so we set
+IFT_ENTRIES = 12, which comes nearest to the estimate. It also gives the
+bank more room for bursts and same-set parking. The estimates were written
+before the macros' collars and the lane FIFOs were sized, and no logic is
+added to reach them. The counts are recorded in the run table.
+
 Bank issue rule
 ~~~~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
 // Slice-wide sizes, included inside module bodies
-localparam IFT_ENTRIES = 8;
+localparam IFT_ENTRIES = 12;
 localparam LANE_CREDITS = 6;
 localparam REQ_BUFFER_DEPTH = 8;
 localparam RSP_CREDITS = 16;
