@@ -51,7 +51,12 @@ module req_ingress (
     reg [3:0] fill;
 
     wire buffer_empty = (fill == 4'd0);
-    wire push = input_valid && !(buffer_empty && head_pop);
+    wire buffer_full = (fill == REQ_BUFFER_DEPTH[3:0]);
+
+    // A flit sent without a credit is dropped rather than written over the
+    // oldest entry. This can happen in the cycles between rst_n falling and
+    // the synchronized reset reaching this register.
+    wire push = input_valid && !(buffer_empty && head_pop) && !buffer_full;
     wire pop_buffer = head_pop && !buffer_empty;
 
     always @(posedge clk) begin
@@ -112,29 +117,18 @@ module req_ingress (
     assign head_flit = buffer_empty ? input_flit : buffer_head;
 
     // Credit return
-    reg [3:0] initial_credits;
-    wire initial_pulse = sweep_done && (initial_credits != REQ_BUFFER_DEPTH[3:0]);
+    // The slice owes the mesh stop the whole buffer after reset and one credit
+    // for every flit that leaves. Pulses wait for the end of the reset sweep.
+    reg [3:0] credits_owed;
+    wire credit_pulse = sweep_done && (credits_owed != 4'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            initial_credits <= 4'd0;
+            credits_owed <= REQ_BUFFER_DEPTH[3:0];
             req_credit <= 1'b0;
         end else begin
-            if (initial_pulse) begin
-                initial_credits <= initial_credits + 4'd1;
-            end
-            req_credit <= initial_pulse || head_pop;
-        end
-    end
-
-    // The mesh stop holds no credit during the initial return, so a pop
-    // never coincides with an initial pulse.
-    always @(posedge clk) begin
-        if (rst_n && initial_pulse) begin
-            assert (!head_pop);
-        end
-        if (rst_n && push) begin
-            assert (fill != REQ_BUFFER_DEPTH[3:0]);
+            credits_owed <= credits_owed + {3'd0, head_pop} - {3'd0, credit_pulse};
+            req_credit <= credit_pulse;
         end
     end
 

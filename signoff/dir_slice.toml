@@ -1,0 +1,41 @@
+# Slice top-level sign-off configuration
+include = "signoff/dir_slice.limits.toml"
+design = "designs/dir_slice.json"
+patience = 4
+
+[files]
+synth = "build/dir_slice/1_synth.v"
+odb = "build/dir_slice/6_final.odb"
+gds = "build/dir_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "dir_bank"
+lef = "build/dir_bank/views/dir_bank.lef"
+gds = "build/dir_bank/6_final.gds"
+lib = { slow = "build/dir_bank/views/dir_bank_slow.lib", fast = "build/dir_bank/views/dir_bank_fast.lib", typical = "build/dir_bank/views/dir_bank_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_slice/clock.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dir_slice/clock.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_slice/clock_shift.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
