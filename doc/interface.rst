@@ -428,6 +428,8 @@ pulse returns exactly one credit.
      - one pulse for each flit that the home agent frees
 
 A ``req_credit`` pulse in cycle n lets the mesh stop send a flit in cycle n+1.
+A flit sent without a credit that finds the request buffer full is dropped:
+it gets no response and changes nothing.
 A ``rsp_credit`` pulse in cycle n can be used by a response leaving in cycle
 n+2. The slice sends at most one response a cycle and accepts at most one
 request a cycle. Credit pulses may arrive in every cycle.
