@@ -76,12 +76,12 @@ Ports
    * - south
      - ``scan_in``
      - in
-     - 31
+     - 36
      - Scan chain inputs, one bit a chain.
    * - south
      - ``scan_out``
      - out
-     - 31
+     - 36
      - Scan chain outputs, one bit a chain.
 
 All inputs are sampled and all outputs are driven by registers at the rising
@@ -569,7 +569,7 @@ line is untracked.
 Scan
 ----
 
-``scan_en`` high shifts every scan chain by one bit a clock. The slice has 31
+``scan_en`` high shifts every scan chain by one bit a clock. The slice has 36
 chains, each inside one bank or inside the spine. During shift every macro's
 chip enable is held off, so scan cannot disturb the directory contents. The
 test controller changes ``scan_en`` on the falling edge of the 100 MHz shift

@@ -240,8 +240,8 @@ Every pin is registered inside the bank, at the spine edge.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 6 each
-     - the bank's six scan chains
+     - 7 each
+     - the bank's seven scan chains
 
 The response flit of a bank is packed as {tag, victim, action, rcore, snoop,
 victim address}, and its victim address is {vaddr[34:6], vaddr[3:0]}. The

@@ -31,8 +31,8 @@ module dir_bank (
 
     // scan
     input  wire        scan_en,
-    input  wire [5:0]  scan_in,
-    output wire [5:0]  scan_out
+    input  wire [6:0]  scan_in,
+    output wire [6:0]  scan_out
 );
 
     `include "dir_params.vh"

@@ -16,9 +16,9 @@ module dir_slice (
     // scan
     input  wire        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [30:0] scan_in,
+    input  wire [35:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [30:0] scan_out
+    output wire [35:0] scan_out
 );
 
     // Reset pipeline
@@ -208,8 +208,8 @@ module dir_slice (
         .bist_clear(bist_clear),
         .bist_fail(bank_bist_fail[2:0]),
         .scan_en(scan_en),
-        .scan_in(scan_in[5:0]),
-        .scan_out(scan_out[5:0])
+        .scan_in(scan_in[6:0]),
+        .scan_out(scan_out[6:0])
     );
 
     dir_bank u_bank1 (
@@ -236,8 +236,8 @@ module dir_slice (
         .bist_clear(bist_clear),
         .bist_fail(bank_bist_fail[5:3]),
         .scan_en(scan_en),
-        .scan_in(scan_in[11:6]),
-        .scan_out(scan_out[11:6])
+        .scan_in(scan_in[13:7]),
+        .scan_out(scan_out[13:7])
     );
 
     dir_bank u_bank2 (
@@ -264,8 +264,8 @@ module dir_slice (
         .bist_clear(bist_clear),
         .bist_fail(bank_bist_fail[8:6]),
         .scan_en(scan_en),
-        .scan_in(scan_in[17:12]),
-        .scan_out(scan_out[17:12])
+        .scan_in(scan_in[20:14]),
+        .scan_out(scan_out[20:14])
     );
 
     dir_bank u_bank3 (
@@ -292,11 +292,11 @@ module dir_slice (
         .bist_clear(bist_clear),
         .bist_fail(bank_bist_fail[11:9]),
         .scan_en(scan_en),
-        .scan_in(scan_in[23:18]),
-        .scan_out(scan_out[23:18])
+        .scan_in(scan_in[27:21]),
+        .scan_out(scan_out[27:21])
     );
 
     // The spine chains are stitched by the flow after synthesis.
-    assign scan_out[30:24] = 7'd0;
+    assign scan_out[35:28] = 8'd0;
 
 endmodule

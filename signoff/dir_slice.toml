@@ -24,18 +24,53 @@ lib = { slow = "build/dir_bank/views/dir_bank_slow.lib", fast = "build/dir_bank/
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dir_slice/clock.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/func.sdc"]
+sdc = ["constraints/dir_slice/clock.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/func.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/dir_slice/clock.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/mbist.sdc"]
+sdc = ["constraints/dir_slice/clock.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/mbist.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dir_slice/clock_shift.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/shift.sdc"]
+sdc = ["constraints/dir_slice/clock_shift.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc", "constraints/dir_slice/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Scan ports and drivers, from the budget sheet
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 10]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Functional ports in shift keep their functional budgets
+[[timing.port]]
+name = ["req_valid", "req_flit*", "rsp_credit"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "req_credit"
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_flit*"]
+modes = ["shift"]
+output_ns = [0.0, 0.50]

@@ -1,0 +1,5 @@
+# Clock of dir_bank in scan shift (ps)
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]

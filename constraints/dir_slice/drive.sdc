@@ -1,0 +1,3 @@
+# Drivers at the top-level ports
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
