@@ -4,11 +4,15 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci ci-function ci-early ci-flow model signoff clean
+.PHONY: all ci ci-function model signoff clean
 
 all: bank-place slice-place
 
 include $(sort $(wildcard mk/*.mk))
+
+# Every landing
+ci:
+	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
 
 # Function checks of both levels on the RTL
 ci-function:

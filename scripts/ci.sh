@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        tail -n 3 "build/ci/$name.log"
+        echo "== $name: PASS"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 40 "build/ci/$name.log"
+        echo "== $name: FAIL"
+    fi
+}
+
+# A check that should fail on the damaged database it is given
+step_fails() {
+    local name=$1
+    shift
+    echo "== $name (must fail): $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAIL (the check passed a damaged database)"
+    else
+        passed=$((passed + 1))
+        grep -m 3 "FAIL" "build/ci/$name.log"
+        echo "== $name: PASS"
+    fi
+}
+
+# Function of both levels on the RTL
+step function-slice signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
+step function-bank signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_bank
+
+# Bank through global placement, then its constraints and taps
+step bank-gp make bank-gp NUM_THREADS="$threads"
+step early-bank signoff run signoff/dir_bank.toml --early build/dir_bank/3_gp.odb -j "$threads" --out build/signoff/ci_early_bank
+
+# Top on its synthesized netlist
+step slice-synth make slice-synth NUM_THREADS="$threads"
+step early-slice signoff run signoff/dir_slice.toml --early build/dir_slice/1_synth.v -j "$threads" --out build/signoff/ci_early_slice
+
+# Floorplan and scan targets, and the same check on a damaged copy
+step targets-bank make check-targets-bank
+step_fails targets-bank-damaged make check-targets-bank-damaged
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+    exit 1
+fi
