@@ -28,7 +28,9 @@ package dir_ref_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4C44_0100;
 
-  // BIST schedule counted from the entry of the starting write
+  // BIST schedule counted from the entry of the starting write. No compare can fail before the w0 element has
+  // written every row, so BIST_FAIL reads 0 until then.
+  localparam int BIST_FIRST_COMPARE = 256;
   localparam int BIST_SWEEP_END = 10496;
   localparam int BIST_DONE_LATEST = 10520;
 
@@ -36,6 +38,7 @@ package dir_ref_pkg;
   localparam int CHECK_EXACT = 0;
   localparam int CHECK_BIST_STATUS = 1;
   localparam int CHECK_BIST_CYCLES = 2;
+  localparam int CHECK_BIST_FAIL = 3;
 
   // Outcomes, counted for coverage and the migration share
   localparam int OUT_MISS = 0;
@@ -95,6 +98,9 @@ package dir_ref_pkg;
   logic bist_cycles_known = 1'b0;
   logic [15:0] bist_cycles = 16'd0;
 
+  // Macros with a stuck cell in this run, as BIST_FAIL bits; a reset does not repair them
+  logic [11:0] bist_faults = 12'd0;
+
   // Requests that the stimulus must never send, with the reason
   int misuse_count = 0;
   string misuse_message = "";
@@ -104,6 +110,15 @@ package dir_ref_pkg;
   function automatic void misuse(input string message);
     misuse_count = misuse_count + 1;
     misuse_message = message;
+  endfunction
+
+  function automatic void model_set_bist_faults(input logic [11:0] macros);
+    bist_faults = macros;
+  endfunction
+
+  // BIST_STATUS once done: pass only when no macro has a stuck cell
+  function automatic logic [31:0] bist_done_status();
+    return bist_faults == 12'd0 ? 32'd6 : 32'd2;
   endfunction
 
   function automatic void clear_directory();
@@ -505,9 +520,14 @@ package dir_ref_pkg;
         else if (bist_running)
           value = 32'd1;
         else if (bist_started)
-          value = 32'd6;
+          value = bist_done_status();
       end
-      4'd3: value = 32'd0;
+      4'd3: begin
+        if (bist_running && cycle >= bist_start_cycle + BIST_FIRST_COMPARE)
+          check = CHECK_BIST_FAIL;
+        else if (bist_started && !bist_running)
+          value = {20'd0, bist_faults};
+      end
       4'd4: begin
         if (bist_running || (bist_started && !bist_cycles_known))
           check = CHECK_BIST_CYCLES;

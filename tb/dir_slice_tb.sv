@@ -85,8 +85,14 @@ module dir_slice_tb;
   int credits = 0;
   int credit_pulses = 0;
   int first_credit_cycle = -1;
+  int last_credit_cycle = -1;
   int sent_total = 0;
   int sent_since_reset = 0;
+
+  // The one flit that a run may send without a credit, which the slice must drop
+  bit drop_armed = 1'b0;
+  logic [55:0] drop_flit = 56'd0;
+  int drop_cycle = -1;
 
   // Home agent
   int ha_mode = HA_PROMPT;
@@ -125,6 +131,10 @@ module dir_slice_tb;
   int bist_done_cycle = -1;
   int bist_running_entry = -1;
   int bist_cycles_seen = -1;
+  string fault_spec = "";
+  logic [11:0] fault_bits = 12'd0;
+  bit faulty_private_row [4][256];
+  bit faulty_shared_row [4][64];
 
   // Stimulus generator
   int gen_mode = GEN_OFF;
@@ -447,6 +457,15 @@ module dir_slice_tb;
     end
   endtask
 
+  // A shared set that holds a stuck cell in any of the private sets that the pool takes from it
+  function automatic bit faulty_set(input int bank, input int set, input int private_sets);
+    bit faulty;
+    faulty = faulty_shared_row[bank][set];
+    for (int p = 0; p < private_sets; p++)
+      faulty = faulty || faulty_private_row[bank][(p % 4) * 64 + set];
+    return faulty;
+  endfunction
+
   // Lines that collide: per bank, a few shared sets, a few private sets in each, a few tags in each
   task automatic build_collision_pool(input int bank_mask, input int shared_sets, input int private_sets,
                                       input int tags);
@@ -458,6 +477,8 @@ module dir_slice_tb;
         count = 0;
         for (int s = 0; s < shared_sets; s++) begin
           set = urand(64);
+          while (faulty_set(b, set, private_sets))
+            set = urand(64);
           for (int p = 0; p < private_sets; p++)
             for (int t = 0; t < tags && count < 64; t++) begin
               pool[b * 64 + count] = make_addr(b, ((set / 64 + p) % 4) * 64 + set % 64, 21'(random32()));
@@ -491,6 +512,8 @@ module dir_slice_tb;
     logic [12:0] tag;
     int set;
     tag = flit[12:0];
+    if (credits <= 0)
+      fatal("testbench error: request flit without a request credit");
     if (!tag_busy[tag] || tag_sent[tag])
       fatal($sformatf("testbench sent tag %0d twice", tag));
     model_request(flit, cycle, response, kind, outcome);
@@ -553,7 +576,15 @@ module dir_slice_tb;
       return;
     end
 
-    if (credits > 0) begin
+    if (drop_armed) begin
+      if (credits != 0)
+        fatal("testbench error: the flit to be dropped was armed while the mesh stop holds a credit");
+      req_valid = 1'b1;
+      req_flit = drop_flit;
+      drop_armed = 1'b0;
+      drop_cycle = cycle;
+      sent_total = sent_total + 1;
+    end else if (credits > 0) begin
       if (send_queue.size() > 0) begin
         flit = send_queue.pop_front();
         send_flit_now(flit);
@@ -593,6 +624,10 @@ module dir_slice_tb;
     int set;
 
     tag = rsp_flit[71:59];
+    if (drop_cycle >= 0 && tag == drop_flit[12:0] && !tag_sent[tag]) begin
+      fail({"response to the flit that was sent without a credit into a full buffer: ", describe(rsp_flit)});
+      return;
+    end
     if (!tag_sent[tag]) begin
       fail({"response with no request outstanding: ", describe(rsp_flit)});
       return;
@@ -601,12 +636,17 @@ module dir_slice_tb;
     value = rsp_flit[31:0];
     case (check_kind[tag])
       CHECK_BIST_STATUS: begin
-        if (rsp_flit[71:32] !== expected[tag][71:32] || (value !== 32'd1 && value !== 32'd6))
-          fail({"BIST_STATUS reply ", describe(rsp_flit), ", running or done and pass expected"});
-        else if (value == 32'd6 && bist_done_cycle < 0) begin
+        if (rsp_flit[71:32] !== expected[tag][71:32] || (value !== 32'd1 && value !== bist_done_status()))
+          fail({"BIST_STATUS reply ", describe(rsp_flit), $sformatf(", 1 or %0d expected", bist_done_status())});
+        else if (value == bist_done_status() && bist_done_cycle < 0) begin
           bist_done_cycle = cycle;
           model_bist_done();
         end
+      end
+      CHECK_BIST_FAIL: begin
+        if (rsp_flit[71:32] !== expected[tag][71:32] || (value & ~{20'd0, bist_faults}) != 32'd0)
+          fail({"BIST_FAIL reply ", describe(rsp_flit), $sformatf(" during BIST, only bits of %03h expected",
+                                                                  bist_faults)});
       end
       CHECK_BIST_CYCLES: begin
         if (rsp_flit[71:32] !== expected[tag][71:32] || value[31:16] !== 16'd0)
@@ -666,6 +706,7 @@ module dir_slice_tb;
         fail($sformatf("req_credit pulse %0d cycles after reset, before the reset sweep could end", cycle - rise_cycle));
       credits = credits + 1;
       credit_pulses = credit_pulses + 1;
+      last_credit_cycle = cycle;
       if (credit_pulses == 1)
         first_credit_cycle = cycle;
       if (credit_pulses == REQUEST_CREDITS && sent_since_reset == 0 &&
@@ -702,6 +743,52 @@ module dir_slice_tb;
         fatal("watchdog: the run did not end");
     end
   end
+
+  // BIST_FAIL bits of the macros that +sram_fault names (u_bankB.u_sram_p0, _p1 or _s, then :ROW:BIT:VALUE)
+  task automatic faulty_macros(input string spec, output logic [11:0] bits);
+    string name;
+    string row;
+    int start;
+    int position;
+    int bank;
+    int macro;
+    bits = 12'd0;
+    start = 0;
+    for (int i = 0; i <= spec.len(); i++)
+      if (i == spec.len() || spec.getc(i) == ",") begin
+        name = "";
+        row = "";
+        position = start;
+        while (position < i && spec.getc(position) != ":") begin
+          name = {name, string'(spec.getc(position))};
+          position = position + 1;
+        end
+        position = position + 1;
+        while (position < i && spec.getc(position) != ":") begin
+          row = {row, string'(spec.getc(position))};
+          position = position + 1;
+        end
+        start = i + 1;
+        bank = int'(name.getc(6)) - int'("0");
+        macro = -1;
+        if (name.len() >= 16 && name.substr(0, 5) == "u_bank" && name.substr(7, 14) == ".u_sram_" &&
+            bank >= 0 && bank < 4) begin
+          if (name.substr(15, name.len() - 1) == "p0")
+            macro = 0;
+          else if (name.substr(15, name.len() - 1) == "p1")
+            macro = 1;
+          else if (name.substr(15, name.len() - 1) == "s")
+            macro = 2;
+        end
+        if (macro < 0)
+          fatal({"+sram_fault names no macro of the slice: ", name});
+        bits[3 * bank + macro] = 1'b1;
+        if (macro == 2)
+          faulty_shared_row[bank][row.atoi() % 64] = 1'b1;
+        else
+          faulty_private_row[bank][row.atoi() % 256] = 1'b1;
+      end
+  endtask
 
   // Test steps
   task automatic tick(input int count);
@@ -928,6 +1015,37 @@ module dir_slice_tb;
     $display("FIGURE latency_cycles %0d", largest);
   endtask
 
+  // Polls BIST_STATUS every other cycle until it shows done
+  task automatic await_bist(input int start);
+    logic [12:0] tag;
+    while (bist_done_cycle < 0) begin
+      tick(1);
+      if (bist_done_cycle >= 0)
+        break;
+      if (cycle - start > BIST_LIMIT)
+        fatal("BIST is not done within its limit");
+      if (cycle % 2 == 0)
+        tag = cfg_read(REG_BIST_STATUS);
+    end
+  endtask
+
+  // BIST_CYCLES against the schedule and against what the port showed
+  task automatic check_bist_cycles(input int start);
+    int lower;
+    int upper;
+    if (bist_cycles_seen < 0)
+      fatal("BIST_CYCLES was not read after done");
+    model_set_bist_cycles(16'(bist_cycles_seen));
+    lower = bist_running_entry - start - 2;
+    upper = bist_done_cycle - start + 2;
+    $display("BIST done seen in cycle %0d after the start, BIST_CYCLES %0d, last running poll at %0d",
+             bist_done_cycle - start, bist_cycles_seen, bist_running_entry - start);
+    if (bist_cycles_seen < lower || bist_cycles_seen > upper)
+      fail($sformatf("BIST_CYCLES %0d is outside %0d to %0d seen at the port", bist_cycles_seen, lower, upper));
+    if (bist_cycles_seen < BIST_SWEEP_END || bist_cycles_seen > BIST_DONE_LATEST)
+      fail($sformatf("BIST_CYCLES %0d is outside %0d to %0d", bist_cycles_seen, BIST_SWEEP_END, BIST_DONE_LATEST));
+  endtask
+
   task automatic test_bist();
     logic [34:0] private_lines [4];
     logic [34:0] bad_line;
@@ -936,8 +1054,6 @@ module dir_slice_tb;
     logic [12:0] start_tag;
     logic [12:0] tags [5];
     int start;
-    int lower;
-    int upper;
 
     start_slice();
     use_cores(16);
@@ -985,16 +1101,7 @@ module dir_slice_tb;
     wait_until(start + 10490);
     tag = send(OP_RD, private_lines[0], 4'd10);
 
-    // Poll every other cycle until done
-    while (bist_done_cycle < 0) begin
-      tick(1);
-      if (bist_done_cycle >= 0)
-        break;
-      if (cycle - start > BIST_LIMIT)
-        fatal("BIST is not done within its limit");
-      if (cycle % 2 == 0)
-        tag = cfg_read(REG_BIST_STATUS);
-    end
+    await_bist(start);
 
     // Served again in the first cycle after done, on an empty directory
     tag = send(OP_RD, private_lines[0], 4'd11);
@@ -1007,19 +1114,7 @@ module dir_slice_tb;
     tag = cfg_read(REG_BIST_FAIL);
     tag = cfg_read(REG_BIST_CYCLES);
     wait_idle();
-    if (bist_cycles_seen < 0)
-      fatal("BIST_CYCLES was not read after done");
-    model_set_bist_cycles(16'(bist_cycles_seen));
-
-    // Our own bounds on the count: after the last running poll entered, and by the reply that showed done
-    lower = bist_running_entry - start - 2;
-    upper = bist_done_cycle - start + 2;
-    $display("BIST done seen in cycle %0d after the start, BIST_CYCLES %0d, last running poll at %0d",
-             bist_done_cycle - start, bist_cycles_seen, bist_running_entry - start);
-    if (bist_cycles_seen < lower || bist_cycles_seen > upper)
-      fail($sformatf("BIST_CYCLES %0d is outside %0d to %0d seen at the port", bist_cycles_seen, lower, upper));
-    if (bist_cycles_seen < BIST_SWEEP_END || bist_cycles_seen > BIST_DONE_LATEST)
-      fail($sformatf("BIST_CYCLES %0d is outside %0d to %0d", bist_cycles_seen, BIST_SWEEP_END, BIST_DONE_LATEST));
+    check_bist_cycles(start);
     $display("FIGURE bist_cycles %0d", bist_cycles_seen);
 
     // Status holds, and traffic goes on normally
@@ -1033,8 +1128,47 @@ module dir_slice_tb;
     gen_mode = GEN_OFF;
   endtask
 
+  // BIST over macros with stuck cells, twice. No coherence request may reach the directory afterwards,
+  // because the rows of a faulty macro can read wrong once BIST has written them.
+  task automatic bist_with_faults();
+    logic [12:0] tag;
+    logic [12:0] start_tag;
+    logic [34:0] line;
+    int start;
+
+    line = make_addr(urand(4), urand(256), 21'(random32()));
+    $display("stuck cells in BIST_FAIL bits %03h", bist_faults);
+
+    // The second start must clear the flags that the first one left
+    for (int round = 0; round < 2; round++) begin
+      bist_done_cycle = -1;
+      bist_running_entry = -1;
+      bist_cycles_seen = -1;
+      start_tag = cfg_write(REG_BIST_CTRL, 32'h1);
+      tag = cfg_read(REG_BIST_FAIL);
+      tag = cfg_read(REG_BIST_STATUS);
+      tag = send(OP_RD, line, random_core());
+      wait_idle();
+      start = sent_cycle[start_tag];
+
+      for (int i = 1; i <= 20; i++) begin
+        wait_until(start + 500 * i);
+        tag = cfg_read(REG_BIST_FAIL);
+        tag = cfg_read(REG_BIST_STATUS);
+      end
+      await_bist(start);
+
+      tag = cfg_read(REG_BIST_FAIL);
+      tag = cfg_read(REG_BIST_STATUS);
+      tag = cfg_read(REG_BIST_CYCLES);
+      wait_idle();
+      check_bist_cycles(start);
+    end
+  endtask
+
   task automatic test_cfg_lanes_full();
     logic [12:0] tag;
+    logic [12:0] burst [4];
     logic [55:0] flit;
     bit ok;
     int start;
@@ -1079,6 +1213,21 @@ module dir_slice_tb;
       tick(5);
     end
 
+    // Replies queued behind one another in the spine, released one credit at a time
+    burst[0] = cfg_read(REG_ID);
+    burst[1] = send(unknown_opcode(urand(12)), pool[urand(32)], random_core());
+    burst[2] = cfg_write(REG_SCRATCH, random32());
+    burst[3] = cfg_read(REG_SCRATCH);
+    tick(20 + urand(10));
+    for (int i = 0; i < 4; i++) begin
+      if (!tag_busy[burst[i]])
+        fail("configuration reply left without a credit");
+      ha_grant = 1'b1;
+      tick(1);
+      wait_response(burst[i]);
+      tick(urand(4));
+    end
+
     // Release slowly, then promptly
     ha_mode = HA_RANDOM;
     ha_percent = 40;
@@ -1087,8 +1236,34 @@ module dir_slice_tb;
     wait_idle();
   endtask
 
+  // Every bank at random, with collisions and a slow home agent, then BIST on the macros that +sram_fault
+  // names. The collision pool keeps clear of their faulty rows.
+  task automatic test_mixed();
+    int rate;
+    start_slice();
+    build_collision_pool(15, 4, 2, 3);
+    use_cores(10);
+    gen_mode = GEN_RANDOM;
+    gen_cfg_percent = 2;
+    gen_offer_percent = 90;
+    ha_mode = HA_RANDOM;
+    ha_percent = 70;
+    measure_rate(200, 3000, rate);
+    gen_mode = GEN_OFF;
+    $display("random banks with collisions: %0d requests per kcycle", rate);
+    if (bist_faults != 12'd0) begin
+      ha_mode = HA_PROMPT;
+      wait_idle();
+      bist_with_faults();
+    end
+  endtask
+
   task automatic test_credits_withheld();
     logic [12:0] tag;
+    logic [34:0] held;
+    logic [3:0] holder;
+    int bank;
+    int start;
     start_slice();
     build_spread_pool();
     use_cores(16);
@@ -1121,6 +1296,195 @@ module dir_slice_tb;
     ha_mode = HA_PROMPT;
     tick(300);
     gen_mode = GEN_OFF;
+    wait_quiet();
+
+    // A line whose owner the dropped flit would change
+    bank = urand(4);
+    held = make_addr((bank + 1) % 4, urand(256), 21'(random32()));
+    holder = random_core();
+    tag = send(OP_RD, held, holder);
+    wait_idle();
+
+    // Back up one bank until the request buffer is full and the mesh stop has no credit
+    ha_mode = HA_HOLD;
+    for (int i = 0; i < 64; i++)
+      tag = send(OP_RD, make_addr(bank, urand(256), 21'(random32())), random_core());
+    start = cycle;
+    while (credits != 0 || cycle - last_credit_cycle < 40) begin
+      tick(1);
+      if (cycle - start > 2000)
+        fatal("the request buffer never filled");
+    end
+    if (send_queue.size() == 0)
+      fatal("testbench error: every request was taken before the buffer filled");
+
+    // One flit without a credit, which must vanish
+    drop_flit = make_flit(OP_RDX, held, other_core(holder), alloc_tag());
+    outstanding = outstanding - 1;
+    drop_armed = 1'b1;
+    tick(30);
+    if (last_credit_cycle > drop_cycle)
+      fail("request credit returned while the buffer was full");
+    ha_mode = HA_PROMPT;
+    wait_idle();
+    tag = send(OP_RD, held, holder);
+    wait_idle();
+    $display("flit without a credit sent in cycle %0d into a full buffer", drop_cycle);
+  endtask
+
+  // Directed sequences, one set each, sent side by side so that no set waits for another
+  localparam int SWEEPS = 32;
+  localparam int SWEEP_STEPS = 128;
+  logic [42:0] sweep_step [SWEEPS][SWEEP_STEPS];
+  int sweep_length [SWEEPS];
+
+  task automatic add_step(input int sweep, input logic [3:0] opcode, input logic [34:0] addr, input logic [3:0] core);
+    if (sweep_length[sweep] == SWEEP_STEPS)
+      fatal("testbench error: sweep too long");
+    sweep_step[sweep][sweep_length[sweep]] = {opcode, addr, core};
+    sweep_length[sweep] = sweep_length[sweep] + 1;
+  endtask
+
+  task automatic clear_sweeps();
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      sweep_length[sweep] = 0;
+      for (int index = 0; index < SWEEP_STEPS; index++)
+        sweep_step[sweep][index] = 43'd0;
+    end
+  endtask
+
+  task automatic send_sweeps();
+    logic [12:0] tag;
+    logic [42:0] step;
+    for (int index = 0; index < SWEEP_STEPS; index++)
+      for (int sweep = 0; sweep < SWEEPS; sweep++)
+        if (index < sweep_length[sweep]) begin
+          step = sweep_step[sweep][index];
+          tag = send(step[42:39], step[38:4], step[3:0]);
+        end
+    clear_sweeps();
+  endtask
+
+  // A new line of the set whose way will hold the given parity bit while its valid and nru bits are set
+  function automatic logic [34:0] parity_line(input int bank, input int set, input bit shared, input bit holders,
+                                              input bit parity);
+    logic [34:0] addr;
+    bit sum;
+    addr = make_addr(bank, set, 21'(random32()));
+    sum = shared ? ^shared_tag_of(addr) : ^private_tag_of(addr);
+    if ((sum ^ holders) != parity)
+      addr[14] = !addr[14];
+    return addr;
+  endfunction
+
+  // Fills an empty private set, then touches every way last once, so that each way clears the nru bits
+  // of the other seven, and reads the set again. Every way holds the same parity bit when it is cleared.
+  task automatic private_nru_sweep(input int sweep, input int bank, input int set, input bit parity);
+    logic [34:0] lines [8];
+    logic [3:0] owners [8];
+    for (int way = 0; way < 8; way++) begin
+      owners[way] = 4'(urand(16));
+      lines[way] = parity_line(bank, set, 1'b0, ^owners[way], parity);
+      add_step(sweep, OP_RD, lines[way], owners[way]);
+    end
+    for (int last = 0; last < 8; last++) begin
+      for (int way = 0; way < 8; way++)
+        if (way != last)
+          add_step(sweep, OP_RD, lines[way], owners[way]);
+      add_step(sweep, OP_RD, lines[last], owners[last]);
+    end
+    add_step(sweep, OP_RDX, lines[urand(8)], 4'(urand(16)));
+  endtask
+
+  // Fills an empty private set and evicts its ways in order 0 to 7 by eight misses
+  task automatic private_victim_sweep(input int sweep, input int bank, input int set, input logic [31:0] owners);
+    for (int way = 0; way < 8; way++)
+      add_step(sweep, OP_RD, make_addr(bank, set, 21'(random32())), owners[4 * way +: 4]);
+    for (int way = 0; way < 8; way++)
+      add_step(sweep, OP_RD, make_addr(bank, set, 21'(random32())), 4'(urand(16)));
+  endtask
+
+  // Same as the private sweep, over the four ways of an empty shared set
+  task automatic shared_nru_sweep(input int sweep, input int bank, input int set, input bit parity);
+    logic [34:0] lines [4];
+    logic [3:0] first [4];
+    logic [3:0] second;
+    for (int way = 0; way < 4; way++) begin
+      first[way] = 4'(urand(16));
+      second = first[way] + 4'(1 + urand(15));
+      lines[way] = parity_line(bank, urand(4) * 64 + set, 1'b1, 1'b0, parity);
+      add_step(sweep, OP_RD, lines[way], first[way]);
+      add_step(sweep, OP_RD, lines[way], second);
+    end
+    for (int last = 0; last < 4; last++) begin
+      for (int way = 0; way < 4; way++)
+        if (way != last)
+          add_step(sweep, OP_RD, lines[way], first[way]);
+      add_step(sweep, OP_RD, lines[last], first[last]);
+    end
+    add_step(sweep, OP_RD, lines[urand(4)], 4'(urand(16)));
+  endtask
+
+  // Fills an empty shared set with the given sharers and evicts its ways in order 0 to 3 by four promotions
+  task automatic shared_victim_sweep(input int sweep, input int bank, input int set, input logic [63:0] sharers);
+    logic [34:0] line;
+    logic [3:0] first;
+    logic [3:0] second;
+    for (int way = 0; way < 4; way++) begin
+      line = make_addr(bank, urand(4) * 64 + set, 21'(random32()));
+      for (int core = 0; core < 16; core++)
+        if (sharers[16 * way + core])
+          add_step(sweep, OP_RD, line, 4'(core));
+    end
+    for (int way = 0; way < 4; way++) begin
+      line = make_addr(bank, urand(4) * 64 + set, 21'(random32()));
+      first = 4'(urand(16));
+      second = first + 4'(1 + urand(15));
+      add_step(sweep, OP_RD, line, first);
+      add_step(sweep, OP_RD, line, second);
+    end
+  endtask
+
+  // Sharer sets of two to fourteen cores, so that the complement is one too
+  function automatic logic [15:0] random_sharers();
+    logic [15:0] sharers;
+    sharers = 16'(random32());
+    while (popcount16(sharers) < 2 || popcount16(sharers) > 14)
+      sharers = 16'(random32());
+    return sharers;
+  endfunction
+
+  // NRU clears with every way as the toucher and victims from every way, in both tiers of every bank.
+  // Owners and sharers come in complementary pairs, so that each bit of a victim field is seen both ways.
+  task automatic nru_sweeps();
+    int order [64];
+    int swap;
+    int temp;
+    logic [31:0] owners;
+    logic [63:0] sharers;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = 0; i < 64; i++)
+        order[i] = i;
+      for (int i = 63; i > 0; i--) begin
+        swap = urand(i + 1);
+        temp = order[i];
+        order[i] = order[swap];
+        order[swap] = temp;
+      end
+      owners = random32();
+      for (int way = 0; way < 4; way++)
+        sharers[16 * way +: 16] = random_sharers();
+      private_nru_sweep(8 * bank, bank, urand(4) * 64 + order[0], 1'b1);
+      private_nru_sweep(8 * bank + 1, bank, urand(4) * 64 + order[1], 1'b0);
+      private_victim_sweep(8 * bank + 2, bank, urand(4) * 64 + order[2], owners);
+      private_victim_sweep(8 * bank + 3, bank, urand(4) * 64 + order[3], ~owners);
+      shared_nru_sweep(8 * bank + 4, bank, order[4], 1'b1);
+      shared_nru_sweep(8 * bank + 5, bank, order[5], 1'b0);
+      shared_victim_sweep(8 * bank + 6, bank, order[6], sharers);
+      shared_victim_sweep(8 * bank + 7, bank, order[7], ~sharers);
+    end
+    send_sweeps();
+    wait_idle();
   endtask
 
   // Collisions in one bank, with victims in both tiers
@@ -1134,6 +1498,8 @@ module dir_slice_tb;
 
     start_slice();
     use_cores(16);
+    nru_sweeps();
+
     bank = urand(4);
     set = urand(64);
     for (int i = 0; i < 12; i++)
@@ -1439,22 +1805,6 @@ module dir_slice_tb;
     gen_mode = GEN_OFF;
   endtask
 
-  // Every bank at random, with collisions and a slow home agent
-  task automatic test_mixed();
-    int rate;
-    start_slice();
-    build_collision_pool(15, 4, 2, 3);
-    use_cores(10);
-    gen_mode = GEN_RANDOM;
-    gen_cfg_percent = 2;
-    gen_offer_percent = 90;
-    ha_mode = HA_RANDOM;
-    ha_percent = 70;
-    measure_rate(200, 3000, rate);
-    gen_mode = GEN_OFF;
-    $display("random banks with collisions: %0d requests per kcycle", rate);
-  endtask
-
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
@@ -1470,6 +1820,17 @@ module dir_slice_tb;
       core_list[i] = 4'(i);
     clear_pools();
     clear_scoreboard();
+    clear_sweeps();
+    for (int b = 0; b < 4; b++) begin
+      for (int row = 0; row < 256; row++)
+        faulty_private_row[b][row] = 1'b0;
+      for (int row = 0; row < 64; row++)
+        faulty_shared_row[b][row] = 1'b0;
+    end
+    if ($value$plusargs("sram_fault=%s", fault_spec)) begin
+      faulty_macros(fault_spec, fault_bits);
+      model_set_bist_faults(fault_bits);
+    end
     model_reset();
     model_clear_counts();
     $display("test %s, seed %0d, slice %0d, clock %0.3f ns", test_name, seed, slice_id, period_ns);
