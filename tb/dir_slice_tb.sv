@@ -43,7 +43,7 @@ module dir_slice_tb;
   wire req_credit;
   wire rsp_valid;
   wire [71:0] rsp_flit;
-  wire [30:0] scan_out;
+  wire [35:0] scan_out;
 
   dir_slice dut (
     .clk(clk),
@@ -55,7 +55,7 @@ module dir_slice_tb;
     .rsp_flit(rsp_flit),
     .rsp_credit(rsp_credit),
     .scan_en(1'b0),
-    .scan_in(31'd0),
+    .scan_in(36'd0),
     .scan_out(scan_out)
   );
 
