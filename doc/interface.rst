@@ -569,7 +569,10 @@ line is untracked.
 Scan
 ----
 
-``scan_en`` high shifts every scan chain by one bit a clock. The slice has 36
+``scan_en`` high shifts every scan chain by one bit a clock. Outside shift,
+``scan_out`` shows the last flop of each chain, which can be a data register
+without reset, so its value is undefined there and may be unknown after
+reset. The slice has 36
 chains, each inside one bank or inside the spine. During shift every macro's
 chip enable is held off, so scan cannot disturb the directory contents. The
 test controller changes ``scan_en`` on the falling edge of the 100 MHz shift

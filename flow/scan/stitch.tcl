@@ -300,14 +300,28 @@ dict for {bit names} $chains {
     dict set inversions $bit $inverted
 }
 
-# Partition chains pass straight from the top-level ports to a bank pin.
+# Partition chains pass from the top-level ports to a bank pin, maybe through
+# port buffers.
 set partition_chains {}
 foreach bterm [$stitch_block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] || $bit >= $first_bit} continue
-    foreach iterm [net_loads [$bterm getNet]] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend partition_chains [list $bit [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    set net [$bterm getNet]
+    set found 0
+    while {!$found} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend partition_chains [list $bit [$inst getName] [[[lindex $loads 0] getMTerm] getName]]
+            set found 1
+        } elseif {[single_arc_master [$inst getMaster]]} {
+            set net [[signal_iterm $inst OUTPUT] getNet]
+        } else {
+            break
         }
+    }
+    if {!$found} {
+        error "scan stitch: scan_in\[$bit\] reaches no partition pin"
     }
 }
 

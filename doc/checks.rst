@@ -1,0 +1,224 @@
+Lesser-DIR project checks
+=========================
+
+The sign-off command judges most of the slice, but four questions are left to
+the project. We check that every scan chain shifts as the stitch describes it,
+that no control output is unknown after a minimum reset from power-up, that the
+slice meets timing flat across both levels, and that the clock tree stays under
+the SDC's clock-path slew limit where one is set. Each question has a short
+script and a make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 10 40
+
+   * - Target
+     - Scripts
+     - Tool
+     - Passes when
+   * - ``scan-flush-bank``, ``scan-flush-slice``
+     - ``scripts/scan_flush.tcl``, ``scan_flush.sv``
+     - Icarus
+     - every chain returns its pattern after the described number of flops,
+       with the described polarity
+   * - ``reset-xcheck-bank``, ``reset-xcheck-slice``
+     - ``scripts/reset_xcheck.tcl``, ``reset_xcheck.sv``, ``reset_xcheck.vh``
+     - Icarus
+     - no control output and no gated clock is unknown after a 4-cycle reset,
+       in the RTL, the synthesized netlist and the layout netlist
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - OpenSTA
+     - no negative setup or hold slack in any mode at ss or ff
+   * - ``clock-slew``
+     - ``scripts/clock_slew.tcl``
+     - OpenSTA
+     - a clock tree is built and no pin of it is over the clock-path limit
+
+Every script ends with one line that starts with its name and says PASS or
+FAIL, and it exits non-zero on a miss. A check that cannot run also fails: a
+missing file, a compiler warning, a line of a chain description or sign-off
+configuration that it cannot read, or a tool that stops early. Output goes to
+``build/checks``, and each script uses at most two threads.
+
+Inputs
+------
+
+Until the levels are routed, make writes a netlist and a placement-estimated
+SPEF of each level from its ``3_place.odb`` into ``build/checks``, and the
+timing checks run with ideal clocks. The final netlists and extracted SPEF are
+named on the command line, for example::
+
+    make flat-timing clock-slew \
+        BANK_NETLIST=build/dir_bank/6_final.v SLICE_NETLIST=build/dir_slice/6_final.v \
+        BANK_SPEF=build/dir_bank/6_final.spef SLICE_SPEF=build/dir_slice/6_final.spef \
+        CHECKS_CLOCKS=propagated CHECKS_PARASITICS=extracted
+
+These targets never run the flow. Flow outputs are named by absolute path, so
+make only compares their dates, and a missing one stops the target.
+
+The gate-level simulations read the kit's cell models where they lie and write
+a copy into ``build/checks`` with three changes. The RVT models are repeated
+for the LVT and SLVT names. Flop outputs get 10 ps of delay, because with zero
+delays a flop on a short branch of the clock tree would change before a flop
+on a longer branch has sampled it. The asynchronous flop is left out, since no
+flop of the design may use it. The macro models are the bench's, with the
+stuck-cell injection cut out, because Icarus has no string ``getc``. Without
+``+sram_fault`` the models behave the same.
+
+Scan flush
+----------
+
+The netlist shifts at the 10 ns shift clock with ``scan_en`` high and every
+functional input held at 0. Each chain gets its own pattern: the marker 1110,
+six bits of its chain number, a 0, and then 0011 eight times. ``scan_in``
+changes on the falling edge, as from the test controller, and ``scan_out`` is
+sampled there. We search the samples for the whole pattern, in either
+polarity, and compare the cycle and polarity in which it appears with the chain
+description that the stitch writes for that level (``scan_chains.txt``). The
+chain number tells two swapped chains apart, the marker fixes the length to
+the flop, and the 0011 part takes every flop through both values and both
+transitions.
+
+The number of chains of a level is the width of its ``scan_in`` port in the
+netlist. At the top, the low bits run through the banks (bank b carries bits
+7b to 7b+6) and take their length and polarity from the bank's description,
+and the upper eight come from the top's own. A chain that is one flop short
+shows up like this::
+
+    chain  described          simulated          result
+        3  343 inverted       342 true           FAIL
+    scan flush dir_bank: FAIL, 1 of 7 chains wrong: chain 3 expected 343 inverted, got 342 true
+
+The flush does not check capture, the order of the flops inside a chain, or the
+timing of ``scan_en``. A bank chain that the top passes through an inverter
+would show as a polarity fault.
+
+Reset X check
+-------------
+
+The simulation starts with every register, every clock-gate latch and every
+macro word unknown. We keep the kit's clock-gate model for this, since its
+latch has no initial value. ``rst_n`` is unknown for 3 cycles, low for the
+minimum of 4 cycles (interface specification, Reset) and then high.
+``scan_en`` is 0, and request data and ``scan_in`` are unknown throughout,
+except for the requests below.
+
+At the top, ``req_valid`` and ``rsp_credit`` stay unknown until the third
+rising edge after ``rst_n`` rises, because the slice ignores them while the
+spine is still in reset. One cycle more lets an unknown ``req_valid`` into the
+request buffer. The spine then runs its own reset sweep, and from the cycle
+after the first request credit we send a read of ``ID`` and one read to each
+bank, one a cycle. At the bank
+level, the bank's pins are unknown until its ``rst_n`` rises. The testbench
+then drives the BIST pins as the spine does in the sweep (``bist_sel`` for 4
+cycles, then 256 writes of zeros) and sends one read. Both runs end 40 cycles
+after the last request.
+
+From the first falling edge after ``rst_n`` rises, these outputs are sampled
+on every falling edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs that must be known
+   * - ``dir_slice``
+     - ``req_credit``, ``rsp_valid``, and ``rsp_flit`` while ``rsp_valid``
+       is 1
+   * - ``dir_bank``
+     - ``rsp_valid``, ``req_credit``, ``parity_error``, ``bist_fail``, and
+       ``rsp_flit`` while ``rsp_valid`` is 1
+
+``scan_out`` is left out, because outside shift it shows the last flop of
+each chain, often a data register without reset, and the interface leaves it
+undefined there. Its unknown bits are printed at the end and not counted.
+
+Each unknown signal is printed with the first cycle in which it is unknown,
+and at the end with the number of such cycles.
+
+Clock gates need a check of their own. Icarus takes a change from 0 to unknown
+as a rising edge, so a behavioural register behind a gate whose latch is still
+unknown can load its reset value while the real register never sees an edge.
+A valid bit behind a gate that reset does not open would then look reset in
+the RTL. The copy of the cell models for this check therefore reports the
+latch of every clock gate at each rising edge. A gate must be open at every
+edge on which its own stage is in reset, which is the rule of the interface
+specification (Reset), and known at every edge after that. Gates inside a bank
+count their reset from the bank's register stage and all others from the
+spine's. With rst_n first sampled low at edge r, the first reset edge is r+3
+for the spine and r+4 for a bank in the slice, and r+1 in a bank simulated
+alone.
+
+A failed assertion in the RTL fails the check, and so does a request without a
+response, since ``rsp_flit`` would then go unchecked.
+
+Removing the reset from the valid bit of one in-flight entry in the bank's
+netlist gives::
+
+    X req_credit in 300 cycles, cycle 12 to 311
+    X rsp_valid in 300 cycles, cycle 12 to 311
+    X parity_error in 300 cycles, cycle 12 to 311
+    reset xcheck dir_bank netlist_valid_no_reset: FAIL, 900 unknown output samples after reset ...
+
+Moving the valid bits of the in-flight entries behind their payload gate, and
+dropping ``~rst_n`` from that gate's enable, passes the output checks in the
+RTL but not the gate check::
+
+    X reset_xcheck.level.dut.u_ift.entry[0].u_payload_gate.u_icg is not open at rising edge 5, in reset
+    reset xcheck dir_bank rtl_gated_valid: FAIL, 12 clock gates not open in reset or unknown after it ...
+
+The check covers one reset from power-up. Resets in mid-traffic, longer
+resets and BIST are left to the slice testbench.
+
+Flat timing
+-----------
+
+Each session of ``sta`` reads the Liberty of one corner for all three
+threshold flavours and the fakeram views, the bank netlist and the top
+netlist, and links ``dir_slice``. It reads the top's SPEF, and the bank's SPEF
+once for each of ``u_bank0`` to ``u_bank3`` with ``-path``. Then it sources the
+SDC files of one mode as ``signoff/dir_slice.toml`` lists them. There is one
+session for every mode at ss and at ff, and each reports setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - setup WNS, setup TNS
+     - worst and total negative setup slack (ps)
+   * - hold WNS, hold TNS
+     - worst and total negative hold slack (ps)
+   * - unconstrained
+     - endpoints without a constraint, shown but not judged, because the
+       shift mode leaves the functional ports free
+
+Below the table, each session names the endpoints of its worst setup and hold
+paths. Negative slack fails the check. So does a warning while the SDC is
+read, which mostly means a name that matches nothing in the flat view, and a
+driver that the SPEF files leave without parasitics (the dummy loads of a
+clock tree aside), since a stale or misplaced SPEF only makes paths faster.
+The result line and the table header say which parasitics were read. Note that the fakeram
+views are typical-only, so every path through a macro is an estimate. With
+placement parasitics and ideal clocks, hold figures say little.
+
+Clock slew
+----------
+
+This check times each level in the same way as the flat timing, the bank alone
+with its own modes and the slice flat with the top's. While the SDC is read,
+``set_max_transition`` is wrapped so that every ``-clock_path`` limit can be
+read back. We then take the slew at every cell pin that OpenSTA counts to the
+clock network, at ss and at ff: tree buffers and inverters, clock gates,
+muxes, and the clock pins of registers and macros. The check fails where a pin
+is over the tightest limit, and it fails when no buffer or inverter drives a
+clock net, which is the case on a placed database. When no SDC sets a
+clock-path limit, the check passes and says so, with the worst slew in the
+table.
+
+``tests/cases/clock_slew_tight.sdc`` sets a 60 ps limit. Added to each bank
+mode on a bank with a quick tree built in ``build/checks``, it gives::
+
+    dir_bank  func   ss           60    122.9    3468     138  clkbuf_6_26_0_u_update.stage_clk/A
+    clock slew: FAIL, 6 sessions over the limit: ...
