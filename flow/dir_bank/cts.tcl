@@ -1,0 +1,82 @@
+# dir_bank clock tree, then setup and hold repair against the built tree
+source $::env(FLOW_ROOT)/flow/common/openroad.tcl
+source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/dir_bank/setup.tcl
+
+open_stage $build_dir/3_place.odb $::env(FLOW_SDC)
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# SRAM clock pins
+# The tree builder would give the three macros a tree of their own, balanced
+# apart from the registers. They leave the clock net for the build and hang
+# on the register tree afterwards.
+set sram_pins [detach_clock_pins $macro_masters clk]
+
+# Input port buffers
+buffer_bare_inputs BUFx6f_ASAP7_75t_R clk
+
+# Clock tree
+# The target is at most 300 ps of mean insertion at SS. Most registers sit
+# behind one of 17 clock gates, and the free-running registers are delayed to
+# meet them, which sets about 260 ps. The top balances its spine registers to
+# the partition pin arrival plus this figure, so a deeper tree would cost the
+# top the same delay again. All clock buffers are LVT, so that the tree's
+# delay moves the same way across corners.
+set insertion_target_ps 300
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -balance_levels -repair_clock_nets -apply_ndr root_only
+
+set_propagated_clock [all_clocks]
+hang_clock_pins $sram_pins clk clk BUFx4_ASAP7_75t_L ss
+global_connect
+detailed_placement
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing 4_cts_before_repair
+
+# Setup repair
+# scan_en is held low while setup is repaired. The flow times the scan enable
+# tree at 1.0 GHz only to get the shift paths their hold repair, and its setup
+# there is no sign-off check (shift runs at 10 ns).
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -max_utilization $max_repair_utilization
+unset_case_analysis [get_ports scan_en]
+
+# Hold repair at both corners
+# The margin covers the 4 to 6 ps by which hold inside a block reads worse in
+# flat timing of the slice. The 512 SRAM data inputs need about 50 ps of hold
+# each, so the HB delay cells, which the kit's list bars, are freed here to
+# keep the buffer count down.
+set hold_margin_ps 8
+set_dont_use [get_lib_cells $slvt_cells]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 \
+    -max_utilization $max_repair_utilization
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells $slvt_cells]
+global_connect
+detailed_placement
+check_placement -verbose
+check_supply_connections
+estimate_parasitics -placement
+
+# Reports
+set sram_clock_pins {}
+foreach pair $sram_pins {
+    lassign $pair iterm net
+    lappend sram_clock_pins "[[$iterm getInst] getName]/clk"
+}
+set tree [report_clock_tree $report_dir/4_cts_clock.txt clk $sram_clock_pins]
+report_stage_timing 4_cts
+lassign [dict get $tree ss] earliest mean latest
+puts [format "insertion at ss: mean %.1f ps, spread %.1f ps" $mean [expr {$latest - $earliest}]]
+if {$mean > $insertion_target_ps} {
+    error [format "mean insertion %.1f ps at ss is over the %d ps target" $mean $insertion_target_ps]
+}
+save_stage 4_cts

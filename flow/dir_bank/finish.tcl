@@ -1,0 +1,64 @@
+# dir_bank final database, netlist, parasitics and views for the top level
+source $::env(FLOW_ROOT)/flow/common/openroad.tcl
+source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/dir_bank/setup.tcl
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+set spef_pattern $views_dir/${design}_CORNER.spef
+set view [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : "final"}]
+
+# Abstract of the routed bank
+if {$view eq "lef"} {
+    read_db $build_dir/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    exit
+}
+
+# Timing model of one corner
+# One corner a session, because with several loaded the fast view takes the
+# slow clock-to-output. The view constraints have no driving cell, which
+# write_timing_model would otherwise add to every arc.
+if {$view eq "lib"} {
+    set corner $::env(FLOW_CORNER)
+    set names [dict create ss slow ff fast tt typical]
+    dict set kit_corner_tag tt TT
+    read_timing {} [list $corner]
+    read_db $build_dir/6_final.odb
+    set_parasitic_rc
+    read_spef [string map [list CORNER $corner] $spef_pattern]
+    set ::clock_tree_built 1
+    read_constraints $flow_root/constraints/$design/view.sdc
+    set_propagated_clock [all_clocks]
+    set name [dict get $names $corner]
+    write_timing_model -library_name ${design}_$name -cell_name $design $views_dir/${design}_$name.lib
+    report_clock_tree $report_dir/6_final_clock_$corner.txt clk
+    exit
+}
+
+open_built_stage $build_dir/5_route.odb $::env(FLOW_SDC)
+
+# Rows
+# Fill went in before detailed routing. Any gap left now would be filled
+# after the wires, where a decap can break spacing, so it is an error.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$added > 0} {
+    error "$added row gaps were still open after routing"
+}
+check_placement -verbose
+check_supply_connections
+
+# Database, netlist and DEF for streaming
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
+
+# Parasitics and timing
+extract_corners $spef_pattern {ss ff tt}
+read_corner_spefs $spef_pattern {ss ff}
+report_stage_timing 6_final
+report_clock_tree $report_dir/6_final_clock.txt clk \
+    {u_sram_p0.u_macro/clk u_sram_p1.u_macro/clk u_sram_s.u_macro/clk}
+write_sdc -no_timestamp $views_dir/$design.sdc

@@ -1,0 +1,37 @@
+# dir_slice final database, netlist and parasitics
+source $::env(FLOW_ROOT)/flow/common/openroad.tcl
+source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/dir_slice/setup.tcl
+set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+set spef_pattern $views_dir/${design}_CORNER.spef
+
+open_built_stage $build_dir/5_route.odb $::env(FLOW_SDC) $model_libs
+
+# Rows
+# Fill went in before detailed routing. Any gap left now would be filled
+# after the wires, where a decap can break spacing, so it is an error.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$added > 0} {
+    error "$added row gaps were still open after routing"
+}
+check_placement -verbose
+check_supply_connections
+
+# Database, netlist and DEF for streaming
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
+
+# Parasitics and timing
+# The banks are timed by their views, so only the spine's own wires are extracted.
+extract_corners $spef_pattern {ss ff tt}
+read_corner_spefs $spef_pattern {ss ff}
+report_stage_timing 6_final
+report_clock_tree $report_dir/6_final_clock.txt clk \
+    {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}
+write_sdc -no_timestamp $views_dir/$design.sdc

@@ -1,0 +1,59 @@
+# dir_slice global route, repair on routed parasitics, fill and detailed route
+source $::env(FLOW_ROOT)/flow/common/openroad.tcl
+source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/dir_slice/setup.tcl
+set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
+
+open_built_stage $build_dir/4_cts.odb $::env(FLOW_SDC) $model_libs
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
+# Global route
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_global_route
+
+# Repair on global route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_repair_design_congestion.rpt
+
+# Detailed routing took 2 ps of setup back from global route parasitics, so
+# setup is repaired here with a margin.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 15 -max_utilization $max_repair_utilization
+unset_case_analysis [get_ports scan_en]
+set_dont_use [get_lib_cells $slvt_cells]
+repair_timing -hold -hold_margin 8 -max_utilization $max_repair_utilization
+unset_dont_use [get_lib_cells $slvt_cells]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_repair_timing_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_global_route_repaired
+
+# Fill
+# Fill and decap go in ahead of detailed routing, so that the router sees the
+# decaps' M1 and keeps its spacing to them. Each gap takes the Vt of its
+# neighbours, so every flavour is offered.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+fill_rows
+
+# Detailed route
+detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route violations: $violations"
+if {$violations > 0} {
+    save_stage 5_route_failed
+    error "$violations routing violations left, see $report_dir/5_route_drc.rpt"
+}
+check_supply_connections
+save_stage 5_route

@@ -1,0 +1,37 @@
+# dir_slice block settings
+
+set design dir_slice
+set bank_build $::env(FLOW_BANK_BUILD)
+set bank_lef $bank_build/dir_bank.lef
+set model_libs [dict create ss $bank_build/dir_bank_ss.lib ff $bank_build/dir_bank_ff.lib]
+
+# Floorplan
+# Banks 0 and 2 stand north of the spine, 1 and 3 south of it, 0 and 1 in the west pair.
+set bank_places [dict create \
+    u_bank0 {west north R0} \
+    u_bank1 {west south MX} \
+    u_bank2 {east north R0} \
+    u_bank3 {east south MX}]
+set spine_channel 12.0
+set pair_channel 12.0
+set die_margin 4.0
+set core_margin 1.08
+set bank_halo 1.0
+
+# Pins
+set side_pin_layer M4
+set side_pin_pitch 0.144
+set south_pin_layer M5
+set south_pin_pitch 0.144
+set pin_depth 0.384
+
+# Routing and supply
+set min_route_layer M2
+set max_route_layer M7
+set supply_pin_layer M7
+set tap_distance 25
+
+# Placement
+set place_density 0.50
+# The banks count as used area, so the top is at 88% before any repair.
+set max_repair_utilization 95
