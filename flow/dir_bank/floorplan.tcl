@@ -176,6 +176,18 @@ foreach port [get_ports *] {
     }
 }
 
+# Keep-outs
+# A hard blockage of the halo width around every macro keeps cells off its
+# edges through legalization. Taps stay out of the same halo.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    create_blockage -region [list \
+        [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+        [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+}
+
 # Scan flops
 source $flow_root/flow/scan/swap.tcl
 

@@ -13,9 +13,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # The legalizer treats partial blockages as hard ones and would push cells and
 # taps out of the hold buffer strips, so the strips are released once global
-# placement has thinned them.
+# placement has thinned them. The macros' hard keep-outs stay.
 foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
+    if {[$blockage getMaxDensity] > 0.0} {
+        odb::dbBlockage_destroy $blockage
+    }
 }
 
 # Scan chains
