@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of a level that reached the stage named. Slack is at SS
+for setup and at FF for hold, in ``func`` unless noted; hold before the clock
+tree is with ideal clocks and before hold repair. A record follows each run
+that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - bank
+     - synthesis, 8 entries
+     -
+     -
+     -
+     -
+     -
+     - 1,244
+     - ``01_first_synthesis.rst``
+   * - 2
+     - bank
+     - placement, ABC at 1000 ps
+     - -140.2
+     - -61,900
+     - -9.6
+     -
+     -
+     - 1,232 at synthesis
+     - ``02_bank_placement.rst``
+   * - 3
+     - bank
+     - placement, ABC at 600 ps
+     - -13.6
+     - -51.4
+     - -9.7
+     - 0
+     -
+     - 1,450 at synthesis
+     - ``02_bank_placement.rst``
+   * - 4
+     - slice
+     - global placement, scan_en timed at 1 GHz
+     - -1598 (flow SDC)
+     -
+     -
+     -
+     -
+     - 1,125 at synthesis
+     - ``03_slice_placement.rst``
+   * - 5
+     - bank
+     - placement, 7 chains, keep-outs
+     - +6.0
+     - 0
+     - -9.8
+     - 0
+     -
+     - 1,450 at synthesis
+     - ``02_bank_placement.rst``
+   * - 6
+     - slice
+     - placement, bank views from placement
+     - +86.8
+     - 0
+     - -9.4
+     - 0
+     -
+     - 1,125 at synthesis
+     - ``03_slice_placement.rst``
+
+The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
+and 6.
