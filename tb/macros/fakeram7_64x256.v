@@ -10,7 +10,7 @@ module fakeram7_64x256 (
 
     reg [255:0] mem [0:63];
 
-    // Stuck cell, armed by +sram_fault=NAME:ROW:BIT:VALUE[,...] when NAME is part of this instance's path.
+    // Stuck cell, armed by +sram_fault=NAME:ROW:BIT:VALUE[,...] when the parts of NAME appear in this instance's path.
     // Separators and escapes of a flattened netlist are folded to dots, so that a name such as u_bank0.u_sram_p1
     // also matches there.
     reg         fault_on = 1'b0;
@@ -54,7 +54,7 @@ module fakeram7_64x256 (
                         else if (field < 4)
                             fields[field] = {fields[field], string'(item.getc(c))};
                     end
-                    mine = has_part(path, {".", fields[0], "."});
+                    mine = has_parts(path, fields[0]);
                     if (field != 3 || fields[3].atoi() > 1)
                         $error("sram_fault entry '%s' is not NAME:ROW:BIT:VALUE", item);
                     else if (mine && (fields[1].atoi() > 63 || fields[2].atoi() > 255))
@@ -71,11 +71,29 @@ module fakeram7_64x256 (
         end
     end
 
-    function automatic bit has_part(input string text, input string part);
-        for (int i = 0; i + part.len() <= text.len(); i++)
-            if (text.substr(i, i + part.len() - 1) == part)
-                return 1'b1;
-        return 1'b0;
+    // Each dot-separated part of the name must appear in the path, in order.
+    // A flattened netlist renames the macro instance (u_sram_p0 can become
+    // u_u_sram_p0.u_macro), so a part may sit inside a longer path name.
+    function automatic bit has_parts(input string text, input string name);
+        string part;
+        int from;
+        int found;
+        part = "";
+        from = 0;
+        for (int i = 0; i <= name.len(); i++) begin
+            if (i == name.len() || name.getc(i) == ".") begin
+                found = -1;
+                for (int j = from; j + part.len() <= text.len() && found < 0; j++)
+                    if (text.substr(j, j + part.len() - 1) == part)
+                        found = j;
+                if (found < 0)
+                    return 1'b0;
+                from = found + part.len();
+                part = "";
+            end else
+                part = {part, string'(name.getc(i))};
+        end
+        return 1'b1;
     endfunction
 
     // A write stores the word as given and leaves the output unchanged.
