@@ -4,7 +4,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci ci-function model signoff clean
+.PHONY: all ci model signoff clean
 
 all: bank-place slice-place
 
@@ -14,10 +14,9 @@ include $(sort $(wildcard mk/*.mk))
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
 
-# Function checks of both levels on the RTL
-ci-function:
-	signoff run signoff/dir_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
-	signoff run signoff/dir_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank
+# Both levels from a clean checkout to GDS, the sign-off command and own checks
+signoff:
+	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -18,3 +18,14 @@ check-targets-slice: build/dir_slice/3_gp.odb build/dir_bank/3_place.odb
 	FLOW_BANK_BUILD=build/dir_bank CHECK_LEVEL=dir_slice CHECK_DB=build/dir_slice/3_gp.odb \
 	CHECK_SETTINGS=flow/dir_slice/setup.tcl CHECK_BANK_DB=build/dir_bank/3_place.odb \
 	$(CHECK_OPENROAD) scripts/check_targets.tcl
+
+.PHONY: check-targets-bank-final check-targets-slice-final
+
+check-targets-bank-final: build/dir_bank/6_final.odb
+	CHECK_LEVEL=dir_bank CHECK_DB=$< CHECK_SETTINGS=flow/dir_bank/setup.tcl \
+	$(CHECK_OPENROAD) scripts/check_targets.tcl
+
+check-targets-slice-final: build/dir_slice/6_final.odb build/dir_bank/6_final.odb
+	FLOW_BANK_BUILD=build/dir_bank CHECK_LEVEL=dir_slice CHECK_DB=build/dir_slice/6_final.odb \
+	CHECK_SETTINGS=flow/dir_slice/setup.tcl CHECK_BANK_DB=build/dir_bank/6_final.odb \
+	$(CHECK_OPENROAD) scripts/check_targets.tcl
