@@ -6,7 +6,7 @@ export NUM_THREADS
 
 .PHONY: all ci model signoff clean
 
-all: bank-place slice-place
+all: handoff
 
 include $(sort $(wildcard mk/*.mk))
 
