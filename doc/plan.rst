@@ -253,3 +253,106 @@ Background data for bit i of row a is 0 (solid), i[0] XOR a[0]
 A BIST operation registered at the bank pins at edge t reaches the macro at
 edge t+1; for a read, the read-data register loads at t+2 and the fail flag
 at t+3. The sweeps are BIST writes of the solid background, not inverted.
+
+Floorplan
+---------
+
+Utilization is counted as standard cells, taps and macros over the core, with
+the scan netlist at the floorplan. The bank's synthesized cells take 1,450 um2
+and its three macros 4,364 um2 (two of 16.72 x 84.0 um and one of
+33.25 x 46.8 um). At 53% that asks for a core of about 11,400 um2, and the
+flow derives the core from the synthesized area each time. The bank comes out
+at 120.5 x 98.8 um (core 118.4 x 96.7 um) with 52.8% at the floorplan.
+
+The bank is drawn as a north bank, with its spine edge on the south side. The
+macros stand along the north edge, where they are furthest from the pins:
+P0 (mirrored, pins east) at the west end, a logic column, P1 (pins west), a
+second logic column, and S (pins west) at the east end. The two private
+macros face each other across the first column, so the private rows' 256 read
+and write bits meet in one place, and S faces the second. Each pin edge keeps
+a 5 um strip at 30% density during global placement, which leaves room for
+the hold buffers that the macro inputs need. Every macro has a hard keep-out
+of 1 um. The request entry, the in-flight table and the response logic sit in
+the strip between P0, P1 and the spine edge. P0 and P1 stop 14 um above the
+core's south edge and S 51 um above it, so the strip is widest under S.
+
+Bank pins are on M5 and only on the spine edge: requests at its west end,
+responses at its east end, and clock, reset, BIST and scan in between, so that
+the request and response wires of a far-pair bank are each about half the
+die width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bank
+     - Slice
+   * - Die
+     - 120.528 x 98.820 um
+     - 261.360 x 218.160 um (ratio 1.198)
+   * - Routing layers
+     - M1 to M6, supply pins on M6
+     - M1 to M7, supply straps on M7
+   * - Macros or partitions
+     - P0 MY, P1 R0, S R0
+     - banks 0 and 2 R0 north, banks 1 and 3 MX south
+   * - Channels
+     -
+     - spine 11.964 um, between the pairs 12.000 um
+   * - Tap spacing
+     - 25 um (limit 30 um)
+     - 25 um
+
+The slice is two pairs of banks around a horizontal spine channel, with a
+vertical channel between the west pair (banks 0 and 1) and the east pair
+(banks 2 and 3). Both channels are set to the 12 um limit exactly and the die
+rounding goes into the 4 um margins. The top logic lives in the channels:
+the request buffer and steering near the west edge and the crossing, the lane
+FIFOs and the arbiter toward the east edge, the configuration registers and
+BIST controller at the crossing. Requests enter on the west edge, responses
+leave on the east edge, and clock, reset and the scan ports sit on the south
+edge, at the foot of the vertical channel.
+
+Clock, reset and power
+----------------------
+
+The clock enters at the middle of the south edge and runs up the vertical
+channel to the crossing of the channels, where it feeds the four bank clock
+pins and the spine's own tree. Each bank builds its own tree to an insertion
+target of 300 ps at SS (the routed bank measures about 265 ps with a spread
+of 45 ps). The SRAM clock pins hang on the register tree, each through its
+own buffer placed beside the pin and fed from the tree net whose arrival
+comes nearest the registers' mean, so the macros are clocked with the flops
+that talk to them. The top's tree is balanced to the banks: a bank register
+sees the bank pin's arrival plus the bank's insertion, and the spine
+registers land within about 10 ps of that at both corners.
+
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on cells and
+nets and 10% on the macros, whose Liberty views are typical only. Timing that
+rests on those views is an estimate.
+
+The supply grid of the bank follows the cell rails on M1 and M2 and has
+straps on M5 and M6 at a 5.4 um pitch, with the M6 straps as the supply pins.
+The macros join it on M4 to M5. The top adds M7 straps over the whole die at a
+10.8 um pitch, joined to M6 with a cut pitch that keeps the V6 spacing, and
+the banks join the M7 straps through their M6 pins. The 3% IR drop limit is
+shared as 1.5% in each bank and 1.5% at the top, with each 256x128 macro at
+3.0 mW and each 64x256 macro at 2.5 mW.
+
+Test
+----
+
+Every flop is swapped for its SDFH scan twin after the floorplan and
+stitched by location after global placement. Each bank has seven chains of
+343 flops and the spine eight of 326 or 327, so the 36 chains are within 5% of
+each other and under the 400-flop limit. Each chain is a serpentine over one
+region of its level, starting and ending on the pin side. SDFH has only a QN
+output, so a chain inverts once per flop, and the chain description that the
+stitch writes gives each chain's parity for the scan flush test. During
+shift ``scan_en`` holds every macro's chip enable off in the collars, and it
+drives the test enable of every clock gate.
+
+The timing modes are ``func`` (``scan_en`` held at 0), ``mbist`` (also the
+banks' registered collar select held at BIST) and ``shift`` (10 ns clock,
+``scan_en`` launched on the falling edge and timed into every scan flop, clock
+gate and chip-enable gate).
