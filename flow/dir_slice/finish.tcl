@@ -22,6 +22,19 @@ if {$added > 0} {
 check_placement -verbose
 check_supply_connections
 
+# Net names
+# The scan enable tree gives a buffer and its output net one name, which a
+# Verilog netlist cannot hold, so such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "$renamed nets renamed apart from instances"
+
 # Database, netlist and DEF for streaming
 save_stage 6_final
 write_def $build_dir/6_final.def
