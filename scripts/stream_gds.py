@@ -30,7 +30,8 @@ options = technology.load_layout_options
 missing_lefs = [path for path in words(lefs) if not os.path.isfile(path)]
 if missing_lefs:
     fail(f"LEF files not found: {' '.join(missing_lefs)}")
-options.lefdef_config.lef_files = words(lefs)
+# KLayout takes a relative LEF path from the DEF's folder, so all are made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in words(lefs)]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -5,7 +5,10 @@ source $flow_root/flow/dir_slice/setup.tcl
 set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
 
 open_built_stage $build_dir/4_cts.odb $::env(FLOW_SDC) $model_libs
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+# The spine's clock nets run in 12 um channels beside the banks' obstructions.
+# Held to M4 and above there, a leaf net of 30 registers came out of global
+# route at 328 ps and hold at -240 ps, so the clock takes every signal layer.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
 # Global route
