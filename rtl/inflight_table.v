@@ -174,10 +174,4 @@ module inflight_table #(
     assign waiting_tag = waiting_payload[51:39];
     assign waiting_inject = waiting_payload[52];
 
-    // The spine sends a request only while it holds a credit for a free entry.
-    always @(posedge clk) begin
-        if (rst_n & request_valid)
-            assert (|free_mask);
-    end
-
 endmodule

@@ -34,6 +34,13 @@ sdc = ["constraints/dir_slice/clock.sdc", "constraints/dir_slice/derate.sdc", "c
 name = "shift"
 sdc = ["constraints/dir_slice/clock_shift.sdc", "constraints/dir_slice/derate.sdc", "constraints/dir_slice/drive.sdc", "constraints/dir_slice/ports.sdc", "constraints/dir_slice/shift.sdc"]
 
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage_first"]
+reason = "rst_n is asynchronous at the port and enters only the two-flop synchronizer, whose output feeds the spine reset register"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
