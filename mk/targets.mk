@@ -22,7 +22,7 @@ check-targets-slice: build/dir_slice/3_gp.odb build/dir_bank/3_place.odb
 .PHONY: check-targets-bank-final check-targets-slice-final
 
 check-targets-bank-final: build/dir_bank/6_final.odb
-	CHECK_LEVEL=dir_bank CHECK_DB=$< CHECK_SETTINGS=flow/dir_bank/setup.tcl \
+	CHECK_STAGE=final CHECK_LEVEL=dir_bank CHECK_DB=$< CHECK_SETTINGS=flow/dir_bank/setup.tcl \
 	$(CHECK_OPENROAD) scripts/check_targets.tcl
 
 check-targets-slice-final: build/dir_slice/6_final.odb build/dir_bank/6_final.odb

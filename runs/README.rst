@@ -79,6 +79,36 @@ that decided something.
      -
      - 1,125 at synthesis
      - ``03_slice_placement.rst``
+   * - 7
+     - bank
+     - routed, eight threads, sign-off
+     - +18.0
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 1,844
+     - ``07_first_signoff.rst``
+   * - 8
+     - slice
+     - routed, clock on M2 to M7, six threads
+     - +16.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     -
+     - ``06_slice_clock_and_route.rst``
+   * - 9
+     - slice
+     - routed, eight threads, keep-outs, sign-off
+     - -174.9
+     - -4,345
+     - +2.6
+     - 0
+     - 0
+     - 1,749
+     - ``07_first_signoff.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6.

@@ -79,7 +79,9 @@ if {[llength $cells] == 0} {
 # Each partition starts at 53% of its core, counting standard cells, taps and
 # macros (implementation plan, Floorplan). Timing repair adds buffers later, so
 # the bound holds for the floorplan and global placement databases.
-if {$level eq "dir_bank"} {
+if {$level eq "dir_bank" && [info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+    puts "NOTE utilization    not judged on the final database, where fill and repair cells count; CI holds it at global placement"
+} elseif {$level eq "dir_bank"} {
     set used 0.0
     foreach inst [concat $cells $macros] {
         set master [$inst getMaster]

@@ -45,8 +45,9 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
             }
         }
     }
+    # A SPEF path may hold CORNER, which each session replaces by its corner.
     foreach key $required {
-        if {![file isfile [dict get $options $key]]} {
+        if {![file isfile [string map {CORNER ss} [dict get $options $key]]]} {
             fail "[string range $key 1 end] [dict get $options $key] not found"
         }
     }
@@ -110,9 +111,9 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
                 set env(SLEW_CORNER) $corner
                 set env(SLEW_SDC) $files
                 set env(SLEW_BANK_NETLIST) [dict get $options -bank_netlist]
-                set env(SLEW_BANK_SPEF) [dict get $options -bank_spef]
+                set env(SLEW_BANK_SPEF) [string map [list CORNER $corner] [dict get $options -bank_spef]]
                 set env(SLEW_TOP_NETLIST) [dict get $options -top_netlist]
-                set env(SLEW_TOP_SPEF) [dict get $options -top_spef]
+                set env(SLEW_TOP_SPEF) [string map [list CORNER $corner] [dict get $options -top_spef]]
                 set env(SLEW_BANKS) $bank_instances
                 set status [catch {exec timeout 1800 sta -no_init -no_splash -threads 2 -exit [info script] > $log 2>@1}]
                 set channel [open $log]
