@@ -84,9 +84,11 @@ Open:
   enable (loads every cycle, invisible at the slice ports), a private macro's
   chip enable stuck at 1 and the collar's read-data load enable (both only
   cause extra reads of the same word).
-- The clock slew script did not run in run 9 (it did not replace CORNER in
-  the SPEF path); it was fixed afterwards and has not been run on a final
-  layout since.
+- The clock slew script first failed in run 9 on the CORNER in its SPEF path.
+  Fixed and run again on the same layouts, it passes only because no SDC sets
+  a clock-path slew limit; the highest slew it read was 264.9 ps at the input
+  of a top leaf buffer (`clkbuf_leaf_0_clk_regs/A`, FF, shift). Sign-off's
+  own 60 ps bar at the clock pins is what binds.
 
 ## Tools
 
