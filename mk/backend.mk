@@ -1,8 +1,9 @@
 # Physical flow: clock tree to GDS and hand-off views for dir_bank and dir_slice
 # This file is read before mk/flow.mk, so paths in rule lines are spelled out
 # here. Recipes use flow.mk's OPENROAD, content_stamp and logged. The thread
-# count stays out of these stamps, so that a change of it alone does not
-# rebuild a routed database.
+# count is part of every stamp: the placer, the tree builder and the router
+# give the same result again only at the same count, so a database built at
+# another count is rebuilt.
 
 BACKEND_BANK := build/dir_bank
 BACKEND_SLICE := build/dir_slice
@@ -56,7 +57,7 @@ bank-views: $(SLICE_BANK_VIEWS)
 
 $(BACKEND_BANK)/4_cts.stamp: $(BACKEND_BANK)/3_place.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/cts.tcl \
-	  $(BANK_SDC_FILES),)
+	  $(BANK_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_BANK)/4_cts.odb: $(BACKEND_BANK)/4_cts.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_BANK) FLOW_SDC=$(BANK_SDC) \
@@ -67,7 +68,7 @@ $(BACKEND_BANK)/reports/4_cts_modes.txt: $(BACKEND_BANK)/4_cts.odb flow/common/s
 
 $(BACKEND_BANK)/5_route.stamp: $(BACKEND_BANK)/4_cts.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/route.tcl \
-	  $(BANK_SDC_FILES),)
+	  $(BANK_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_BANK)/5_route.odb: $(BACKEND_BANK)/5_route.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_BANK) FLOW_SDC=$(BANK_SDC) \
@@ -75,7 +76,7 @@ $(BACKEND_BANK)/5_route.odb: $(BACKEND_BANK)/5_route.stamp
 
 $(BACKEND_BANK)/6_final.stamp: $(BACKEND_BANK)/5_route.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/finish.tcl \
-	  $(BANK_SDC_FILES),)
+	  $(BANK_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_BANK)/6_final.odb: $(BACKEND_BANK)/6_final.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_BANK) FLOW_SDC=$(BANK_SDC) \
@@ -108,7 +109,7 @@ slice-final: $(BACKEND_SLICE)/6_final.gds $(BACKEND_SLICE)/reports/6_final_modes
 
 $(BACKEND_SLICE)/4_cts.stamp: $(BACKEND_SLICE)/3_place.odb $(SLICE_BANK_VIEWS) FORCE
 	$(call content_stamp,$@,$< $(SLICE_BANK_VIEWS) $(BACKEND_COMMON) flow/dir_slice/setup.tcl \
-	  flow/dir_slice/cts.tcl $(SLICE_SDC_FILES),)
+	  flow/dir_slice/cts.tcl $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/4_cts.odb: $(BACKEND_SLICE)/4_cts.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
@@ -119,7 +120,7 @@ $(BACKEND_SLICE)/reports/4_cts_modes.txt: $(BACKEND_SLICE)/4_cts.odb flow/common
 
 $(BACKEND_SLICE)/5_route.stamp: $(BACKEND_SLICE)/4_cts.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/route.tcl \
-	  $(SLICE_SDC_FILES),)
+	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/5_route.odb: $(BACKEND_SLICE)/5_route.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
@@ -127,7 +128,7 @@ $(BACKEND_SLICE)/5_route.odb: $(BACKEND_SLICE)/5_route.stamp
 
 $(BACKEND_SLICE)/6_final.stamp: $(BACKEND_SLICE)/5_route.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl \
-	  $(SLICE_SDC_FILES),)
+	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/6_final.odb: $(BACKEND_SLICE)/6_final.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \

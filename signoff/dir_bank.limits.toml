@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 2.5 }
+
+# Partition outline at 53% utilization (120.528 x 98.820 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 11911

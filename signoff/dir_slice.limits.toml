@@ -68,3 +68,8 @@ max = 11
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# Slice outline: four partitions, 12 um channels, ratio 1.2 (261.360 x 218.160 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 57019

@@ -50,10 +50,10 @@ unset_case_analysis [get_ports scan_en]
 
 # Hold repair at both corners
 # The margin covers the 4 to 6 ps by which hold inside a block reads worse in
-# flat timing of the slice. The 512 SRAM data inputs need about 50 ps of hold
-# each, so the HB delay cells, which the kit's list bars, are freed here to
-# keep the buffer count down.
-set hold_margin_ps 8
+# flat timing of the slice, with room for what routing takes back. The 512
+# SRAM data inputs need about 50 ps of hold each, so the HB delay cells, which
+# the kit's list bars, are freed here to keep the buffer count down.
+set hold_margin_ps 15
 set_dont_use [get_lib_cells $slvt_cells]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 \
