@@ -566,6 +566,49 @@ one pulse a cycle. The first request may enter in the cycle after the first
 credit pulse. The configuration registers hold their reset values, and every
 line is untracked.
 
+Macro access
+------------
+
+A macro is enabled (chip enable asserted) only in a cycle in which it is read
+or written for one of the events in the table. In every other cycle its chip
+enable is low, including the cycles between the read and the write of one
+request. The power and IR drop figures assume this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Event
+     - P0 and P1 of bank b
+     - S of bank b
+   * - Reset sweep
+     - one write of zeros into each of the 256 rows
+     - one write of zeros into each of the 64 rows
+   * - Coherence request steered to bank b
+     - one read of row ``addr[13:6]``, then one write of the same row,
+       which is left out when the request is rejected for a parity error
+     - the same at row ``addr[11:6]``
+   * - BIST run
+     - five reads and five writes of every row for each of the four
+       backgrounds, then one write of zeros into every row
+     - the same over rows 0 to 63
+
+Configuration packets, unknown opcodes and requests rejected as busy never
+reach a bank, so they enable no macro. The last write of the reset sweep takes
+place in the cycle of the first request credit pulse.
+
+The reset stage of a bank is asserted four cycles after ``rst_n`` falls and
+released four cycles after it rises. A request that is still inside the slice
+when ``rst_n`` falls may read or write its rows up to the first cycle in which
+the stage is asserted. After that no macro is enabled until the reset sweep.
+
+Apart from reset, a register behind a clock gate loads only the data that it
+passes on. The read-data register of a macro loads only in the cycle after the
+macro is read, the response payload register of a bank only for a response
+that the bank sends, and the east output register only for a flit that leaves
+the slice. ``rsp_flit`` therefore keeps its value while ``rsp_valid`` is low,
+except that a reset clears it to zero.
+
 Scan
 ----
 

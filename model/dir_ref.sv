@@ -101,6 +101,16 @@ package dir_ref_pkg;
   // Macros with a stuck cell in this run, as BIST_FAIL bits; a reset does not repair them
   logic [11:0] bist_faults = 12'd0;
 
+  // Macro accesses expected since the last reset, macro 3b+m of bank b as in BIST_FAIL.
+  // Rows are summed, so that an access to a wrong row shows too.
+  localparam int MACROS = 12;
+  localparam int MARCH_PASSES = 20;
+
+  int expected_reads [MACROS];
+  int expected_writes [MACROS];
+  int expected_read_rows [MACROS];
+  int expected_write_rows [MACROS];
+
   // Requests that the stimulus must never send, with the reason
   int misuse_count = 0;
   string misuse_message = "";
@@ -119,6 +129,54 @@ package dir_ref_pkg;
   // BIST_STATUS once done: pass only when no macro has a stuck cell
   function automatic logic [31:0] bist_done_status();
     return bist_faults == 12'd0 ? 32'd6 : 32'd2;
+  endfunction
+
+  // Macro accesses
+  function automatic int macro_rows(input int macro);
+    return macro % 3 == 2 ? SHARED_SETS : PRIVATE_SETS;
+  endfunction
+
+  function automatic void expect_access(input int macro, input bit write, input int count, input int rows);
+    if (write) begin
+      expected_writes[macro] = expected_writes[macro] + count;
+      expected_write_rows[macro] = expected_write_rows[macro] + rows;
+    end else begin
+      expected_reads[macro] = expected_reads[macro] + count;
+      expected_read_rows[macro] = expected_read_rows[macro] + rows;
+    end
+  endfunction
+
+  // One write of zeros into every row of every macro
+  function automatic void expect_sweep();
+    int rows;
+    for (int m = 0; m < MACROS; m++) begin
+      rows = macro_rows(m);
+      expect_access(m, 1'b1, rows, rows * (rows - 1) / 2);
+    end
+  endfunction
+
+  // March C- reads and writes every row five times for each of the four backgrounds, and the sweep follows
+  function automatic void expect_bist();
+    int rows;
+    for (int m = 0; m < MACROS; m++) begin
+      rows = macro_rows(m);
+      expect_access(m, 1'b0, MARCH_PASSES * rows, MARCH_PASSES * rows * (rows - 1) / 2);
+      expect_access(m, 1'b1, MARCH_PASSES * rows, MARCH_PASSES * rows * (rows - 1) / 2);
+    end
+    expect_sweep();
+  endfunction
+
+  // A request reads its rows in the three macros of its bank, and writes them back unless it is rejected
+  function automatic void expect_request(input logic [34:0] addr, input bit write);
+    int bank;
+    int row;
+    bank = bank_of(addr);
+    for (int m = 0; m < 3; m++) begin
+      row = m == 2 ? int'(addr[11:6]) : int'(addr[13:6]);
+      expect_access(3 * bank + m, 1'b0, 1, row);
+      if (write)
+        expect_access(3 * bank + m, 1'b1, 1, row);
+    end
   endfunction
 
   function automatic void clear_directory();
@@ -151,6 +209,13 @@ package dir_ref_pkg;
     bist_start_cycle = 0;
     bist_cycles_known = 1'b0;
     bist_cycles = 16'd0;
+    for (int m = 0; m < MACROS; m++) begin
+      expected_reads[m] = 0;
+      expected_writes[m] = 0;
+      expected_read_rows[m] = 0;
+      expected_write_rows[m] = 0;
+    end
+    expect_sweep();
   endfunction
 
   function automatic void model_clear_counts();
@@ -380,6 +445,7 @@ package dir_ref_pkg;
     victim_sharers = 16'd0;
 
     // Parity errors in either tier
+    expect_request(addr, private_parity[prow] != PARITY_BAD && shared_parity[srow] != PARITY_BAD);
     if (private_parity[prow] == PARITY_BAD || shared_parity[srow] == PARITY_BAD) begin
       parity_banks[bank] = 1'b1;
       if (parity_count != 8'd255)
@@ -590,6 +656,8 @@ package dir_ref_pkg;
 
   // The stimulus has seen BIST done in a status reply
   function automatic void model_bist_done();
+    if (bist_running)
+      expect_bist();
     bist_running = 1'b0;
   endfunction
 

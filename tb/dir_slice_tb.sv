@@ -3,6 +3,7 @@
 
 module dir_slice_tb;
   import dir_ref_pkg::*;
+  import macro_access_pkg::*;
 
   localparam int REQUEST_CREDITS = 8;
   localparam int RESPONSE_CREDITS = 16;
@@ -125,6 +126,14 @@ module dir_slice_tb;
   int set_sent_order [256];
   int set_done_order [256];
 
+  // Macro accesses, counted from the bank's reset on and compared whenever nothing is in flight
+  bit access_counting = 1'b0;
+  bit access_failed = 1'b0;
+  int access_checks = 0;
+
+  // The east output register between responses
+  logic [71:0] last_rsp_flit = 72'd0;
+
   // Latency and BIST observations
   int max_latency = 0;
   int max_cfg_latency = 0;
@@ -243,6 +252,7 @@ module dir_slice_tb;
     ha_pulse_prev = 1'b0;
     ha_grant = 1'b0;
     gen_mode = GEN_OFF;
+    access_counting = 1'b0;
     model_reset();
   endtask
 
@@ -692,8 +702,17 @@ module dir_slice_tb;
   // Outputs of this cycle
   task automatic sample_outputs();
     int usable;
+    logic [71:0] previous_flit;
+    previous_flit = last_rsp_flit;
+    last_rsp_flit = rsp_flit;
     if (!reset_seen || cycle < judge_from)
       return;
+
+    // The spine's reset stage clears the output register until three cycles after rst_n rises
+    if (rsp_valid === 1'b0 && rsp_flit !== previous_flit && !(rsp_flit === 72'd0 && cycle <= rise_cycle + 3))
+      fail({"rsp_flit changed while rsp_valid was low, from ", describe(previous_flit), " to ",
+            describe(rsp_flit)});
+
     if (req_credit !== 1'b0 && req_credit !== 1'b1)
       fail("req_credit is unknown");
     if (rsp_valid !== 1'b0 && rsp_valid !== 1'b1)
@@ -733,11 +752,42 @@ module dir_slice_tb;
     end
   endtask
 
+  // Macro accesses against the model. Two cycles after rst_n rises the bank's reset stage is asserted and the
+  // sweep has not begun, so the counts start there; a request caught by the reset may have accessed its
+  // rows before. The sweep's last write lands in the cycle of the first credit pulse.
+  function automatic bit access_settled();
+    return access_counting && first_credit_cycle >= 0 && cycle > first_credit_cycle && outstanding == 0 &&
+           send_queue.size() == 0 && !drop_armed && !bist_running;
+  endfunction
+
+  task automatic check_macro_access();
+    string names [3];
+    names[0] = "P0";
+    names[1] = "P1";
+    names[2] = "S";
+    access_checks = access_checks + 1;
+    for (int m = 0; m < MACROS; m++)
+      if (macro_reads[m] != expected_reads[m] || macro_writes[m] != expected_writes[m] ||
+          macro_read_rows[m] != expected_read_rows[m] || macro_write_rows[m] != expected_write_rows[m]) begin
+        fail({$sformatf("bank %0d macro %s since reset: %0d reads, %0d writes, row sums %0d and %0d", m / 3,
+                        names[m % 3], macro_reads[m], macro_writes[m], macro_read_rows[m], macro_write_rows[m]),
+              $sformatf(", expected %0d, %0d, %0d and %0d", expected_reads[m], expected_writes[m],
+                        expected_read_rows[m], expected_write_rows[m])});
+        access_failed = 1'b1;
+      end
+  endtask
+
   always @(negedge clk) begin
     if (!finishing) begin
       cycle = cycle + 1;
       drive_inputs();
       sample_outputs();
+      if (reset_seen && rst_level == 1'b1 && cycle == rise_cycle + 2) begin
+        macro_access_clear();
+        access_counting = 1'b1;
+      end
+      if (access_settled() && !access_failed)
+        check_macro_access();
       ha_pulse_prev = ha_pulse_now;
       if (cycle > WATCHDOG_CYCLES)
         fatal("watchdog: the run did not end");
@@ -878,6 +928,11 @@ module dir_slice_tb;
     tick(40);
     if (credits != REQUEST_CREDITS)
       fail($sformatf("the mesh stop ends with %0d request credits", credits));
+    if (!access_settled())
+      fail("macro accesses cannot be compared at the end of the run");
+    else if (!access_failed)
+      check_macro_access();
+    $display("macro accesses compared in %0d cycles", access_checks);
     print_outcomes();
     $display("cycles %0d, requests %0d, largest coherence latency %0d", cycle, sent_total, max_latency);
     finishing = 1'b1;

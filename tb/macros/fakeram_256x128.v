@@ -1,3 +1,40 @@
+`ifndef MACRO_ACCESS_PKG
+`define MACRO_ACCESS_PKG
+// Chip enables that the macro models count for the testbench, macro 3b+m of bank b.
+// Both models carry the same copy, because each is listed on its own for the sign-off and the project checks.
+package macro_access_pkg;
+
+  localparam int MACRO_SLOTS = 12;
+
+  int macro_reads [MACRO_SLOTS];
+  int macro_writes [MACRO_SLOTS];
+  int macro_read_rows [MACRO_SLOTS];
+  int macro_write_rows [MACRO_SLOTS];
+
+  function automatic void macro_access(input int slot, input bit write, input int row);
+    if (slot < 0 || slot >= MACRO_SLOTS)
+      return;
+    if (write) begin
+      macro_writes[slot] = macro_writes[slot] + 1;
+      macro_write_rows[slot] = macro_write_rows[slot] + row;
+    end else begin
+      macro_reads[slot] = macro_reads[slot] + 1;
+      macro_read_rows[slot] = macro_read_rows[slot] + row;
+    end
+  endfunction
+
+  function automatic void macro_access_clear();
+    for (int i = 0; i < MACRO_SLOTS; i++) begin
+      macro_reads[i] = 0;
+      macro_writes[i] = 0;
+      macro_read_rows[i] = 0;
+      macro_write_rows[i] = 0;
+    end
+  endfunction
+
+endpackage
+`endif
+
 // Simulation model of the fakeram_256x128 macro
 module fakeram_256x128 (
     input  wire         clk,
@@ -8,6 +45,8 @@ module fakeram_256x128 (
     output reg  [127:0] rd_out
 );
 
+    import macro_access_pkg::*;
+
     reg [127:0] mem [0:255];
 
     // Stuck cell, armed by +sram_fault=NAME:ROW:BIT:VALUE[,...] when the parts of NAME appear in this instance's path.
@@ -17,6 +56,9 @@ module fakeram_256x128 (
     reg [7:0]   fault_row = 8'd0;
     reg [127:0] fault_mask = 128'd0;
     reg         fault_value = 1'b0;
+
+    // Index in the access counts, taken from the path as the stuck cell names are
+    int         slot = -1;
 
     initial begin
         string spec;
@@ -34,13 +76,20 @@ module fakeram_256x128 (
         mine = 1'b0;
         for (int i = 0; i < 4; i++)
             fields[i] = "";
+        item = $sformatf(".%m.");
+        for (int i = 0; i < item.len(); i++)
+            if (item.getc(i) == "/")
+                path = {path, "."};
+            else if (item.getc(i) != "\\" && item.getc(i) != " ")
+                path = {path, string'(item.getc(i))};
+
+        // Outside the slice the slot stays unset and nothing is counted.
+        for (int b = 0; b < 4; b++)
+            for (int m = 0; m < 2; m++)
+                if (has_parts(path, $sformatf("u_bank%0d.u_sram_p%0d", b, m)))
+                    slot = 3 * b + m;
+
         if ($value$plusargs("sram_fault=%s", spec)) begin
-            item = $sformatf(".%m.");
-            for (int i = 0; i < item.len(); i++)
-                if (item.getc(i) == "/")
-                    path = {path, "."};
-                else if (item.getc(i) != "\\" && item.getc(i) != " ")
-                    path = {path, string'(item.getc(i))};
             for (int i = 0; i <= spec.len(); i++) begin
                 if (i == spec.len() || spec.getc(i) == ",") begin
                     item = spec.substr(start, i - 1);
@@ -99,6 +148,7 @@ module fakeram_256x128 (
     // A write stores the word as given and leaves the output unchanged.
     always @(posedge clk) begin
         if (ce_in) begin
+            macro_access(slot, we_in, int'(addr_in));
             if (we_in)
                 mem[addr_in] <= wd_in;
             else if (fault_on && addr_in == fault_row)
