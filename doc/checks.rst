@@ -1,12 +1,14 @@
 Lesser-DIR project checks
 =========================
 
-The sign-off command judges most of the slice, but four questions are left to
+The sign-off command judges most of the slice, but six questions are left to
 the project. We check that every scan chain shifts as the stitch describes it,
 that no control output is unknown after a minimum reset from power-up, that the
 slice meets timing flat across both levels, and that the clock tree stays under
-the SDC's clock-path slew limit where one is set. Each question has a short
-script and a make target.
+the SDC's clock-path slew limit where one is set. For the macros, we check the
+setup slack at their pins in functional and BIST operation, and that the
+memory BIST of the routed netlist passes clean macros and finds stuck cells.
+Each question has a short script and a make target.
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +36,22 @@ script and a make target.
      - ``scripts/clock_slew.tcl``
      - OpenSTA
      - a clock tree is built and no pin of it is over the clock-path limit
+   * - ``memory-paths``
+     - ``scripts/memory_paths.tcl``
+     - OpenSTA
+     - no negative setup slack into or out of any macro in func or mbist at ss
+   * - ``bist-netlist``
+     - ``scripts/bist_netlist.tcl``, ``bist_netlist.sv``
+     - Verilator
+     - BIST passes every macro of the clean netlist and flags exactly the
+       macros that hold a stuck cell
 
 Every script ends with one line that starts with its name and says PASS or
 FAIL, and it exits non-zero on a miss. A check that cannot run also fails: a
 missing file, a compiler warning, a line of a chain description or sign-off
 configuration that it cannot read, or a tool that stops early. Output goes to
-``build/checks``, and each script uses at most two threads.
+``build/checks``, except for the BIST results, which are handed off in
+``build/handoff/bist``. Each script uses at most two threads.
 
 Inputs
 ------
@@ -55,7 +67,9 @@ named on the command line, for example::
         CHECKS_CLOCKS=propagated CHECKS_PARASITICS=extracted
 
 These targets never run the flow. Flow outputs are named by absolute path, so
-make only compares their dates, and a missing one stops the target.
+make only compares their dates, and a missing one stops the target. The two
+memory targets read only the routed levels, and they stop when a variable
+still names a placement view.
 
 The gate-level simulations read the kit's cell models where they lie and write
 a copy into ``build/checks`` with three changes. The RVT models are repeated
@@ -63,8 +77,9 @@ for the LVT and SLVT names. Flop outputs get 10 ps of delay, because with zero
 delays a flop on a short branch of the clock tree would change before a flop
 on a longer branch has sampled it. The asynchronous flop is left out, since no
 flop of the design may use it. The macro models are the bench's, with the
-stuck-cell injection cut out, because Icarus has no string ``getc``. Without
-``+sram_fault`` the models behave the same.
+stuck-cell injection and the access counting cut out, because Icarus has no
+string ``getc``. Without ``+sram_fault`` the models behave the same at their
+pins.
 
 Scan flush
 ----------
@@ -222,3 +237,153 @@ mode on a bank with a quick tree built in ``build/checks``, it gives::
 
     dir_bank  func   ss           60    122.9    3468     138  clkbuf_6_26_0_u_update.stage_clk/A
     clock slew: FAIL, 6 sessions over the limit: ...
+
+Memory paths
+------------
+
+Each session reads the slice flat at ss as the flat timing does, with the
+extracted SPEF of both levels and propagated clocks, and sources the SDC files
+of mode ``func`` or ``mbist`` from ``signoff/dir_slice.toml``. For each of the
+twelve macros (``u_bank0/u_sram_p0`` to ``u_bank3/u_sram_s``) we report the
+worst setup path of five pin groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro pins
+     - Path
+   * - ``ce``, ``we``
+     - ``ce_in``, ``we_in``
+     - into the pin
+   * - ``addr``, ``wd``
+     - ``addr_in``, ``wd_in``
+     - into the worst pin of the bus
+   * - ``rd``
+     - ``rd_out``
+     - from the macro clock through the pin to the read-data register
+
+The collar mux column is the delay of the collar's select logic on that path.
+Synthesis spreads each mux over two or three gates, shares the address muxes
+between the collars and merges the chip enable's ``scan_en`` gate into them,
+so no cell carries the collar's name. We therefore follow each bank's
+registered ``bist_sel`` (``bist_sel_q``) forward through every gate that it
+reaches, which is collar logic only, and add up the gates of that cone that
+lie on the path, buffers and inverters aside. The column lists them, and a
+read path, which has no mux, shows a dash. In ``func`` the select register is
+not held, so it starts the worst path into some pins itself.
+
+The table goes to ``build/checks/memory_paths/memory_paths.txt`` and to
+stdout, and each session log holds the full report of every path. On the
+earlier routed build of both levels it starts like this::
+
+    mode   macro              group    slack  collar mux                        startpoint -> endpoint
+    func   u_bank0/u_sram_p0  ce        86.2  91.7 AO21x1_L+OA21x2_L+AO21x1_R   u_bank0/request_addr[8]$_DFF_P_/QN -> u_bank0/u_sram_p0.u_macro/ce_in
+    func   u_bank0/u_sram_p0  addr      90.1  72.0 AO21x2_R                     u_bank0/u_ift.entry[4].parked$_SDFFE_PN0P_/QN -> u_bank0/u_sram_p0.u_macro/addr_in[4]
+    mbist  u_bank0/u_sram_p0  addr     584.5  104.2 OAI22x1_R+AO21x2_R          u_bank0/bist_addr_q[1]$_DFF_P_/QN -> u_bank0/u_sram_p0.u_macro/addr_in[1]
+
+The check fails on negative slack, on a macro that is not found, on a pin
+group without a timed path, and on a path into a macro that meets no gate of
+the select cone. Like the flat timing, it also fails on a driver without
+parasitics and on a warning while the SDC is read. The smallest margin on that
+build is 53.9 ps, into the address of each S macro in ``func``, so a copy of
+the constraints with a 900 ps clock gives::
+
+    func   u_bank0/u_sram_s   addr     -46.1  72.0 AO21x2_R    u_bank0/u_ift.entry[4].parked$_SDFFE_PN0P_/QN -> ...
+    memory paths: FAIL, 24 negative: func u_bank0/u_sram_p0 ce -13.8 ps, func u_bank0/u_sram_p0 addr -9.9 ps, ...
+
+The fakeram views are typical-only, so every figure here is an estimate, and
+hold is left to the flat timing.
+
+BIST on the netlist
+-------------------
+
+Verilator simulates the routed netlists of both levels with the kit's cell
+models as the scan flush builds them and the bench's macro models, whose
+stuck-cell injection Icarus cannot compile. A small driver,
+``scripts/bist_netlist.sv``, stands in for the mesh stop and the home agent.
+It holds ``rst_n`` low for 8 cycles, waits for the 8 request credits, reads
+``ID`` and writes 1 to ``BIST_CTRL``. It then reads ``BIST_STATUS`` every
+other cycle until done, and finally reads ``BIST_FAIL``, ``BIST_CYCLES`` and
+``BIST_STATUS``. Each response credit goes back in the next cycle. The bench's
+own ``bist`` run is not used, because it sends coherence traffic around BIST
+and never prints the fail bits of each macro. ``BIST_FAIL`` is loaded only at
+done, so the port cannot show when a macro failed.
+
+Every variable starts at random, as after power-up (seed ``BIST_SEED``, 1 by
+default), so the reset and the reset sweep must clear the state. The same
+build runs twice, clean and with ``+sram_fault=BIST_FAULTS``. The default
+faults are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row
+     - Bit
+     - Stuck at
+     - ``BIST_FAIL`` bit
+   * - ``u_bank0.u_sram_p0``
+     - 200
+     - 17
+     - 1
+     - 0
+   * - ``u_bank1.u_sram_s``
+     - 63
+     - 255
+     - 0
+     - 5
+   * - ``u_bank2.u_sram_p1``
+     - 0
+     - 0
+     - 1
+     - 7
+   * - ``u_bank3.u_sram_s``
+     - 5
+     - 100
+     - 1
+     - 11
+
+The check passes when both runs reach done, the clean run shows
+``BIST_STATUS`` 6 and no fail bit, the faulty run shows ``BIST_STATUS`` 2 and
+exactly the fail bits of the faulted macros, and ``BIST_CYCLES`` lies within
+10,496 to 10,520 in both runs (interface specification, Memory BIST). Each
+fault must also arm exactly one macro model, which prints a line for it. A
+compiler warning fails the check, except the open outputs of the clock tree's
+dummy loads. The kit models' specify blocks are ignored, since they hold only
+zero delays.
+
+``build/handoff/bist`` (``BIST_OUT``) receives ``clean.log``, ``faults.log``
+and ``bist_table.txt``, with 12 rows for each run. The build stays in
+``build/checks/bist_netlist`` and takes about 12 minutes. It is used again
+while it is newer than every source, and each run takes about a minute. On an
+earlier routed build of both levels::
+
+    run    macro              fault                 bit  cycles    march result
+    clean  u_bank0/u_sram_p0  -                       0   10502     pass   pass
+    faults u_bank0/u_sram_p0  row 200 bit 17 at 1     0   10502     fail   pass
+    faults u_bank0/u_sram_p1  -                       1   10502     pass   pass
+    bist netlist: PASS, the clean run passes on all 12 macros and the faulty run flags exactly ...
+
+A copy of the bank netlist with ``we_in`` of P1 tied low gives::
+
+    clean  u_bank0/u_sram_p1  -                       1   10502     fail   FAIL
+    bist netlist: FAIL, 8 misses: clean run BIST_STATUS 2, 6 expected; clean run u_bank0/u_sram_p1 flagged without a fault; ...
+
+Verilator has no unknown value, so X propagation is left to the reset X
+check, and with zero cell delays the run says nothing about timing. A stuck
+cell shows only when it is read, and each macro model holds at most one.
+
+Testbench checks
+----------------
+
+Two rules of the interface specification (Macro access) are checked in every
+run of the slice testbench rather than by a script:
+
+- The macro models count the reads and writes of each macro, and the rows they
+  address, from the bank's reset stage on. Whenever no request is in flight
+  and BIST is not running, and once more at the end of the run, the counts
+  must equal those that the reference model derives from the sweeps, the
+  requests and the BIST runs.
+- While ``rsp_valid`` is low, ``rsp_flit`` must keep its value, except that a
+  reset may clear it to zero.
