@@ -46,7 +46,7 @@ define stage_modes
 	@cat $@
 endef
 
-.PHONY: bank-cts bank-route bank-final bank-views slice-cts slice-route slice-final handoff
+.PHONY: bank-cts bank-route bank-final bank-views slice-cts slice-route slice-final slice-views handoff
 
 # dir_bank
 
@@ -74,8 +74,16 @@ $(BACKEND_BANK)/5_route.odb: $(BACKEND_BANK)/5_route.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_BANK) FLOW_SDC=$(BANK_SDC) \
 	$(OPENROAD) flow/dir_bank/route.tcl $(call logged,$(BACKEND_BANK)/logs/5_route.log)
 
-$(BACKEND_BANK)/6_final.stamp: $(BACKEND_BANK)/5_route.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/finish.tcl \
+$(BACKEND_BANK)/5_eco.stamp: $(BACKEND_BANK)/5_route.odb FORCE
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/common/eco.tcl flow/dir_bank/setup.tcl \
+	  $(BANK_SDC_FILES),$(NUM_THREADS))
+
+$(BACKEND_BANK)/5_eco.odb: $(BACKEND_BANK)/5_eco.stamp
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_BANK) FLOW_SDC=$(BANK_SDC) FLOW_LEVEL=dir_bank \
+	$(OPENROAD) flow/common/eco.tcl $(call logged,$(BACKEND_BANK)/logs/5_eco.log)
+
+$(BACKEND_BANK)/6_final.stamp: $(BACKEND_BANK)/5_eco.odb FORCE
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/finish.tcl scripts/tree_picture.py \
 	  $(BANK_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_BANK)/6_final.odb: $(BACKEND_BANK)/6_final.stamp
@@ -126,8 +134,16 @@ $(BACKEND_SLICE)/5_route.odb: $(BACKEND_SLICE)/5_route.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
 	$(OPENROAD) flow/dir_slice/route.tcl $(call logged,$(BACKEND_SLICE)/logs/5_route.log)
 
-$(BACKEND_SLICE)/6_final.stamp: $(BACKEND_SLICE)/5_route.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl \
+$(BACKEND_SLICE)/5_eco.stamp: $(BACKEND_SLICE)/5_route.odb FORCE
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/common/eco.tcl flow/dir_slice/setup.tcl \
+	  $(SLICE_SDC_FILES),$(NUM_THREADS))
+
+$(BACKEND_SLICE)/5_eco.odb: $(BACKEND_SLICE)/5_eco.stamp
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
+	FLOW_LEVEL=dir_slice $(OPENROAD) flow/common/eco.tcl $(call logged,$(BACKEND_SLICE)/logs/5_eco.log)
+
+$(BACKEND_SLICE)/6_final.stamp: $(BACKEND_SLICE)/5_eco.odb FORCE
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl scripts/tree_picture.py \
 	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/6_final.odb: $(BACKEND_SLICE)/6_final.stamp
@@ -141,21 +157,37 @@ $(BACKEND_SLICE)/reports/6_final_modes.txt: $(BACKEND_SLICE)/6_final.odb flow/co
 	$(call stage_modes,dir_slice,$(BACKEND_SLICE),6_final,FLOW_BANK_BUILD=$(BACKEND_BANK) \
 	  FLOW_MODEL_LIBS="$(SLICE_MODEL_LIBS)" FLOW_SPEF=$(SLICE_VIEW_DIR)/dir_slice_CORNER.spef)
 
+# Views of the routed slice for chip integration, one corner a session
+SLICE_VIEWS := $(SLICE_VIEW_DIR)/dir_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEW_DIR)/dir_slice_$(corner).lib)
+
+slice-views: $(SLICE_VIEWS)
+
+$(SLICE_VIEW_DIR)/dir_slice.lef: $(BACKEND_SLICE)/6_final.odb
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_VIEW=lef \
+	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(BACKEND_SLICE)/logs/6_view_lef.log)
+
+$(SLICE_VIEW_DIR)/dir_slice_%.lib: $(BACKEND_SLICE)/6_final.odb constraints/dir_slice/view.sdc $(SLICE_BANK_VIEWS)
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_VIEW=lib \
+	FLOW_CORNER=$(call view_corner,$*) \
+	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(BACKEND_SLICE)/logs/6_view_$*.log)
+
 # Hand-off: layout, abstract, timing, netlist, parasitics and constraints of both levels
 
 HANDOFF_FILES := \
 	$(BACKEND_BANK)/6_final.gds $(BACKEND_BANK)/6_final.v $(SLICE_BANK_VIEWS) \
 	$(foreach corner,ss ff tt,$(BANK_VIEW_DIR)/dir_bank_$(corner).spef) $(BANK_VIEW_DIR)/dir_bank.sdc \
-	$(BACKEND_SLICE)/6_final.gds $(BACKEND_SLICE)/6_final.v \
+	$(BACKEND_SLICE)/6_final.gds $(BACKEND_SLICE)/6_final.v $(SLICE_VIEWS) \
 	$(foreach corner,ss ff tt,$(SLICE_VIEW_DIR)/dir_slice_$(corner).spef) $(SLICE_VIEW_DIR)/dir_slice.sdc
 
-handoff: bank-final bank-views slice-final
+handoff: bank-final bank-views slice-final slice-views
 	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@mkdir -p $(HANDOFF)/dir_bank $(HANDOFF)/dir_slice
 	cp $(BACKEND_BANK)/6_final.gds $(HANDOFF)/dir_bank/dir_bank.gds
 	cp $(BACKEND_BANK)/6_final.v $(HANDOFF)/dir_bank/dir_bank.v
+	cp $(BACKEND_BANK)/scan_chains.txt $(HANDOFF)/dir_bank/dir_bank_scan_chains.txt
 	cp $(SLICE_BANK_VIEWS) $(BANK_VIEW_DIR)/dir_bank.sdc $(BANK_VIEW_DIR)/dir_bank_*.spef $(HANDOFF)/dir_bank/
 	cp $(BACKEND_SLICE)/6_final.gds $(HANDOFF)/dir_slice/dir_slice.gds
 	cp $(BACKEND_SLICE)/6_final.v $(HANDOFF)/dir_slice/dir_slice.v
-	cp $(SLICE_VIEW_DIR)/dir_slice.sdc $(SLICE_VIEW_DIR)/dir_slice_*.spef $(HANDOFF)/dir_slice/
+	cp $(BACKEND_SLICE)/scan_chains.txt $(HANDOFF)/dir_slice/dir_slice_scan_chains.txt
+	cp $(SLICE_VIEWS) $(SLICE_VIEW_DIR)/dir_slice.sdc $(SLICE_VIEW_DIR)/dir_slice_*.spef $(HANDOFF)/dir_slice/
 	@ls -l $(HANDOFF)/dir_bank $(HANDOFF)/dir_slice

@@ -27,12 +27,27 @@ step() {
     fi
 }
 
-# Both levels to GDS with their hand-off views
+# The bank to GDS, then its sign-off beside the top's build. The top's levels
+# check reads the bank's run, so the top's sign-off waits for it.
+step build-bank make bank-final bank-views NUM_THREADS="$threads"
+echo "== signoff-bank: signoff run signoff/dir_bank.toml --record -j $jobs (beside the top's build)"
+rm -f build/signoff_logs/signoff-bank.status
+( signoff run signoff/dir_bank.toml --record -j "$jobs" > build/signoff_logs/signoff-bank.log 2>&1
+  echo $? > build/signoff_logs/signoff-bank.status ) &
+bank_signoff=$!
 step build make handoff NUM_THREADS="$threads"
-
-# Sign-off, the bank first, since the top's levels check reads its run
-step signoff-bank signoff run signoff/dir_bank.toml -j "$jobs"
-step signoff-slice signoff run signoff/dir_slice.toml -j "$jobs"
+wait "$bank_signoff"
+if [ "$(cat build/signoff_logs/signoff-bank.status 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    tail -n 3 build/signoff_logs/signoff-bank.log
+    echo "== signoff-bank: PASS"
+else
+    failed=$((failed + 1))
+    failures+=("signoff-bank")
+    tail -n 30 build/signoff_logs/signoff-bank.log
+    echo "== signoff-bank: FAIL"
+fi
+step signoff-slice signoff run signoff/dir_slice.toml --record -j "$jobs"
 
 # Own checks on the final netlists and parasitics
 final="BANK_NETLIST=$PWD/build/dir_bank/6_final.v SLICE_NETLIST=$PWD/build/dir_slice/6_final.v"
@@ -43,6 +58,8 @@ step reset-xcheck-bank make reset-xcheck-bank $final
 step reset-xcheck-slice make reset-xcheck-slice $final
 step flat-timing make flat-timing $final $spef CHECKS_CLOCKS=propagated CHECKS_PARASITICS=extracted
 step clock-slew make clock-slew $final $spef
+step memory-paths make memory-paths $final $spef
+step bist-netlist make bist-netlist $final
 step targets-bank make check-targets-bank-final
 step targets-slice make check-targets-slice-final
 

@@ -53,6 +53,31 @@ proc buffer_bare_inputs {master_name skip} {
     }
 }
 
+# An output whose driver is anything but a buffer gets one buffer beside its
+# pin, which drives the port alone.
+proc buffer_bare_outputs {master_name} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 1} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set stem [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        set buffer [new_buffer $master_name ${stem}_port_buffer \
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set inner [odb::dbNet_create $block ${stem}_unbuffered]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+        puts "output [$bterm getName] now driven by [$buffer getName]"
+    }
+}
+
 # Supply pins of new cells and every row filled
 proc fill_rows {} {
     global fill_cells
@@ -370,4 +395,575 @@ proc read_corner_spefs {spef_pattern corners} {
     foreach corner $corners {
         read_spef -corner $corner [string map [list CORNER $corner] $spef_pattern]
     }
+}
+
+# Port registers
+# A port register is a flop that a port reaches through logic alone, with no
+# other flop between. Sign-off holds each one within 5% of the period of the
+# mean register latency at every corner.
+proc sequential_inst {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+proc registers_after {net depth} {
+    set found {}
+    if {$depth > 32} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[sequential_inst $inst]} {
+            if {![[$inst getMaster] isBlock]} {
+                lappend found [$inst getName]
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[registers_after [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc registers_before {net depth} {
+    set driver [$net getFirstOutput]
+    if {$depth > 32 || $driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[sequential_inst $inst]} {
+        return [expr {[[$inst getMaster] isBlock] ? {} : [list [$inst getName]]}]
+    }
+    set found {}
+    foreach input [$inst getITerms] {
+        set input_net [$input getNet]
+        if {[$input isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] ni {POWER GROUND}} {
+            lappend found {*}[registers_before $input_net [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
+proc port_registers {skip} {
+    set found [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getName] in $skip || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            set registers [registers_after $net 0]
+        } else {
+            set registers [registers_before $net 0]
+        }
+        foreach name $registers {
+            dict set found $name 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# First driver above a clock net that is not a buffer: a clock gate, or the
+# clock port itself.
+proc clock_domain {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return port
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [$inst getName]
+        }
+    }
+    error "a clock net has no domain within 40 buffers"
+}
+
+# Port register clocks
+# A port register that lands too far from the mean latency is moved to the
+# nearby clock net of its own gating domain whose arrival, plus the wire that
+# the register had, comes nearest the mean at both corners. An early register
+# with no later net near it gets pad buffers in front of its clock pin.
+proc trim_port_clocks {registers clock_name limit_ps radius_um estimate} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set radius [expr {$radius_um * $dbu}]
+    set corners {ss ff}
+    {*}$estimate
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set mean_ps [dict create]
+    foreach corner $corners {
+        dict set mean_ps $corner [expr {[dict get $means $corner] * 1e12}]
+    }
+
+    # Clock nets by domain, with their drivers' places and arrivals
+    set nets_by_domain [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [driver_pin $net]
+        set arrivals {}
+        foreach corner $corners {
+            dict set arrivals $corner [expr {[clock_arrival_at $pin $clock_name $corner] * 1e12}]
+        }
+        dict lappend nets_by_domain [clock_domain $net] [list $net [$inst getLocation] $arrivals]
+    }
+
+    set moved 0
+    set padded 0
+    set worst_before 0.0
+    foreach name $registers {
+        set inst [$block findInst $name]
+        set clock_iterm ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock_iterm $iterm
+            }
+        }
+        if {$clock_iterm eq ""} continue
+        set net [$clock_iterm getNet]
+        set pin [get_pins "$name/[[$clock_iterm getMTerm] getName]"]
+        set driver [driver_pin $net]
+        set error_now 0.0
+        set own {}
+        set deviation {}
+        foreach corner $corners {
+            set arrival [expr {[clock_arrival_at $pin $clock_name $corner] * 1e12}]
+            dict set own $corner [expr {$arrival - [clock_arrival_at $driver $clock_name $corner] * 1e12}]
+            dict set deviation $corner [expr {$arrival - [dict get $mean_ps $corner]}]
+            set error_now [expr {max($error_now, abs([dict get $deviation $corner]))}]
+        }
+        set worst_before [expr {max($worst_before, $error_now)}]
+        if {$error_now <= $limit_ps} continue
+
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_error $error_now
+        set domain [clock_domain $net]
+        if {[dict exists $nets_by_domain $domain]} {
+            foreach candidate [dict get $nets_by_domain $domain] {
+                lassign $candidate other place arrivals
+                if {$other eq $net} continue
+                lassign $place cx cy
+                if {abs($cx - $x) + abs($cy - $y) > $radius} continue
+                set error_value 0.0
+                foreach corner $corners {
+                    set predicted [expr {[dict get $arrivals $corner] + [dict get $own $corner]}]
+                    set error_value [expr {max($error_value, abs($predicted - [dict get $mean_ps $corner]))}]
+                }
+                if {$error_value < $best_error - 2.0} {
+                    set best $other
+                    set best_error $error_value
+                }
+            }
+        }
+        if {$best ne ""} {
+            $clock_iterm disconnect
+            $clock_iterm connect $best
+            incr moved
+            continue
+        }
+
+        # Pads for an early register, about 20 ps each at SS
+        set early [dict get $deviation ss]
+        if {$early < -$limit_ps} {
+            set count [expr {int(ceil((-$early - $limit_ps / 2.0) / 20.0))}]
+            set stem [string map {. _ [ _ ] _ $ _} $name]
+            set feed $net
+            set first 0
+            while {[$block findInst ${stem}_clkpad_$first] ne "NULL"} {
+                incr first
+            }
+            for {set index $first} {$index < $first + $count} {incr index} {
+                set pad [new_buffer BUFx2_ASAP7_75t_L ${stem}_clkpad_$index $x $y]
+                set pad_net [odb::dbNet_create $block ${stem}_clkpad_net_$index]
+                $pad_net setSigType CLOCK
+                [$pad findITerm A] connect $feed
+                [$pad findITerm Y] connect $pad_net
+                set feed $pad_net
+            }
+            $clock_iterm disconnect
+            $clock_iterm connect $feed
+            incr padded
+        }
+    }
+
+    {*}$estimate
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set worst_after 0.0
+    foreach name $registers {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+                set text ""
+                set far 0
+                foreach corner $corners {
+                    set distance [expr {([clock_arrival_at $pin $clock_name $corner] - [dict get $means $corner]) * 1e12}]
+                    set worst_after [expr {max($worst_after, abs($distance))}]
+                    append text [format " %s %+.1f ps" $corner $distance]
+                    set far [expr {$far || abs($distance) > $limit_ps}]
+                }
+                if {$far} {
+                    puts "port register $name on [[$iterm getNet] getName]:$text"
+                }
+            }
+        }
+    }
+    puts [format "port registers: %d, %d moved, %d padded; worst distance from the mean %.1f ps before, %.1f ps after" \
+        [llength $registers] $moved $padded $worst_before $worst_after]
+    return [list $worst_before $worst_after]
+}
+
+# Clock slew
+# Every buffer of a clock net whose loads see more than the limit at the
+# slowest corner is sized up one step, until none does or the largest size is
+# reached. Sign-off's bar is 60 ps at the registers' clock pins at TT. At SS
+# the same pins read about 1.45 times as much (the routed bank: 39.6 ps at TT
+# in sign-off, 58 ps at SS on the flow's extraction). With registers_only,
+# only those pins count.
+proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
+    set ladder {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+    set sized 0
+    for {set round 0} {$round < 8} {incr round} {
+        {*}$estimate
+        set changed 0
+        set worst 0.0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set net_worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {$registers_only && ![sequential_inst [$iterm getInst]]} continue
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set net_worst [expr {max($net_worst, [get_property $pin slew_max])}]
+            }
+            set worst [expr {max($worst, $net_worst)}]
+            if {$net_worst <= $limit_ps} continue
+            if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+                puts [format "clock slew: %s at %.1f ps, driven by %s" [$net getName] $net_worst [$inst getName]]
+                continue
+            }
+            set step [lsearch $ladder $size]
+            if {$step < 0 || $step == [llength $ladder] - 1} {
+                puts [format "clock slew: %s at %.1f ps, its driver %s is the largest size" \
+                    [$net getName] $net_worst [$inst getName]]
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step+1]_ASAP7_75t_$flavour]
+            incr changed
+        }
+        incr sized $changed
+        if {$changed == 0} break
+    }
+    puts [format "clock slew: %d buffers sized up, worst clock load slew %.1f ps at the slowest corner" $sized $worst]
+    return $worst
+}
+
+# Routed ECO bookkeeping
+# Cells and nets are recorded before an edit, so that afterwards only the new,
+# resized and moved cells are legalized and only the nets whose pins changed
+# or moved lose their wires.
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+proc eco_lock_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
+# New and resized cells are freed for legalization, the rest stay locked.
+proc eco_free_changed {snapshot} {
+    lassign $snapshot cells nets
+    set freed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] in {LOCKED NONE UNPLACED}} {
+                $inst setPlacementStatus PLACED
+            }
+            incr freed
+        }
+    }
+    return $freed
+}
+
+proc eco_unlock_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+proc eco_touched_nets {snapshot} {
+    lassign $snapshot cells nets
+    set changed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[dict exists $changed $name] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+            dict set changed $name 1
+        }
+    }
+    return [dict keys $changed]
+}
+
+# Registers far from the tree
+# Clock pins of registers taken off the clock net before the tree is built
+# get a branch of their own from a source net: repeaters at most 25 um apart
+# on a line to the registers, then pads beside them until their mean latency
+# meets the mean of every register at the slow corner.
+proc detach_register_clocks {names} {
+    set detached {}
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend detached [list $iterm $net]
+                $iterm disconnect
+            }
+        }
+    }
+    return $detached
+}
+
+proc hang_remote_registers {detached source_net clock_name prefix} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set x 0
+    set y 0
+    set pins {}
+    foreach pair $detached {
+        set iterm [lindex $pair 0]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {$x / [llength $detached]}]
+    set y [expr {$y / [llength $detached]}]
+    lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
+    set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($distance / 25.0)))}]
+
+    # Repeaters from the source to the registers
+    set feed $source_net
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {($index + 1.0) / $count}]
+        set repeater [new_buffer BUFx4_ASAP7_75t_L ${prefix}_repeater_$index \
+            [expr {$source_x + $fraction * ($x - $source_x)}] [expr {$source_y + $fraction * ($y - $source_y)}]]
+        set output [odb::dbNet_create $block ${prefix}_repeater_net_$index]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $output
+        set feed $output
+    }
+    foreach pair $detached {
+        [lindex $pair 0] connect $feed
+    }
+
+    # Pads beside the registers
+    set pads 0
+    while 1 {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure $clock_name] name all_pins means
+        set target [expr {[dict get $means ss] * 1e12}]
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [clock_arrival_at $pin $clock_name ss] * 1e12}]
+        }
+        set error_ps [expr {$total / [llength $pins] - $target}]
+        if {$error_ps > -10.0 || $pads >= 24} break
+        set last [odb::dbNet_create $block ${prefix}_pad_net_$pads]
+        $last setSigType CLOCK
+        foreach pair $detached {
+            [lindex $pair 0] disconnect
+            [lindex $pair 0] connect $last
+        }
+        set pad [new_buffer BUFx4_ASAP7_75t_L ${prefix}_pad_$pads $x $y]
+        [$pad findITerm A] connect $feed
+        [$pad findITerm Y] connect $last
+        set feed $last
+        incr pads
+    }
+    puts [format "%s: %d registers on %d repeaters and %d pads, %.1f ps from the register mean at ss" \
+        $prefix [llength $detached] $count $pads $error_ps]
+    return $error_ps
+}
+
+# Free-running branch
+# The tree builder delays the branch of free-running registers to meet the
+# gated registers behind their clock gates, but coarsely: after the build it
+# came out 24 ps late against the mean of every register. The delay buffers
+# above that branch are bypassed one at a time while that brings its mean
+# nearer the mean of every register at the slow corner.
+proc branch_registers {branch_buffer} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set buffer [$driver getInst]
+            if {$buffer eq $branch_buffer} {
+                lappend found [get_pins "[$inst getName]/CLK"]
+                break
+            }
+            if {![string match BUF* [[$buffer getMaster] getName]]} break
+            set net [[$buffer findITerm A] getNet]
+        }
+    }
+    return $found
+}
+
+proc branch_offset {pins clock_name} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock_name] name all_pins means
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival_at $pin $clock_name ss]}]
+    }
+    return [expr {($total / [llength $pins] - [dict get $means ss]) * 1e12}]
+}
+
+proc center_register_branch {branch_name clock_name} {
+    set block [ord::get_db_block]
+    set branch_buffer [$block findInst $branch_name]
+    if {$branch_buffer eq "NULL"} {
+        puts "no free-running branch $branch_name, nothing to centre"
+        return 0.0
+    }
+    set pins [branch_registers $branch_buffer]
+    set offset [branch_offset $pins $clock_name]
+    set bypassed 0
+    while {$offset > 0} {
+        set input_net [[$branch_buffer findITerm A] getNet]
+        set delay [[$input_net getFirstOutput] getInst]
+        if {![string match delaybuf* [$delay getName]]} break
+        set upstream [[$delay findITerm A] getNet]
+        [$branch_buffer findITerm A] disconnect
+        [$branch_buffer findITerm A] connect $upstream
+        set trial [branch_offset $pins $clock_name]
+        if {abs($trial) >= abs($offset)} {
+            [$branch_buffer findITerm A] disconnect
+            [$branch_buffer findITerm A] connect $input_net
+            break
+        }
+        foreach iterm [$input_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $input_net
+        set offset $trial
+        incr bypassed
+    }
+    puts [format "free-running branch of %d registers: %d delay buffers bypassed, %.1f ps from the mean at ss" \
+        [llength $pins] $bypassed $offset]
+    return $offset
+}
+
+# Picture of a routed level: cells by kind, macros or partitions, clock
+# buffers and gates, and each clock net as lines from its driver to its loads.
+proc write_tree_picture {name {wire_um 0.3}} {
+    global build_dir report_dir
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set clock_drivers [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set clock_drivers [[$driver getInst] getName] 1
+        }
+    }
+    set channel [open $build_dir/$name.boxes w]
+    set die [$block getDieArea]
+    puts $channel [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] \
+        [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set cell [$master getName]
+        if {[$master isBlock]} {
+            set kind macro
+        } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+            continue
+        } elseif {[string match ICG* $cell]} {
+            set kind clock_gate
+        } elseif {[dict exists $clock_drivers [$inst getName]]} {
+            set kind clock_buffer
+        } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+            set kind flop
+        } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+            set kind buffer
+        } else {
+            set kind logic
+        }
+        set box [$inst getBBox]
+        puts $channel [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_center $driver] x0 y0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [iterm_center $iterm] x1 y1
+            puts $channel [format "clock_wire %.3f %.3f %.3f %.3f" [expr {$x0 / double($dbu)}] \
+                [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        }
+    }
+    close $channel
+    exec env QT_QPA_PLATFORM=offscreen PICTURE_BOXES=$build_dir/$name.boxes PICTURE_WIRE=$wire_um \
+        PICTURE_PNG=$report_dir/$name.png klayout -z -r $::flow_root/scripts/tree_picture.py
 }

@@ -36,7 +36,7 @@ if {$view eq "lib"} {
     exit
 }
 
-open_built_stage $build_dir/5_route.odb $::env(FLOW_SDC)
+open_built_stage $build_dir/5_eco.odb $::env(FLOW_SDC)
 
 # Rows
 # Fill went in before detailed routing. Any gap left now would be filled
@@ -65,6 +65,7 @@ puts "$renamed nets renamed apart from instances"
 
 # Database, netlist and DEF for streaming
 save_stage 6_final
+write_tree_picture 6_final_tree 0.15
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
 

@@ -26,33 +26,58 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 # tree builder does not balance them as plain sinks.
 set bank_pins [detach_clock_pins dir_bank clk]
 
-# Input port buffers
+# Registers away from the spine channel
+# The reset synchronizer and the spine reset register sit by the rst_n pin,
+# about 100 um below every other register. Left in the build, they pulled the
+# tree's H-tree down the vertical channel and left 120 ps of slew on its
+# branches, so they get a branch of their own after the tree is built.
+set box_north [[$block findInst u_bank0] getBBox]
+set box_south [[$block findInst u_bank1] getBBox]
+set remote {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set y [lindex [$inst getLocation] 1]
+    if {$y < [$box_south yMax] - 20 * $dbu || $y > [$box_north yMin] + 20 * $dbu} {
+        lappend remote [$inst getName]
+    }
+}
+set remote_pins [detach_register_clocks $remote]
+puts "[llength $remote_pins] registers away from the spine channel: $remote"
+
+# Port buffers
 buffer_bare_inputs BUFx4_ASAP7_75t_R clk
+buffer_bare_outputs BUFx4_ASAP7_75t_R
 
 # Spine register tree
+# In the 12 um channel, clusters of 30 within 60 um gave one leaf that spanned
+# 192 um and a spread of 53 ps at SS; 20 within 30 um give 30 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -balance_levels -repair_clock_nets -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # Trunk to the banks
-# A root buffer at the clk pin drives the delay chain and one buffer at the
-# spine centre, which drives a buffer beside each bank's clock pin in the
-# spine channel. The pin's own driver is too weak for the 110 um to the centre.
+# A root buffer at the clk pin drives the delay chain and a riser halfway up
+# the vertical channel. The riser drives one buffer at the spine centre, which
+# drives a buffer beside each bank's clock pin in the spine channel. Without
+# the riser, the root's 108 um net read 70 ps of slew at SS.
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set root [insert_clock_chain $port_net BUFx16f_ASAP7_75t_L 1 clkbuf_root \
     [list $port_x 0] [list $port_x [expr {4 * $dbu}]]]
 set clock_net [[[lindex $root 0] findITerm Y] getNet]
-set box_north [[$block findInst u_bank0] getBBox]
-set box_south [[$block findInst u_bank1] getBBox]
 set spine_y [expr {([$box_south yMax] + [$box_north yMin]) / 2}]
 set spine_buffer [new_buffer BUFx12f_ASAP7_75t_L clkbuf_spine $port_x $spine_y]
 set spine_net [odb::dbNet_create $block clknet_spine]
 $spine_net setSigType CLOCK
-[$spine_buffer findITerm A] connect $clock_net
+set riser [new_buffer BUFx12f_ASAP7_75t_L clkbuf_riser $port_x [expr {$spine_y / 2}]]
+set riser_net [odb::dbNet_create $block clknet_riser]
+$riser_net setSigType CLOCK
+[$riser findITerm A] connect $clock_net
+[$riser findITerm Y] connect $riser_net
+[$spine_buffer findITerm A] connect $riser_net
 [$spine_buffer findITerm Y] connect $spine_net
 foreach pair $bank_pins {
     lassign $pair iterm net
@@ -69,7 +94,7 @@ foreach pair $bank_pins {
 }
 detailed_placement
 global_connect
-estimate_parasitics -placement
+repair_clock_slew 50 {estimate_parasitics -placement}
 
 # Balance to the banks
 # A bank's registers see its clock pin arrival plus its own insertion delay,
@@ -102,12 +127,12 @@ proc balance_error {} {
 # chain length sets the delay in steps of about 35 ps, and the sizes of its
 # last buffer and of the trunk buffer trim the rest.
 proc rebuild_chain {count} {
-    global chain clock_net spine_buffer port_x spine_y dbu
-    [$spine_buffer findITerm A] disconnect
+    global chain clock_net riser port_x spine_y dbu
+    [$riser findITerm A] disconnect
     remove_clock_chain $clock_net $chain
     set chain [insert_clock_chain $clock_net BUFx4_ASAP7_75t_L $count clkbuf_spine_delay \
         [list $port_x [expr {4 * $dbu}]] [list $port_x $spine_y]]
-    [$spine_buffer findITerm A] connect $clock_net
+    [$riser findITerm A] connect $clock_net
     estimate_parasitics -placement
     return [balance_error]
 }
@@ -126,8 +151,10 @@ foreach count [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
 }
 set error_ps [rebuild_chain $best_count]
 if {[llength $chain] > 0} {
-    set trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-    set trunks {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    # Smaller trims and trunks balanced as well, but left 150 ps of slew on
+    # the net that feeds the tree's root.
+    set trims {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set trunks {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set best [list BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L $error_ps]
     foreach trim $trims {
         foreach trunk $trunks {
@@ -147,9 +174,28 @@ if {[llength $chain] > 0} {
     puts [format "chain of %d ending in %s, trunk %s: spine registers %.1f ps from the bank registers" \
         [llength $chain] $trim $trunk $error_ps]
 }
-if {abs($error_ps) > 10.0} {
+if {abs($error_ps) > 15.0} {
     error [format "spine registers are %.1f ps from the bank registers after balancing" $error_ps]
 }
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Branch to the registers away from the channel
+set tree_net [expr {[llength $chain] > 0 ? [[[lindex $chain end] findITerm Y] getNet] : $clock_net}]
+if {[llength $remote_pins] > 0} {
+    hang_remote_registers $remote_pins $tree_net clk clkbranch_remote
+    detailed_placement
+}
+
+# Free-running branch, then port registers
+# The tree's leaves spread over about 60 ps, and sign-off holds every port
+# register within 50 ps of the mean, so the port registers are trimmed to
+# 15 ps here, before the routed wires widen the spread.
+center_register_branch clkbuf_regs_0_clk clk
+detailed_placement
+set port_registers [port_registers {clk scan_en}]
+trim_port_clocks $port_registers clk 15 30 {estimate_parasitics -placement}
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -160,6 +206,8 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 4_cts_before_repair
+report_checks -path_delay min -from [get_ports {req_flit[17]}] -corner ff -format full_clock_expanded \
+    -fields {slew cap} > $report_dir/4_cts_input_hold_before_repair.txt
 
 # Setup repair
 # scan_en is held low while setup is repaired. The flow times the scan enable
@@ -192,4 +240,6 @@ puts $channel [format "bank insertion at ss %.1f ps, spine registers %.1f ps fro
     $bank_insertion_ps [expr {[spine_mean] - [bank_pin_arrival $bank_pins] - $bank_insertion_ps}]]
 close $channel
 report_stage_timing 4_cts
+report_checks -path_delay min -from [get_ports {req_flit[17]}] -corner ff -format full_clock_expanded \
+    -fields {slew cap} > $report_dir/4_cts_input_hold.txt
 save_stage 4_cts

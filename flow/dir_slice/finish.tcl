@@ -7,8 +7,36 @@ set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_buil
 set views_dir $build_dir/views
 file mkdir $views_dir
 set spef_pattern $views_dir/${design}_CORNER.spef
+set view [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : "final"}]
 
-open_built_stage $build_dir/5_route.odb $::env(FLOW_SDC) $model_libs
+# Abstract of the routed slice
+if {$view eq "lef"} {
+    read_db $build_dir/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    exit
+}
+
+# Timing model of one corner
+# One corner a session, as for the bank, with the bank views of the same
+# corner. The view constraints have no driving cell.
+if {$view eq "lib"} {
+    set corner $::env(FLOW_CORNER)
+    set names [dict create ss slow ff fast tt typical]
+    set name [dict get $names $corner]
+    dict set kit_corner_tag tt TT
+    read_timing [dict create $corner $bank_build/views/dir_bank_$name.lib] [list $corner]
+    read_db $build_dir/6_final.odb
+    set_parasitic_rc
+    read_spef [string map [list CORNER $corner] $spef_pattern]
+    set ::clock_tree_built 1
+    read_constraints $flow_root/constraints/$design/view.sdc
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ${design}_$name -cell_name $design $views_dir/${design}_$name.lib
+    report_clock_tree $report_dir/6_final_clock_$corner.txt clk
+    exit
+}
+
+open_built_stage $build_dir/5_eco.odb $::env(FLOW_SDC) $model_libs
 
 # Rows
 # Fill went in before detailed routing. Any gap left now would be filled
@@ -37,6 +65,7 @@ puts "$renamed nets renamed apart from instances"
 
 # Database, netlist and DEF for streaming
 save_stage 6_final
+write_tree_picture 6_final_tree 0.3
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
 

@@ -9,7 +9,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 define_pdn_grid -name slice -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The channels carry twice the bank's M5 strap density, so that no cell is
+# more than 1.35 um of rail from a strap. At the bank's 5.4 um pitch, VSS
+# dropped 1.61% under the bank clock buffers in the spine channel, over the
+# 1.5% share. M6 keeps the bank's pitch, since it is the channel's only
+# horizontal layer above M4 and the clock runs on it.
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slice -layers {M1 M2}

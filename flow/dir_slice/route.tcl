@@ -6,8 +6,11 @@ set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_buil
 
 open_built_stage $build_dir/4_cts.odb $::env(FLOW_SDC) $model_libs
 # The spine's clock nets run in 12 um channels beside the banks' obstructions.
-# Held to M4 and above there, a leaf net of 30 registers came out of global
-# route at 328 ps and hold at -240 ps, so the clock takes every signal layer.
+# Held to M4 and above there, they took the channel's horizontal tracks from
+# the signals: setup read -892 ps under global route, against -414 ps with
+# the clock on every signal layer, and the port registers could not be
+# trimmed. So the clock takes every signal layer, and the port registers are
+# trimmed again on the routed estimate below.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
@@ -16,9 +19,20 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route
+report_clock_tree $report_dir/5_global_route_clock.txt clk
+
+# Clock slew and port registers on global route parasitics
+set port_registers [port_registers {clk scan_en}]
+global_route -start_incremental
+repair_clock_slew 50 {estimate_parasitics -global_routing}
+trim_port_clocks $port_registers clk 15 30 {estimate_parasitics -global_routing}
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_clock_congestion.rpt
+estimate_parasitics -global_routing
 
 # Repair on global route parasitics
-repair_design
+# The margins cover what extraction adds to a long net after detailed routing.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_repair_design_congestion.rpt
@@ -37,6 +51,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_repair_timing_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route_repaired
+report_checks -path_delay min -from [get_ports {req_flit[17]}] -corner ff -format full_clock_expanded \
+    -fields {slew cap} > $report_dir/5_global_route_input_hold.txt
+report_clock_tree $report_dir/5_global_route_repaired_clock.txt clk
 
 # Fill
 # Fill and decap go in ahead of detailed routing, so that the router sees the

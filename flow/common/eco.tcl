@@ -1,0 +1,100 @@
+# Routed ECO of either level: clock trims and timing repair on extracted parasitics
+source $::env(FLOW_ROOT)/flow/common/openroad.tcl
+source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/$::env(FLOW_LEVEL)/setup.tcl
+
+set extra_libs {}
+if {$design eq "dir_slice"} {
+    set extra_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
+}
+open_built_stage $build_dir/5_route.odb $::env(FLOW_SDC) $extra_libs
+set clock_bottom [expr {$design eq "dir_bank" ? "M4" : $min_route_layer}]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
+set spef_pattern $build_dir/5_eco_CORNER.spef
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+
+# Extracted timing of the routed database
+extract_corners $spef_pattern {ss ff}
+read_corner_spefs $spef_pattern {ss ff}
+report_stage_timing 5_eco_before
+report_clock_tree $report_dir/5_eco_before_clock.txt clk
+set setup_ps [expr {[sta::worst_slack_scene $ss max] * 1e12}]
+set hold_ps [expr {[sta::worst_slack_scene $ff min] * 1e12}]
+puts [format "routed: setup %.1f ps at ss, hold %.1f ps at ff" $setup_ps $hold_ps]
+
+# Edits
+# Port registers beyond 30 ps of the mean are trimmed, which leaves 20 ps
+# under sign-off's bar for TT and the derates. Clock buffers are sized up only
+# where a register's clock pin sees more than 75 ps at SS, about 52 ps at TT
+# against sign-off's 60 ps. Repairs run only where the extracted slack is
+# short of the margins.
+set before [eco_snapshot]
+eco_lock_cells
+set port_registers [port_registers {clk scan_en}]
+lassign [trim_port_clocks $port_registers clk 30 30 {}] port_before port_after
+repair_clock_slew 75 {} 1
+if {$hold_ps < 3.0} {
+    set_dont_use [get_lib_cells $slvt_cells]
+    repair_timing -hold -hold_margin 6 -max_utilization $max_repair_utilization
+    unset_dont_use [get_lib_cells $slvt_cells]
+}
+if {$setup_ps < 3.0} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 6 -max_utilization $max_repair_utilization
+    unset_case_analysis [get_ports scan_en]
+}
+set freed [eco_free_changed $before]
+set touched [eco_touched_nets $before]
+puts "eco: [llength $touched] nets touched, $freed cells new or resized"
+if {[llength $touched] == 0} {
+    eco_unlock_cells
+    save_stage 5_eco
+    exit
+}
+
+# Legalize and route the changes
+# Fill and decaps leave the rows before legalization and are put back after.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+detailed_placement
+eco_unlock_cells
+
+# Every net is routed again from fresh guides. The router's incremental mode,
+# with only the touched nets' wires taken out, left 390,000 violations on the
+# bank for three resized clock buffers.
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $touched] nets touched, every net routed again"
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+global_route -congestion_iterations 50
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+fill_rows
+detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco detailed route violations: $violations"
+if {$violations > 0} {
+    save_stage 5_eco_failed
+    error "$violations routing violations left after the ECO, see $report_dir/5_eco_drc.rpt"
+}
+check_supply_connections
+
+# Extracted timing after the ECO
+extract_corners $spef_pattern {ss ff}
+read_corner_spefs $spef_pattern {ss ff}
+report_stage_timing 5_eco
+report_clock_tree $report_dir/5_eco_clock.txt clk
+puts [format "after eco: setup %.1f ps at ss, hold %.1f ps at ff" \
+    [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+save_stage 5_eco
