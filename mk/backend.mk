@@ -126,7 +126,15 @@ $(BACKEND_SLICE)/4_cts.odb: $(BACKEND_SLICE)/4_cts.stamp
 $(BACKEND_SLICE)/reports/4_cts_modes.txt: $(BACKEND_SLICE)/4_cts.odb flow/common/stage_timing.tcl
 	$(call stage_modes,dir_slice,$(BACKEND_SLICE),4_cts,FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_MODEL_LIBS="$(SLICE_MODEL_LIBS)")
 
-$(BACKEND_SLICE)/5_route.stamp: $(BACKEND_SLICE)/4_cts.odb FORCE
+$(BACKEND_SLICE)/4_1_clock.stamp: $(BACKEND_SLICE)/4_cts.odb FORCE
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/clock_trim.tcl \
+	  $(SLICE_SDC_FILES),$(NUM_THREADS))
+
+$(BACKEND_SLICE)/4_1_clock.odb: $(BACKEND_SLICE)/4_1_clock.stamp
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
+	$(OPENROAD) flow/dir_slice/clock_trim.tcl $(call logged,$(BACKEND_SLICE)/logs/4_1_clock.log)
+
+$(BACKEND_SLICE)/5_route.stamp: $(BACKEND_SLICE)/4_1_clock.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/route.tcl \
 	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
@@ -190,4 +198,17 @@ handoff: bank-final bank-views slice-final slice-views
 	cp $(BACKEND_SLICE)/6_final.v $(HANDOFF)/dir_slice/dir_slice.v
 	cp $(BACKEND_SLICE)/scan_chains.txt $(HANDOFF)/dir_slice/dir_slice_scan_chains.txt
 	cp $(SLICE_VIEWS) $(SLICE_VIEW_DIR)/dir_slice.sdc $(SLICE_VIEW_DIR)/dir_slice_*.spef $(HANDOFF)/dir_slice/
+	@for lib in $(HANDOFF)/dir_bank/*.lib $(HANDOFF)/dir_slice/*.lib; do \
+	  { echo "$$LIBERTY_NOTE"; cat $$lib; } > $$lib.new && mv $$lib.new $$lib; done
 	@ls -l $(HANDOFF)/dir_bank $(HANDOFF)/dir_slice
+
+# Every hand-off Liberty view opens with this note.
+define LIBERTY_NOTE
+/* Timing model written by OpenROAD write_timing_model from the routed,
+   extracted layout, one corner a session, with the view constraints of the
+   level (no driving cell). The SRAM macros have typical Liberty views only:
+   every arc that passes through a macro, and every arc of dir_bank that
+   reaches a macro pin, rests on typical data with a 10% derate and is an
+   estimate at this corner. */
+endef
+export LIBERTY_NOTE

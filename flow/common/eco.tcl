@@ -47,9 +47,11 @@ if {$setup_ps < 3.0} {
 set freed [eco_free_changed $before]
 set touched [eco_touched_nets $before]
 puts "eco: [llength $touched] nets touched, $freed cells new or resized"
+# Extraction rewrites the wires in memory, and a database saved after it
+# lost half its wire data and broke min-area rules on the bank. With nothing
+# to change, the routed database is kept as it is.
 if {[llength $touched] == 0} {
-    eco_unlock_cells
-    save_stage 5_eco
+    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
     exit
 }
 
@@ -89,6 +91,7 @@ if {$violations > 0} {
     error "$violations routing violations left after the ECO, see $report_dir/5_eco_drc.rpt"
 }
 check_supply_connections
+save_stage 5_eco
 
 # Extracted timing after the ECO
 extract_corners $spef_pattern {ss ff}
@@ -97,4 +100,3 @@ report_stage_timing 5_eco
 report_clock_tree $report_dir/5_eco_clock.txt clk
 puts [format "after eco: setup %.1f ps at ss, hold %.1f ps at ff" \
     [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
-save_stage 5_eco

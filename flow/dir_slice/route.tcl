@@ -4,13 +4,13 @@ source $flow_root/flow/common/backend.tcl
 source $flow_root/flow/dir_slice/setup.tcl
 set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
 
-open_built_stage $build_dir/4_cts.odb $::env(FLOW_SDC) $model_libs
+open_built_stage $build_dir/4_1_clock.odb $::env(FLOW_SDC) $model_libs
 # The spine's clock nets run in 12 um channels beside the banks' obstructions.
 # Held to M4 and above there, they took the channel's horizontal tracks from
 # the signals: setup read -892 ps under global route, against -414 ps with
 # the clock on every signal layer, and the port registers could not be
-# trimmed. So the clock takes every signal layer, and the port registers are
-# trimmed again on the routed estimate below.
+# trimmed. So the clock takes every signal layer, and the port registers were
+# trimmed again on a routed estimate in the stage before.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
@@ -20,15 +20,6 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route
 report_clock_tree $report_dir/5_global_route_clock.txt clk
-
-# Clock slew and port registers on global route parasitics
-set port_registers [port_registers {clk scan_en}]
-global_route -start_incremental
-repair_clock_slew 50 {estimate_parasitics -global_routing}
-trim_port_clocks $port_registers clk 15 30 {estimate_parasitics -global_routing}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_clock_congestion.rpt
-estimate_parasitics -global_routing
 
 # Repair on global route parasitics
 # The margins cover what extraction adds to a long net after detailed routing.
