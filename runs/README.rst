@@ -109,6 +109,36 @@ that decided something.
      - 0
      - 1,749
      - ``07_first_signoff.rst``
+   * - 10
+     - bank
+     - routed, frozen RTL, hold margin 15 and 18 ps, eight threads
+     - +14.3
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,926
+     - ``08_bank_hold_margin.rst``
+   * - 11
+     - slice
+     - clock tree and global route experiments, one placement
+     - +32.8 after the tree
+     - 0
+     - +7.9 after the tree
+     - 0
+     -
+     -
+     - ``09_spine_clock_tree.rst``
+   * - 12
+     - bank
+     - routed ECO stage on run 10's layout, slew bar forced to 50 ps
+     - +20.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     -
+     - ``10_routed_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6.

@@ -872,6 +872,32 @@ proc branch_offset {pins clock_name} {
     return [expr {($total / [llength $pins] - [dict get $means ss]) * 1e12}]
 }
 
+# The tree builder strings its delay buffers along the vertical channel, with
+# wires of 20 to 80 um between them that the placement estimate prices at
+# the clock's M5 resistance. After global route one such wire read 422 ps, so
+# the chain is laid out evenly on a line from its driver to the branch buffer.
+proc place_delay_chain {branch_buffer} {
+    set chain {}
+    set net [[$branch_buffer findITerm A] getNet]
+    while 1 {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match delaybuf* [$driver getName]]} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    lassign [$driver getLocation] source_x source_y
+    lassign [$branch_buffer getLocation] branch_x branch_y
+    set count [llength $chain]
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {($count - $index) / ($count + 1.0)}]
+        set buffer [lindex $chain $index]
+        $buffer setLocation [expr {round($source_x + $fraction * ($branch_x - $source_x))}] \
+            [expr {round($source_y + $fraction * ($branch_y - $source_y))}]
+        $buffer setPlacementStatus PLACED
+    }
+    return $count
+}
+
 proc center_register_branch {branch_name clock_name} {
     set block [ord::get_db_block]
     set branch_buffer [$block findInst $branch_name]
@@ -880,6 +906,7 @@ proc center_register_branch {branch_name clock_name} {
         return 0.0
     }
     set pins [branch_registers $branch_buffer]
+    place_delay_chain $branch_buffer
     set offset [branch_offset $pins $clock_name]
     set bypassed 0
     while {$offset > 0} {
@@ -903,7 +930,8 @@ proc center_register_branch {branch_name clock_name} {
         }
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $input_net
-        set offset $trial
+        place_delay_chain $branch_buffer
+        set offset [branch_offset $pins $clock_name]
         incr bypassed
     }
     puts [format "free-running branch of %d registers: %d delay buffers bypassed, %.1f ps from the mean at ss" \
@@ -966,4 +994,15 @@ proc write_tree_picture {name {wire_um 0.3}} {
     close $channel
     exec env QT_QPA_PLATFORM=offscreen PICTURE_BOXES=$build_dir/$name.boxes PICTURE_WIRE=$wire_um \
         PICTURE_PNG=$report_dir/$name.png klayout -z -r $::flow_root/scripts/tree_picture.py
+}
+
+# Port budgets take their reference pin, the register nearest the mean
+# latency, when the constraints are read. After the tree moved under global
+# route that pin was no longer near the mean and hold repair buffered the
+# inputs for skew that was not there, so the constraints are read again
+# whenever the parasitics change and before every repair.
+proc reread_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
 }

@@ -17,6 +17,7 @@ set ff [sta::find_scene ff]
 # Extracted timing of the routed database
 extract_corners $spef_pattern {ss ff}
 read_corner_spefs $spef_pattern {ss ff}
+reread_constraints
 report_stage_timing 5_eco_before
 report_clock_tree $report_dir/5_eco_before_clock.txt clk
 set setup_ps [expr {[sta::worst_slack_scene $ss max] * 1e12}]
@@ -96,6 +97,7 @@ save_stage 5_eco
 # Extracted timing after the ECO
 extract_corners $spef_pattern {ss ff}
 read_corner_spefs $spef_pattern {ss ff}
+reread_constraints
 report_stage_timing 5_eco
 report_clock_tree $report_dir/5_eco_clock.txt clk
 puts [format "after eco: setup %.1f ps at ss, hold %.1f ps at ff" \

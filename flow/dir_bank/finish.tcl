@@ -72,6 +72,7 @@ write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
 # Parasitics and timing
 extract_corners $spef_pattern {ss ff tt}
 read_corner_spefs $spef_pattern {ss ff}
+reread_constraints
 report_stage_timing 6_final
 report_clock_tree $report_dir/6_final_clock.txt clk \
     {u_sram_p0.u_macro/clk u_sram_p1.u_macro/clk u_sram_s.u_macro/clk}

@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 report_stage_timing 5_global_route
 
 # Repair on global route parasitics
@@ -25,6 +26,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_repair_desig
 # flat timing of the slice reads hold inside a bank 4 to 6 ps worse than the
 # bank alone, so the hold margin is 18 ps.
 estimate_parasitics -global_routing
+reread_constraints
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -max_utilization $max_repair_utilization
 unset_case_analysis [get_ports scan_en]
@@ -35,6 +37,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_repair_timing_congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 report_stage_timing 5_global_route_repaired
 
 # Fill

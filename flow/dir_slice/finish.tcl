@@ -73,6 +73,7 @@ write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
 # The banks are timed by their views, so only the spine's own wires are extracted.
 extract_corners $spef_pattern {ss ff tt}
 read_corner_spefs $spef_pattern {ss ff}
+reread_constraints
 report_stage_timing 6_final
 report_clock_tree $report_dir/6_final_clock.txt clk \
     {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}

@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 report_stage_timing 5_global_route
 report_clock_tree $report_dir/5_global_route_clock.txt clk
 
@@ -31,6 +32,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_repair_desig
 # Detailed routing took 2 ps of setup back from global route parasitics, so
 # setup is repaired here with a margin.
 estimate_parasitics -global_routing
+reread_constraints
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -max_utilization $max_repair_utilization
 unset_case_analysis [get_ports scan_en]
@@ -41,6 +43,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_repair_timing_congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 report_stage_timing 5_global_route_repaired
 report_checks -path_delay min -from [get_ports {req_flit[17]}] -corner ff -format full_clock_expanded \
     -fields {slew cap} > $report_dir/5_global_route_input_hold.txt

@@ -1,0 +1,420 @@
+Lesser-DIR integration notes
+============================
+
+The slice ``dir_slice`` is a hard block of 261.360 x 218.160 um that sits
+between a mesh stop on its west edge and the home agent on its east edge. It
+holds four hardened bank partitions (``dir_bank``, 120.528 x 98.820 um each)
+in two pairs around a horizontal spine channel, runs from one clock at
+1.0 GHz and takes its supply on M7 straps. The port behaviour is in the
+Lesser-DIR interface specification and the budgets in Lesser-DIR port
+budgets.
+
+Every measured figure below names the run that produced it, numbered as in
+the Runs table. The slice is not signed off yet (see `Open items`_), so the
+timing, clock and IR figures of the top can still change.
+
+Outline and pins
+----------------
+
+The die is two bank abstracts and a 12 um channel in each direction, with a
+4 um margin all round, rounded up to the site grid. The core is inset by
+1.08 um on every side. Banks 0 and 2 stand north of the spine and banks 1
+and 3 south of it, mirrored to face it. The slice uses M1 to M7 for its
+cells, wires and supply, and leaves M8 and above to the chiplet.
+
+Pins sit on the die edge at a 0.144 um pitch, each 0.024 x 0.384 um. They
+run in the order listed, from south to north on the west and east edges and
+from west to east on the south edge. The positions are pin centres from the
+lower-left corner of the die, as placed in run 8. The floorplan derives them
+from the bank abstract, so they stay the same while the bank keeps its size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 38
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Position (um)
+   * - west
+     - ``req_credit``, ``req_flit[0]`` to ``req_flit[55]``, ``req_valid``
+     - M4
+     - y = 104.940 to 113.148, centred on the spine channel
+   * - east
+     - ``rsp_credit``, ``rsp_flit[0]`` to ``rsp_flit[71]``, ``rsp_valid``
+     - M4
+     - y = 103.788 to 114.300, centred on the spine channel
+   * - south
+     - ``scan_in[0]`` to ``scan_in[35]``
+     - M5
+     - x = 125.052 to 130.092
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``
+     - M5
+     - x = 130.524, 130.668 and 130.812
+   * - south
+     - ``scan_out[0]`` to ``scan_out[35]``
+     - M5
+     - x = 131.244 to 136.284
+   * - north
+     - none
+     -
+     -
+
+The south pins sit at the foot of the vertical channel between the two pairs
+of banks.
+
+Supply
+------
+
+VDD and VSS come in on vertical M7 straps, 0.544 um wide, that run the full
+core height (y = 1.071 to 217.089 um). Each net has a strap every 10.8 um,
+VSS centred at x = 3.080 + 10.8k um and VDD at x = 4.200 + 10.8k um for
+k = 0 to 23, with one more of each at the east end of the core (VDD at
+258.192 um, VSS at 259.344 um, run 8). Below them the slice has M6 straps
+at a 5.4 um pitch, M5 straps at a 2.7 um pitch in the channels, and the M1
+and M2 rails, and the M7 straps cross
+each bank's M6 supply pins. The chiplet's grid lands on the M7 straps from
+above.
+
+The sign-off feeds each supply net along all of its M7 straps when it
+computes the drop, so the figures below hold only if the chiplet's grid ties
+into every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the supply path
+     - Share of the supply
+     - Measured
+   * - chiplet grid, down to the M7 straps
+     - the rest of the chiplet's IR budget
+     - outside the slice
+   * - top grid of the slice, from the M7 straps to the spine cells and
+       the bank pins
+     - 1.5%
+     - 1.61% on VSS (run 9), open
+   * - grid of each bank, from its M6 pins to its cells and macros
+     - 1.5%
+     - 0.47% (run 7)
+
+The two shares inside the slice add up to the 3% of the Lesser-DIR
+implementation plan for a bank cell, which sees the top's drop and its own.
+
+Power on the workload bench run is 19.9 mW a bank (19.87 mW in run 7, the
+bank's record row). The power of the whole slice is not recorded yet,
+because run 9 failed before the top's record row was written. The four banks
+alone make 79.5 mW at run 7's figure, and the spine's cells come on top.
+
+Clock
+-----
+
+``clk`` is 1.0 GHz in functional and BIST operation and 100 MHz in scan
+shift. The constraints assume a BUFx2_ASAP7_75t_R driver at the pin and carry
+30 ps of setup and 8 ps of hold uncertainty. The chiplet clock's jitter must
+fit in that uncertainty.
+
+Inside the slice a root buffer at the pin drives a riser halfway up the
+vertical channel and a chain of buffers to the spine's own tree. The riser
+feeds a trunk buffer at the crossing of the channels, which drives one buffer
+beside each bank's clock pin. A bank register sees its bank pin's arrival
+plus the bank's own insertion, and the chain is sized so that the spine
+registers land on that sum. The reset synchronizer and the spine reset
+register, by the ``rst_n`` pin, have a branch of their own, and every port
+register is trimmed to within 15 ps of the mean latency after the tree and
+again after global route.
+
+Every port budget counts from the mean clock arrival at the slice's
+registers. The chiplet's tree therefore has to deliver ``clk`` to the pin
+earlier than to the neighbours' registers by the slice's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` pin to the slice's registers
+     - Source
+   * - SS
+     - 314 to 420 ps at the spine registers (mean 376.7 ps). The bank clock
+       pins see 148 to 153 ps, and each bank adds 228.5 ps inside.
+     - run 8 (the mean from its final clock report)
+   * - FF
+     - 193.9 to 282.4 ps at the spine registers (mean 230.3 ps)
+     - run 8, final clock report, not in its record
+   * - TT
+     - not measured, because the flow reports the top's tree at SS and FF
+       only
+     -
+
+Run 9, the sign-off layout, records no insertion delay. Its port registers
+lie 59.7 ps (SS) and 65.1 ps (FF) from the mean arrival, against a 50 ps bar,
+and the spine tree is to be rebuilt (see `Open items`_), so these figures will
+move.
+
+Port timing
+-----------
+
+The budgets are those of Lesser-DIR port budgets, Top-level ports. Every
+input is driven by BUFx2_ASAP7_75t_R and every output sees 4 fF. A maximum
+input delay is how late after the slice's mean clock arrival the neighbour's
+data may reach the pin, and a maximum output delay is the part of the period
+that the neighbour keeps for itself after the pin. A minimum of 0 means that
+the neighbour may change its data right at the clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Max (ps)
+     - Min (ps)
+   * - ``req_valid``, ``req_flit``
+     - in
+     - 450
+     - 0
+   * - ``req_credit``
+     - out
+     - 400
+     - 0
+   * - ``rsp_credit``
+     - in
+     - 450
+     - 0
+   * - ``rsp_valid``, ``rsp_flit``
+     - out
+     - 500
+     - 0
+   * - ``scan_in``
+     - in
+     - 30% of the period
+     - 0
+   * - ``scan_out``
+     - out
+     - 30% of the period
+     - 0
+   * - ``scan_en``, from the falling edge
+     - in
+     - 10% of the period
+     - 0
+   * - ``rst_n``
+     - in
+     - 500 to the first synchronizer stage, clock latency ignored
+     - not checked
+
+In run 9, 57 endpoints miss setup at SS in ``func`` and ``mbist``. The worst
+is -174.9 ps from ``req_flit[17]`` into the west input register, a path that
+carries ten hold buffers because the port registers are clocked up to 65 ps
+off the mean arrival. The record does not break the other endpoints down by
+port. Hold is +2.6 ps at FF.
+
+Reset
+-----
+
+``rst_n`` is the only reset and is active low. It is asynchronous at the pin
+and passes a two-flop synchronizer and a register stage in the spine, and one
+more register stage in each bank.
+
+1. Hold ``rst_n`` low for at least 4 cycles of a running ``clk``.
+2. Reset the neighbours' credit state with the slice. The mesh stop sets its
+   request credit count to 0, and the home agent empties its response buffer
+   and resets its credit state.
+3. While ``rst_n`` is low and for the reset pipeline after it, the slice
+   ignores ``req_valid`` and ``rsp_credit`` and holds ``req_credit`` and
+   ``rsp_valid`` low. The banks leave reset four cycles after ``rst_n`` rises.
+4. The slice writes zeros into every row of every macro (256 cycles) and then
+   returns its 8 request credits, one ``req_credit`` pulse a cycle. The first
+   request may enter in the cycle after the first pulse.
+
+A reset may come in mid-traffic. Every request and response inside the slice
+is then lost, so the neighbours must be reset with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Credit count held by
+     - After reset
+     - Returned by
+   * - request (west)
+     - mesh stop
+     - 0, then 8 pulses after the reset sweep
+     - a ``req_credit`` pulse in cycle n, usable in cycle n+1
+   * - response (east)
+     - slice
+     - 16, the home agent's buffer, without pulses
+     - an ``rsp_credit`` pulse in cycle n, usable by a response in cycle n+2
+
+A flit sent without a credit that finds the request buffer full is dropped
+without a response.
+
+Scan
+----
+
+The slice has 36 scan chains, one for each ``scan_in`` and ``scan_out`` bit.
+Every flop is an SDFH scan flop with only a QN output, so a chain inverts once
+per flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Inside
+     - Flops each
+     - ``scan_out`` inverted
+   * - 0 to 6
+     - ``u_bank0``
+     - 343
+     - yes
+   * - 7 to 13
+     - ``u_bank1``
+     - 343
+     - yes
+   * - 14 to 20
+     - ``u_bank2``
+     - 343
+     - yes
+   * - 21 to 27
+     - ``u_bank3``
+     - 343
+     - yes
+   * - 28 to 35
+     - spine
+     - 326 or 327
+     - for the chains of 327
+
+The chain lengths are those of runs 7 and 9. The stitch sets the spine
+chains by placement, and the chain description that it writes gives each
+chain's length, order and parity. It is handed off as
+``dir_slice_scan_chains.txt`` and ``dir_bank_scan_chains.txt``.
+
+Shift runs at 10 ns with ``scan_en`` high. The test controller changes
+``scan_en`` on the falling edge of the shift clock, and its route to the pin
+may take 10% of the period (1 ns). Its routes to ``scan_in`` and from
+``scan_out`` may each take 30% (3 ns). During shift every macro's chip enable
+is held off, so scan leaves the directory contents alone. Outside shift
+``scan_out`` shows the last flop of its chain and is undefined. The scan
+flush through all 36 chains passed on the final netlists of runs 7 and 9.
+
+Memory BIST
+-----------
+
+BIST is started and read back with configuration packets on ``req_flit``
+(opcode 0xF, the register index in the ``core`` field, ``addr[34]`` set for a
+write). The flits below carry tag 0. Every reply has action CFG, ``rcore`` set
+to the index and the register value in ``vaddr[31:0]``
+(``rsp_flit[31:0]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Request
+     - Flit
+     - Reply value
+   * - start
+     - write 1 to ``BIST_CTRL`` (index 1)
+     - 0xF8_0000_0002_2000
+     - 0
+   * - poll
+     - read ``BIST_STATUS`` (index 2)
+     - 0xF0_0000_0000_4000
+     - bit 0 running, bit 1 done, bit 2 pass
+   * - result
+     - read ``BIST_FAIL`` (index 3)
+     - 0xF0_0000_0000_6000
+     - bit 3b+m set when macro m of bank b failed (0 P0, 1 P1, 2 S)
+   * - duration
+     - read ``BIST_CYCLES`` (index 4)
+     - 0xF0_0000_0000_8000
+     - cycles from the starting write to done, bits [15:0]
+
+Requests that entered before the starting write finish first. Every
+coherence request after it is rejected as busy (REJECT, reason 0) until BIST
+is done, while configuration packets are still served, so the status can be
+polled. BIST then runs March C- over four backgrounds on all twelve macros
+and writes zeros into every row. On an idle slice it ends within 10,520
+cycles of the starting write, and the bench measured 10,514 cycles with every
+macro passing (runs 7 and 9). A second start while BIST runs is ignored, and
+the status and fail registers keep their values until the next start.
+
+The closing sweep leaves every line untracked, so BIST belongs before the
+cores cache any line of the slice. BIST operation is timed in the ``mbist``
+mode.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 14 34
+
+   * - View
+     - Hand-off files
+     - Corners
+     - Notes
+   * - layout
+     - ``dir_slice.gds``
+     -
+     - the bank layout is merged in (run 9)
+   * - abstract
+     - ``dir_slice.lef``
+     -
+     - from the flow's hand-off step, not in run 9's hand-off
+   * - timing
+     - ``dir_slice_slow.lib``, ``dir_slice_fast.lib``,
+       ``dir_slice_typical.lib``
+     - SS, FF, TT
+     - from the flow's hand-off step, not in run 9's hand-off
+   * - netlist
+     - ``dir_slice.v`` with ``dir_bank.v``
+     -
+     - final netlists (runs 9 and 7), the banks as instances of ``dir_bank``
+   * - parasitics
+     - ``dir_slice_ss.spef``, ``dir_slice_ff.spef``, ``dir_slice_tt.spef``,
+       and the same three for ``dir_bank``
+     - SS, FF, TT
+     - the slice files cover the spine's wires only
+   * - constraints
+     - the ``func``, ``mbist`` and ``shift`` files of ``constraints/dir_slice``,
+       and ``dir_slice.sdc``
+     - all
+     - each mode reads its files in the order given in Lesser-DIR port
+       budgets, Modes. ``dir_slice.sdc`` is the flow's own set.
+   * - bank views
+     - ``dir_bank.gds``, ``dir_bank.lef``, ``dir_bank_slow.lib``,
+       ``dir_bank_fast.lib``, ``dir_bank_typical.lib``, ``dir_bank.sdc``
+     - SS, FF, TT
+     - for flat timing with the bank netlists (run 7)
+   * - budgets
+     - Lesser-DIR port budgets
+     -
+     - port and partition pin budgets, modes
+
+The flow extracts each level once with the kit's rules and copies the result
+to every corner, so the three SPEF files of a level are the same. The fakeram
+macros have typical Liberty views only. The bank is timed with a 10% derate
+on them, and its slow and fast views rest on the same typical data, so any
+timing that runs through a macro is an estimate at every corner.
+
+Open items
+----------
+
+- Top setup misses by 174.9 ps at SS (run 9), and flat timing across both
+  levels by 192.3 ps on the same input paths. Flat hold inside the banks is
+  +0.5 ps at FF, thinner than a production margin.
+- The spine's port registers lie up to 65.1 ps from the mean clock arrival
+  (bar 50 ps), and clock slew is 61.8 ps against 60 ps at TT. The cause is
+  the spine tree. A tree whose port registers hang on their own balanced
+  leaves near the west and east edges is the next step, and it will change
+  the insertion delays above.
+- 21 ``scan_out`` ports pass straight from the bank pins without a buffer at
+  the top, and one net exceeds its slew limit.
+- The top's IR drop is 1.61% on VSS against its 1.5% share, at the foot of
+  ``u_bank0``'s clock buffer in the spine channel. The channels need more
+  strap metal.
+- The top has no record row, so its power is not recorded.
+- The bank's record row comes from run 7, before an assertion was removed
+  from the RTL, and the next sign-off must confirm it.
+- The slice's own LEF and Liberty views, the insertion delays at FF and TT,
+  and the scan chain description are not yet part of a recorded run or the
+  hand-off.
