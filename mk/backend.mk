@@ -75,7 +75,7 @@ $(BACKEND_BANK)/5_route.odb: $(BACKEND_BANK)/5_route.stamp
 	$(OPENROAD) flow/dir_bank/route.tcl $(call logged,$(BACKEND_BANK)/logs/5_route.log)
 
 $(BACKEND_BANK)/5_eco.stamp: $(BACKEND_BANK)/5_route.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/common/eco.tcl flow/dir_bank/setup.tcl \
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/common/eco.tcl flow/common/clock_cleanup.tcl flow/dir_bank/setup.tcl \
 	  $(BANK_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_BANK)/5_eco.odb: $(BACKEND_BANK)/5_eco.stamp
@@ -127,7 +127,7 @@ $(BACKEND_SLICE)/reports/4_cts_modes.txt: $(BACKEND_SLICE)/4_cts.odb flow/common
 	$(call stage_modes,dir_slice,$(BACKEND_SLICE),4_cts,FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_MODEL_LIBS="$(SLICE_MODEL_LIBS)")
 
 $(BACKEND_SLICE)/4_1_clock.stamp: $(BACKEND_SLICE)/4_cts.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/clock_trim.tcl \
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/clock_trim.tcl flow/common/clock_cleanup.tcl \
 	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/4_1_clock.odb: $(BACKEND_SLICE)/4_1_clock.stamp
@@ -143,7 +143,7 @@ $(BACKEND_SLICE)/5_route.odb: $(BACKEND_SLICE)/5_route.stamp
 	$(OPENROAD) flow/dir_slice/route.tcl $(call logged,$(BACKEND_SLICE)/logs/5_route.log)
 
 $(BACKEND_SLICE)/5_eco.stamp: $(BACKEND_SLICE)/5_route.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/common/eco.tcl flow/dir_slice/setup.tcl \
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/common/eco.tcl flow/common/clock_cleanup.tcl flow/dir_slice/setup.tcl \
 	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/5_eco.odb: $(BACKEND_SLICE)/5_eco.stamp

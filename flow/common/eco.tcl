@@ -1,6 +1,7 @@
 # Routed ECO of either level: clock trims and timing repair on extracted parasitics
 source $::env(FLOW_ROOT)/flow/common/openroad.tcl
 source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/common/clock_cleanup.tcl
 source $flow_root/flow/$::env(FLOW_LEVEL)/setup.tcl
 
 set extra_libs {}
@@ -34,6 +35,7 @@ set before [eco_snapshot]
 eco_lock_cells
 set port_registers [port_registers {clk scan_en}]
 lassign [trim_port_clocks $port_registers clk 30 30 {}] port_before port_after
+remove_unloaded_clock_buffers
 repair_clock_slew 75 {} 1
 if {$hold_ps < 3.0} {
     set_dont_use [get_lib_cells $slvt_cells]

@@ -1,6 +1,7 @@
 # dir_slice clock slew and port register trim on global route parasitics
 source $::env(FLOW_ROOT)/flow/common/openroad.tcl
 source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/common/clock_cleanup.tcl
 source $flow_root/flow/dir_slice/setup.tcl
 set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
 
@@ -20,6 +21,7 @@ report_clock_tree $report_dir/4_1_clock_before.txt clk
 set port_registers [port_registers {clk scan_en}]
 repair_clock_slew 50 {estimate_parasitics -global_routing}
 trim_port_clocks $port_registers clk 15 30 {estimate_parasitics -global_routing}
+remove_unloaded_clock_buffers
 detailed_placement
 global_connect
 check_placement -verbose

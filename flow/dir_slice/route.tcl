@@ -49,12 +49,6 @@ report_checks -path_delay min -from [get_ports {req_flit[17]}] -corner ff -forma
     -fields {slew cap} > $report_dir/5_global_route_input_hold.txt
 report_clock_tree $report_dir/5_global_route_repaired_clock.txt clk
 
-# Guides
-# The detailed router takes its guides from one last global route of every
-# net. After the incremental repairs a clock buffer's output pin had no guide
-# (DRT-0222) and detailed routing stopped.
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_final_guides_congestion.rpt
-
 # Fill
 # Fill and decap go in ahead of detailed routing, so that the router sees the
 # decaps' M1 and keeps its spacing to them. Each gap takes the Vt of its
