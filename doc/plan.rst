@@ -471,7 +471,11 @@ own buffer placed beside the pin and fed from the tree net whose arrival
 comes nearest the registers' mean, so the macros are clocked with the flops
 that talk to them. The top's tree is balanced to the banks: a bank register
 sees the bank pin's arrival plus the bank's insertion, and the spine
-registers land within about 10 ps of that at both corners.
+registers land within about 15 ps of that. The spine's own tree is built in
+clusters of 20 registers within 30 um, because the channel is 261 um long and
+12 um high. The port registers must stay within 50 ps of the mean latency, so
+they are trimmed to 15 ps after the tree and again on global route
+parasitics, and to 30 ps in the routed ECO.
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on cells and
 nets and 10% on the macros, whose Liberty views are typical only. Timing that
@@ -479,7 +483,8 @@ rests on those views is an estimate.
 
 The supply grid of the bank follows the cell rails on M1 and M2 and has
 straps on M5 and M6 at a 5.4 um pitch, with the M6 straps as the supply pins.
-The macros join it on M4 to M5. The top adds M7 straps over the whole die at a
+The macros join it on M4 to M5. The top doubles the M5 straps in the channels (2.7 um
+pitch), keeps M6 at 5.4 um, and adds M7 straps over the whole die at a
 10.8 um pitch, joined to M6 with a cut pitch that keeps the V6 spacing, and
 the banks join the M7 straps through their M6 pins. The 3% IR drop limit is
 shared as 1.5% in each bank and 1.5% at the top, with each 256x128 macro at

@@ -34,3 +34,24 @@ proc remove_unloaded_clock_buffers {} {
     puts "clock buffers without loads removed: $removed"
     return $removed
 }
+
+# Names of pads and their nets that carry a backslash from an escaped
+# register name, which the SPEF reader takes for a syntax error (STA-1670)
+proc clean_clock_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach inst [$block getInsts] {
+        if {[string first "\\" [$inst getName]] >= 0} {
+            $inst rename [string map {"\\" ""} [$inst getName]]
+            incr renamed
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string first "\\" [$net getName]] >= 0} {
+            $net rename [string map {"\\" ""} [$net getName]]
+            incr renamed
+        }
+    }
+    puts "names without backslashes: $renamed"
+    return $renamed
+}

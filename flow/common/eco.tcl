@@ -12,6 +12,13 @@ open_built_stage $build_dir/5_route.odb $::env(FLOW_SDC) $extra_libs
 set clock_bottom [expr {$design eq "dir_bank" ? "M4" : $min_route_layer}]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
 set spef_pattern $build_dir/5_eco_CORNER.spef
+
+# Names and a clean copy
+# Extraction rewrites the wires in memory, and a database saved after it
+# lost half its wire data and broke min-area rules on the bank. So the stage
+# saves before it extracts, and again only after a new route.
+clean_clock_names
+save_stage 5_eco
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 
@@ -50,11 +57,7 @@ if {$setup_ps < 3.0} {
 set freed [eco_free_changed $before]
 set touched [eco_touched_nets $before]
 puts "eco: [llength $touched] nets touched, $freed cells new or resized"
-# Extraction rewrites the wires in memory, and a database saved after it
-# lost half its wire data and broke min-area rules on the bank. With nothing
-# to change, the routed database is kept as it is.
 if {[llength $touched] == 0} {
-    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
     exit
 }
 
