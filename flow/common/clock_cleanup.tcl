@@ -35,23 +35,25 @@ proc remove_unloaded_clock_buffers {} {
     return $removed
 }
 
-# Names of pads and their nets that carry a backslash from an escaped
-# register name, which the SPEF reader takes for a syntax error (STA-1670)
+# Names of pads and their nets that were built from an escaped register name
+# keep a backslash before an underscore, which the SPEF reader takes for a
+# syntax error (STA-1670). Only those lose their backslashes. The escaped
+# brackets of every other name stay as they are.
 proc clean_clock_names {} {
     set block [ord::get_db_block]
     set renamed 0
     foreach inst [$block getInsts] {
-        if {[string first "\\" [$inst getName]] >= 0} {
+        if {[regexp {\\[^\[\]]} [$inst getName]]} {
             $inst rename [string map {"\\" ""} [$inst getName]]
             incr renamed
         }
     }
     foreach net [$block getNets] {
-        if {[string first "\\" [$net getName]] >= 0} {
+        if {[regexp {\\[^\[\]]} [$net getName]]} {
             $net rename [string map {"\\" ""} [$net getName]]
             incr renamed
         }
     }
-    puts "names without backslashes: $renamed"
+    puts "pad names without backslashes: $renamed"
     return $renamed
 }

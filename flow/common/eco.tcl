@@ -36,8 +36,10 @@ puts [format "routed: setup %.1f ps at ss, hold %.1f ps at ff" $setup_ps $hold_p
 # Port registers beyond 30 ps of the mean are trimmed, which leaves 20 ps
 # under sign-off's bar for TT and the derates. Clock buffers are sized up only
 # where a register's clock pin sees more than 75 ps at SS, about 52 ps at TT
-# against sign-off's 60 ps. Repairs run only where the extracted slack is
-# short of the margins.
+# against sign-off's 60 ps. Repairs run where the extracted slack is
+# under 3 ps, with 12 ps margins, since the full route that follows moves
+# slack by about as much as detailed routing did (the top lost 30 ps of setup
+# and 19 ps of hold from global route to extraction).
 set before [eco_snapshot]
 eco_lock_cells
 set port_registers [port_registers {clk scan_en}]
@@ -46,12 +48,12 @@ remove_unloaded_clock_buffers
 repair_clock_slew 75 {} 1
 if {$hold_ps < 3.0} {
     set_dont_use [get_lib_cells $slvt_cells]
-    repair_timing -hold -hold_margin 6 -max_utilization $max_repair_utilization
+    repair_timing -hold -hold_margin 12 -max_utilization $max_repair_utilization
     unset_dont_use [get_lib_cells $slvt_cells]
 }
 if {$setup_ps < 3.0} {
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 6 -max_utilization $max_repair_utilization
+    repair_timing -setup -setup_margin 12 -max_utilization $max_repair_utilization
     unset_case_analysis [get_ports scan_en]
 }
 set freed [eco_free_changed $before]
