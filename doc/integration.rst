@@ -93,18 +93,16 @@ into every strap.
    * - top grid of the slice, from the M7 straps to the spine cells and
        the bank pins
      - 1.5%
-     - 1.61% on VSS (run 9), open
+     - 2.81% on VSS (run 14), open
    * - grid of each bank, from its M6 pins to its cells and macros
      - 1.5%
-     - 0.47% (run 7)
+     - 0.38% (run 14)
 
 The two shares inside the slice add up to the 3% of the Lesser-DIR
 implementation plan for a bank cell, which sees the top's drop and its own.
 
-Power on the workload bench run is 19.9 mW a bank (19.87 mW in run 7, the
-bank's record row). The power of the whole slice is not recorded yet,
-because run 9 failed before the top's record row was written. The four banks
-alone make 79.5 mW at run 7's figure, and the spine's cells come on top.
+Power on the workload bench run is 19.9 mW a bank and 82.3 mW for the whole
+slice (run 14).
 
 Clock
 -----
@@ -132,24 +130,21 @@ earlier than to the neighbours' registers by the slice's insertion delay.
    :header-rows: 1
 
    * - Corner
-     - ``clk`` pin to the slice's registers
-     - Source
+     - ``clk`` pin to the spine registers, min, mean and max
+     - ``clk`` pin to the bank clock pins
    * - SS
-     - 314 to 420 ps at the spine registers (mean 376.7 ps). The bank clock
-       pins see 148 to 153 ps, and each bank adds 228.5 ps inside.
-     - run 8 (the mean from its final clock report)
-   * - FF
-     - 193.9 to 282.4 ps at the spine registers (mean 230.3 ps)
-     - run 8, final clock report, not in its record
+     - 297.5, 335.8 and 365.3 ps
+     - 172 to 174 ps, and each bank adds its own tree inside
    * - TT
-     - not measured, because the flow reports the top's tree at SS and FF
-       only
+     - 225.4, 256.1 and 283.0 ps
      -
+   * - FF
+     - 185.0, 211.7 and 237.4 ps
+     - 116 to 118 ps
 
-Run 9, the sign-off layout, records no insertion delay. Its port registers
-lie 59.7 ps (SS) and 65.1 ps (FF) from the mean arrival, against a 50 ps bar,
-and the spine tree is to be rebuilt (see `Open items`_), so these figures will
-move.
+The figures come from the final database of run 14. Its port registers lie
+at most 29.5 ps (SS), 26.9 ps (TT) and 25.7 ps (FF) from the mean arrival,
+against a 50 ps bar.
 
 Port timing
 -----------
@@ -201,11 +196,9 @@ the neighbour may change its data right at the clock edge.
      - 500 to the first synchronizer stage, clock latency ignored
      - not checked
 
-In run 9, 57 endpoints miss setup at SS in ``func`` and ``mbist``. The worst
-is -174.9 ps from ``req_flit[17]`` into the west input register, a path that
-carries ten hold buffers because the port registers are clocked up to 65 ps
-off the mean arrival. The record does not break the other endpoints down by
-port. Hold is +2.6 ps at FF.
+In run 14 setup is met with 14.3 ps to spare at SS, and every port path
+meets its budget. Hold misses by 3.4 ps at FF on eight scan-in paths inside
+the spine, none of them at a port.
 
 Reset
 -----
@@ -282,7 +275,7 @@ per flop.
      - 326 or 327
      - for the chains of 327
 
-The chain lengths are those of runs 7 and 9. The stitch sets the spine
+The chain lengths are those of run 14. The stitch sets the spine
 chains by placement, and the chain description that it writes gives each
 chain's length, order and parity. It is handed off as
 ``dir_slice_scan_chains.txt`` and ``dir_bank_scan_chains.txt``.
@@ -293,7 +286,7 @@ may take 10% of the period (1 ns). Its routes to ``scan_in`` and from
 ``scan_out`` may each take 30% (3 ns). During shift every macro's chip enable
 is held off, so scan leaves the directory contents alone. Outside shift
 ``scan_out`` shows the last flop of its chain and is undefined. The scan
-flush through all 36 chains passed on the final netlists of runs 7 and 9.
+flush through all 36 chains passed on the final netlists of run 14.
 
 Memory BIST
 -----------
@@ -334,7 +327,7 @@ is done, while configuration packets are still served, so the status can be
 polled. BIST then runs March C- over four backgrounds on all twelve macros
 and writes zeros into every row. On an idle slice it ends within 10,520
 cycles of the starting write, and the bench measured 10,514 cycles with every
-macro passing (runs 7 and 9). A second start while BIST runs is ignored, and
+macro passing (run 14), and 10,502 cycles on the routed netlists. A second start while BIST runs is ignored, and
 the status and fail registers keep their values until the next start.
 
 The closing sweep leaves every line untracked, so BIST belongs before the
@@ -355,20 +348,20 @@ Views
    * - layout
      - ``dir_slice.gds``
      -
-     - the bank layout is merged in (run 9)
+     - the bank layout is merged in (run 14)
    * - abstract
      - ``dir_slice.lef``
      -
-     - from the flow's hand-off step, not in run 9's hand-off
+     - written by the flow's hand-off step (run 14)
    * - timing
      - ``dir_slice_slow.lib``, ``dir_slice_fast.lib``,
        ``dir_slice_typical.lib``
      - SS, FF, TT
-     - from the flow's hand-off step, not in run 9's hand-off
+     - written by the flow's hand-off step (run 14)
    * - netlist
      - ``dir_slice.v`` with ``dir_bank.v``
      -
-     - final netlists (runs 9 and 7), the banks as instances of ``dir_bank``
+     - final netlists (run 14), the banks as instances of ``dir_bank``
    * - parasitics
      - ``dir_slice_ss.spef``, ``dir_slice_ff.spef``, ``dir_slice_tt.spef``,
        and the same three for ``dir_bank``
@@ -384,7 +377,7 @@ Views
      - ``dir_bank.gds``, ``dir_bank.lef``, ``dir_bank_slow.lib``,
        ``dir_bank_fast.lib``, ``dir_bank_typical.lib``, ``dir_bank.sdc``
      - SS, FF, TT
-     - for flat timing with the bank netlists (run 7)
+     - for flat timing with the bank netlists (run 14)
    * - budgets
      - Lesser-DIR port budgets
      -
@@ -399,22 +392,8 @@ timing that runs through a macro is an estimate at every corner.
 Open items
 ----------
 
-- Top setup misses by 174.9 ps at SS (run 9), and flat timing across both
-  levels by 192.3 ps on the same input paths. Flat hold inside the banks is
-  +0.5 ps at FF, thinner than a production margin.
-- The spine's port registers lie up to 65.1 ps from the mean clock arrival
-  (bar 50 ps), and clock slew is 61.8 ps against 60 ps at TT. The cause is
-  the spine tree. A tree whose port registers hang on their own balanced
-  leaves near the west and east edges is the next step, and it will change
-  the insertion delays above.
-- 21 ``scan_out`` ports pass straight from the bank pins without a buffer at
-  the top, and one net exceeds its slew limit.
-- The top's IR drop is 1.61% on VSS against its 1.5% share, at the foot of
-  ``u_bank0``'s clock buffer in the spine channel. The channels need more
-  strap metal.
-- The top has no record row, so its power is not recorded.
-- The bank's record row comes from run 7, before an assertion was removed
-  from the RTL, and the next sign-off must confirm it.
-- The slice's own LEF and Liberty views, the insertion delays at FF and TT,
-  and the scan chain description are not yet part of a recorded run or the
-  hand-off.
+- Hold at FF misses by 3.4 ps on eight scan-in paths of the spine, in the
+  top's sign-off and in flat timing (run 14).
+- The top's IR drop is 2.81% on VSS against its 1.5% share, along the spine
+  channel's top row under ``u_bank0`` (run 14).
+- The slice is therefore not signed off, and release 1.0 is not cut.

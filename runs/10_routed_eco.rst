@@ -49,4 +49,4 @@ saved before extracting, which is why run 7 passed.
      - fail, 10,640 rule hits
    * - ``5_eco.odb`` copied
      - 1,372,780
-     - see run 13
+     - pass (run 14)

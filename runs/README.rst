@@ -139,6 +139,27 @@ that decided something.
      - 0
      -
      - ``10_routed_eco.rst``
+   * - 13
+     - slice
+     - clock trim, route and ECO attempts in the working tree
+     - +15.1 at global route
+     - 0
+     - +7.3 at global route
+     - 0
+     - stopped
+     -
+     - ``10_routed_eco.rst``, ``11_release_candidate.rst``
+   * - 14
+     - both
+     - ``make signoff``, eight threads, commit ``a8f9fe8``
+     - +20.2 bank, +14.3 slice
+     - 0
+     - +8.8 bank, -3.4 slice
+     - 0
+     - 0
+     - 1,926 bank, 1,723 slice
+     - ``11_release_candidate.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
-and 6.
+and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
+partitions, and the clock tree drawn from each driver to its loads) of run 14.

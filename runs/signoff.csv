@@ -2,15 +2,31 @@ name,figure,value
 dir_bank,bench_bist_cycles,10514
 dir_bank,bench_latency_cycles,10
 dir_bank,bench_requests_per_kcycle,1000
-dir_bank,cell_area_um2,1844.49
+dir_bank,cell_area_um2,1925.84
 dir_bank,core_area_um2,11441.5
 dir_bank,die_area_um2,11910.6
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,3
-dir_bank,hold_slack_ns,0.000536
+dir_bank,hold_slack_ns,0.008757
 dir_bank,period_ns,1
-dir_bank,power_mw,19.8748
-dir_bank,setup_slack_ns,0.018006
-dir_bank,synth_cells,9998
+dir_bank,power_mw,19.944
+dir_bank,setup_slack_ns,0.020218
+dir_bank,synth_cells,9894
 dir_bank,timed_endpoints,18743
-dir_bank,wire_length_um,87270.7
+dir_bank,wire_length_um,88405.7
+dir_slice,bench_bist_cycles,10514
+dir_slice,bench_latency_cycles,10
+dir_slice,bench_requests_per_kcycle,1000
+dir_slice,cell_area_um2,1723.21
+dir_slice,core_area_um2,55987.2
+dir_slice,die_area_um2,57018.3
+dir_slice,excepted_endpoints,6
+dir_slice,exceptions,5
+dir_slice,hold_slack_ns,-0.003362
+dir_slice,max_delays_ns,0.5
+dir_slice,period_ns,1
+dir_slice,power_mw,82.2657
+dir_slice,setup_slack_ns,0.014333
+dir_slice,synth_cells,5903
+dir_slice,timed_endpoints,19690
+dir_slice,wire_length_um,110836

@@ -12,29 +12,36 @@ steering, the response arbiter, the configuration registers and the memory
 BIST controller. Memory BIST (March C-, four backgrounds) and full scan are
 built in.
 
-![dir_slice placed: four banks around the spine and the vertical channel](runs/dir_slice_place.png)
+![dir_slice routed (run 14): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_route.png)
 
 ## Status
 
-The design is not signed off yet. The figures below are those of the last
-complete sign-off (`make signoff` on commit `33596b8`, runs 7 and 9 in
-`runs/README.rst`) unless a row names a later run. A clean `make signoff` at
-eight threads on commit `a8f9fe8` is the release candidate; its results
-replace this table once it has finished.
+The design is not signed off. `dir_bank` gives SIGNOFF PASS. `dir_slice`
+misses hold at FF by 3.4 ps on eight scan-in paths and its IR drop share,
+and flat timing misses the same hold paths (`signoff/pending`). Every figure
+below comes from `make signoff` at eight threads on commit `a8f9fe8`
+(run 14 in `runs/README.rst`, record `runs/11_release_candidate.rst`), whose
+rows are in `runs/signoff.csv`. That run was restarted on later commits in
+the same clone and kept unchanged stages, so it is not yet a single run from
+an empty `build/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 (85% of requests promote or demote) | bench `workload` |
-| West-to-east latency, every bank | at most 11 cycles | 10 (9 for an isolated request) | bench `latency` |
-| Memory BIST, start to done | at most 12,000 cycles | 10,514, pass on all twelve macros | bench `bist` |
-| Clock, bank, routed at SS | 1.0 GHz | +14.3 ps setup, +12.7 ps hold at FF | run 10, sign-off passes every check but the record row |
-| Clock, top, routed at SS | 1.0 GHz | -14.8 ps setup, -12.1 ps hold at FF before the ECO | run 13, in progress |
-| IR drop, bank and top | 1.5% each | 0.38% bank (run 10), 1.61% top (run 9) | sign-off |
-| Port skew, top | 50 ps | 28.1 ps after routing (run 13), 65.1 ps in run 9 | flow, sign-off |
-| SLVT share | at most 28% of cells | 1.1% bank, 1.5% top | final databases |
-| Scan chains | at most 400 flops, balanced within 10% | 28 of 343 and 8 of 326 or 327 (5%) | scan flush, targets |
-| Coverage | 90% of lines and branches | 100% and 100% (bank, run 10), 99.6% and 99.6% (slice, run 9) | sign-off |
-| DRC, LVS, routing | clean | clean at the bank (run 10) | sign-off |
+| Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | bench `workload` |
+| West-to-east latency, every bank | at most 11 cycles | 10 | bench `latency` |
+| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench, 10,502 on the routed netlists, all twelve macros pass | bench `bist`, `make bist-netlist` |
+| Clock, bank, routed | 1.0 GHz | +20.2 ps setup at SS, +8.8 ps hold at FF | sign-off, PASS |
+| Clock, top, routed | 1.0 GHz | +14.3 ps setup at SS, **-3.4 ps** hold at FF | sign-off, FAIL |
+| Flat timing, both levels | 1.0 GHz | +24.1 ps setup at SS, **-3.4 ps** hold at FF | `make flat-timing` |
+| Port skew, top | at most 50 ps | 29.5 ps SS, 26.9 ps TT, 25.7 ps FF | sign-off |
+| Clock slew at the registers, top | at most 60 ps at TT | 56.0 ps | sign-off |
+| IR drop | 1.5% in each level | 0.38% bank, **2.81%** top (VSS) | sign-off |
+| Macro pins, setup at SS | no negative slack | 77.3 ps `func`, 180.4 ps `mbist` | `make memory-paths` |
+| Outline | 11,911 and 57,019 um2 | 11,911 and 57,018 um2 | sign-off goals |
+| Power, workload run | | 19.9 mW a bank, 82.3 mW the slice | sign-off |
+| Scan chains | at most 400 flops, balanced within 10% | 28 of 343 and 8 of 326 or 327 | scan flush, targets |
+| Coverage | 90% of lines and branches | 100% and 100% bank, 99.6% and 99.6% slice | sign-off |
+| DRC, LVS, routing, equivalence | clean | clean at both levels | sign-off |
 
 The requirements estimate 22,000 cells a bank and 12,000 at the top (about
 100,000 as placed). The design measures about 10,000 and 5,900 (about 46,000)
@@ -46,16 +53,40 @@ The RTL is frozen at commit `e73dc03`.
 
 ## What is closed and what is open
 
-Closed: the specification, plan, budgets, design review table and Murphi
-models; the full-size RTL and the self-checking bench with the reference
-model; both levels through the make-driven flow to GDS with a routed ECO
-stage; the bank's sign-off on every check but its record row (run 10); the
-scan flush and reset checks; the memory path and netlist BIST checks; CI.
+Closed:
 
-Open: the top's closure (run 13, records in `runs/09_spine_clock_tree.rst`
-and `runs/10_routed_eco.rst`), the top's IR drop, both record rows, flat
-timing, and the release. Three mutants that no port-level test can reach are
-listed in `doc/checks.rst`.
+- The interface specification, the implementation plan, the budget sheet,
+  the design review table (R1 to R10), the integration notes and the two
+  Murphi models (`make model`).
+- The full-size RTL of both levels, its self-checking bench and reference
+  model, with macro access counts checked against the model.
+- Both levels through the make-driven flow to GDS, with a routed ECO stage
+  and hand-off views of both levels (GDS, LEF, Liberty at SS, FF and TT,
+  netlist, SPEF, SDC, scan chain descriptions) in `build/handoff/`.
+- `dir_bank`: SIGNOFF PASS, recorded.
+- `dir_slice`: setup, port skew, clock slew, port buffers, electrical, DRC,
+  LVS and the record row pass.
+- Own checks: scan flush, four-state reset check, clock slew, memory paths,
+  BIST on the routed netlists, floorplan and scan targets. CI (`make ci`).
+
+Open:
+
+- Top hold: -3.4 ps at FF on eight scan-in endpoints of response lane 3.
+  The ECO's hold repair on extracted parasitics is followed by a full route,
+  which took its 12 ps margin back there. Flat timing misses the same paths.
+- Top IR drop: 2.81% on VSS along the spine channel's top row under
+  `u_bank0` (run 9: 1.61%). The likely cause, read from the drop map and not
+  yet checked on the grid, is a rail with too few strap vias beside the bank
+  halo.
+- A single `make signoff` from an empty `build/`, and `signoff run
+  --release`, once nothing is pending. Release 1.0 is not cut.
+- Mutants that no port-level test can reach: the collar's read-data load
+  enable (two mutants) and the bank's response payload enable load extra
+  words that nothing reads (`doc/checks.rst`). A bank macro's chip enable
+  stuck at 1 is now caught by the access counts.
+- With a rare random power-up state (Verilator seed 102, reset value 2), the
+  response arbiter's assertion at `rsp_arbiter.v:139` fires at 1 ns, before
+  reset. The sign-off's own settings do not trigger it.
 
 ## Tools
 
@@ -71,6 +102,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the checks of every landing (the test command) |
 | `make model` | the Murphi models of the protocol and the bank pipeline |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` |
+| `make unit-cells` | cells and flops by unit from a hierarchical synthesis |
 | `make signoff` | a clean build, the sign-off command at both levels and the own checks |
 | `make bank-place`, `make slice-place` | each level through placement |
 
@@ -80,10 +112,13 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 
 - `doc/interface.rst`: the interface specification (ports, flits, actions,
   credits, registers, BIST, reset, scan).
-- `doc/plan.rst`: the implementation plan (units, pipeline, partition pins).
+- `doc/plan.rst`: the implementation plan (units, pipeline, partition pins,
+  cells and flops by unit).
+- `doc/integration.rst`: notes for chip integration (pins, supply, clock,
+  port timing, reset, scan, BIST, views).
 - `doc/budgets.rst`: the partition port budgets.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/model_checking.rst`: the Murphi models.
 - `doc/checks.rst`: the project's own checks (scan flush, reset check, flat
-  timing, clock slew).
+  timing, clock slew, memory paths, netlist BIST) and the bench's checks.
 - `runs/`: the table of runs and a record of each run that decided something.
