@@ -37,9 +37,12 @@ puts [format "routed: setup %.1f ps at ss, hold %.1f ps at ff" $setup_ps $hold_p
 # under sign-off's bar for TT and the derates. Clock buffers are sized up only
 # where a register's clock pin sees more than 75 ps at SS, about 52 ps at TT
 # against sign-off's 60 ps. Repairs run where the extracted slack is
-# under 3 ps, with 12 ps margins, since the full route that follows moves
-# slack by about as much as detailed routing did (the top lost 30 ps of setup
-# and 19 ps of hold from global route to extraction).
+# under 3 ps, with margins of 15 ps for hold and 12 ps for setup, since the
+# route that follows moves slack by a few picoseconds.
+# The global router takes up the routed database's guides before the edits,
+# so that afterwards only the changed nets get new guides.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+global_route -start_incremental
 set before [eco_snapshot]
 eco_lock_cells
 set port_registers [port_registers {clk scan_en}]
@@ -48,7 +51,7 @@ remove_unloaded_clock_buffers
 repair_clock_slew 75 {} 1
 if {$hold_ps < 3.0} {
     set_dont_use [get_lib_cells $slvt_cells]
-    repair_timing -hold -hold_margin 12 -max_utilization $max_repair_utilization
+    repair_timing -hold -hold_margin 15 -max_utilization $max_repair_utilization
     unset_dont_use [get_lib_cells $slvt_cells]
 }
 if {$setup_ps < 3.0} {
@@ -73,7 +76,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 eco_unlock_cells
 
-# Every net is routed again from fresh guides. The router's incremental mode,
+global_route -end_incremental -congestion_iterations 50
+
+# Every wire is routed again along the guides: the old ones for the nets that
+# the edits left alone, new ones for the rest. A fresh global route of every
+# net (run 14) moved the top's hold by 15 ps, since the clock nets took other
+# tracks, and took back the repair's margin. The router's incremental mode,
 # with only the touched nets' wires taken out, left 390,000 violations on the
 # bank for three resized clock buffers.
 foreach net [[ord::get_db_block] getNets] {
@@ -81,9 +89,7 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [llength $touched] nets touched, every net routed again"
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
-global_route -congestion_iterations 50
+puts "eco: [llength [eco_touched_nets $before]] nets touched, every net routed again along its guides"
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -10,9 +10,7 @@ define_pdn_grid -name slice -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 # The channels carry twice the bank's M5 strap density, so that no cell is
-# more than 1.35 um of rail from a strap. At the bank's 5.4 um pitch, VSS
-# dropped 1.61% under the bank clock buffers in the spine channel, over the
-# 1.5% share. M6 keeps the bank's pitch, since it is the channel's only
+# more than 1.35 um of rail from a strap. M6 keeps the bank's pitch, since it is the channel's only
 # horizontal layer above M4 and the clock runs on it.
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
@@ -26,7 +24,7 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 # Banks
 # Each bank brings its supply pins up on M6, and the M7 straps cross them.
 define_pdn_grid -name banks -macro -cells dir_bank -voltage_domains CORE \
-    -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+    -halo [list $pdn_bank_halo $pdn_bank_halo $pdn_bank_halo $pdn_bank_halo]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -17,6 +17,12 @@ set pair_channel 12.0
 set die_margin 4.0
 set core_margin 1.08
 set bank_halo 1.0
+# The channel straps stop this far from a bank, inside the placement halo,
+# so that they reach past the outermost rail of the channel's last row and
+# take its vias. Stopped at the placement halo (1.0 um), they ended 8 nm
+# short of the via's enclosure, that rail had no via under any bank, and VSS
+# dropped 2.81% in the middle of the spine channel (run 14).
+set pdn_bank_halo 0.5
 
 # Pins
 set side_pin_layer M4
