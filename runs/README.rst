@@ -159,6 +159,26 @@ that decided something.
      - 0
      - 1,926 bank, 1,723 slice
      - ``11_release_candidate.rst``
+   * - 15
+     - slice
+     - run 14's final database with the power grid rebuilt (grid halo 0.5 um), sign-off's IR script only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12_channel_rail.rst``
+   * - 16
+     - slice
+     - routed ECO along the kept guides on run 14's routed top, four threads
+     - +19.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     -
+     - ``13_eco_guides.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
