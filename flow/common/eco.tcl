@@ -36,9 +36,9 @@ puts [format "routed: setup %.1f ps at ss, hold %.1f ps at ff" $setup_ps $hold_p
 # Port registers beyond 30 ps of the mean are trimmed, which leaves 20 ps
 # under sign-off's bar for TT and the derates. Clock buffers are sized up only
 # where a register's clock pin sees more than 75 ps at SS, about 52 ps at TT
-# against sign-off's 60 ps. Repairs run where the extracted slack is
-# under 3 ps, with margins of 15 ps for hold and 12 ps for setup, since the
-# route that follows moves slack by a few picoseconds.
+# against sign-off's 60 ps. Hold is repaired where the extracted slack is
+# under 3 ps, with a 15 ps margin, and setup under 12 ps with a 12 ps
+# margin, since the route that follows moves slack by a few picoseconds.
 # The global router takes up the routed database's guides before the edits,
 # so that afterwards only the changed nets get new guides.
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
@@ -49,12 +49,25 @@ set port_registers [port_registers {clk scan_en}]
 lassign [trim_port_clocks $port_registers clk 30 30 {}] port_before port_after
 remove_unloaded_clock_buffers
 repair_clock_slew 75 {} 1
-if {$hold_ps < 3.0} {
-    set_dont_use [get_lib_cells $slvt_cells]
-    repair_timing -hold -hold_margin 15 -max_utilization $max_repair_utilization
-    unset_dont_use [get_lib_cells $slvt_cells]
+# Slew and load on extracted parasitics, 10% inside the cells' limits.
+# Sign-off judges each driver against its cell's limit (320 ps at SS), and
+# after the route of run 17 four drivers of long top-level nets stood at 325
+# to 346 ps. The banks' pins have no limit in their views, so at the top
+# every pin gets the cells' limit, and the long nets into the banks, up to
+# 1.45 ns at a bank pin in run 17, get repeaters too.
+if {$design eq "dir_slice"} {
+    set_max_transition 320 [current_design]
 }
-if {$setup_ps < 3.0} {
+set_dont_use [get_lib_cells $slvt_cells]
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
+if {$hold_ps < 3.0 || [sta::worst_slack_scene $ff min] * 1e12 < 3.0} {
+    repair_timing -hold -hold_margin 15 -max_utilization $max_repair_utilization
+}
+unset_dont_use [get_lib_cells $slvt_cells]
+# Setup is judged again after the other edits, and repaired under 12 ps.
+set setup_now [expr {[sta::worst_slack_scene $ss max] * 1e12}]
+puts [format "eco: setup %.1f ps at ss after the slew and hold edits" $setup_now]
+if {$setup_now < 12.0} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 12 -max_utilization $max_repair_utilization
     unset_case_analysis [get_ports scan_en]
