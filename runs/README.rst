@@ -179,6 +179,16 @@ that decided something.
      - 0
      -
      - ``13_eco_guides.rst``
+   * - 17
+     - both
+     - ``make signoff`` from an empty ``build/``, eight threads, commit ``d59e125``
+     - +20.2 bank, +2.8 slice
+     - 0
+     - +8.8 bank, +7.9 slice
+     - 0
+     - 0
+     - 1,926 bank, 1,769 slice
+     - ``14_clean_runs.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
