@@ -72,9 +72,10 @@ core height (y = 1.071 to 217.089 um). Each net has a strap every 10.8 um,
 VSS centred at x = 3.080 + 10.8k um and VDD at x = 4.200 + 10.8k um for
 k = 0 to 23, with one more of each at the east end of the core (VDD at
 258.192 um, VSS at 259.344 um, run 8). Below them the slice has M6 straps
-at a 5.4 um pitch, M5 straps at a 2.7 um pitch in the channels, and the M1
-and M2 rails, and the M7 straps cross
-each bank's M6 supply pins. The chiplet's grid lands on the M7 straps from
+at a 5.4 um pitch, M5 straps at a 2.7 um pitch in the channels, which stop
+0.5 um from each bank so that they reach the outermost rail of the last
+row, and the M1 and M2 rails; the M7 straps cross each bank's M6 supply
+pins. The chiplet's grid lands on the M7 straps from
 above.
 
 The sign-off feeds each supply net along all of its M7 straps when it
@@ -93,16 +94,17 @@ into every strap.
    * - top grid of the slice, from the M7 straps to the spine cells and
        the bank pins
      - 1.5%
-     - 2.81% on VSS (run 14), open
+     - 0.82% on VDD and 0.74% on VSS, the worst points inside ``u_bank0``
+       (run 18)
    * - grid of each bank, from its M6 pins to its cells and macros
      - 1.5%
-     - 0.38% (run 14)
+     - 0.38% on VDD and 0.36% on VSS (run 18)
 
 The two shares inside the slice add up to the 3% of the Lesser-DIR
 implementation plan for a bank cell, which sees the top's drop and its own.
 
-Power on the workload bench run is 19.9 mW a bank and 82.3 mW for the whole
-slice (run 14).
+Power on the workload bench run is 19.9 mW a bank and 82.4 mW for the whole
+slice (run 18).
 
 Clock
 -----
@@ -133,18 +135,19 @@ earlier than to the neighbours' registers by the slice's insertion delay.
      - ``clk`` pin to the spine registers, min, mean and max
      - ``clk`` pin to the bank clock pins
    * - SS
-     - 297.5, 335.8 and 365.3 ps
-     - 172 to 174 ps, and each bank adds its own tree inside
+     - 305.0, 349.8 and 384.4 ps
+     - 169.6 ps (``u_bank2``), and each bank adds its own tree inside
    * - TT
-     - 225.4, 256.1 and 283.0 ps
-     -
+     - 231.6, 268.6 and 300.3 ps
+     - 129.2 (``u_bank0``) to 139.2 ps (``u_bank2``)
    * - FF
-     - 185.0, 211.7 and 237.4 ps
-     - 116 to 118 ps
+     - 190.1, 222.6 and 253.2 ps
+     - 111.3 (``u_bank0``) to 120.8 ps (``u_bank2``)
 
-The figures come from the final database of run 14. Its port registers lie
-at most 29.5 ps (SS), 26.9 ps (TT) and 25.7 ps (FF) from the mean arrival,
-against a 50 ps bar.
+The figures come from the final database of run 18 (the flow's clock report
+at each corner, which names the earliest and latest bank clock pin). Its
+port registers lie at most 34.6 ps (SS), 31.7 ps (TT) and 30.6 ps (FF) from
+the mean arrival, against a 50 ps bar.
 
 Port timing
 -----------
@@ -196,9 +199,9 @@ the neighbour may change its data right at the clock edge.
      - 500 to the first synchronizer stage, clock latency ignored
      - not checked
 
-In run 14 setup is met with 14.3 ps to spare at SS, and every port path
-meets its budget. Hold misses by 3.4 ps at FF on eight scan-in paths inside
-the spine, none of them at a port.
+In run 18 setup is met with 2.1 ps to spare at SS (``u_bank1/rsp_valid`` to
+a response-entry clock gate), hold with 11.1 ps at FF, and every port path
+meets its budget (worst output setup 10.7 ps at SS, ``scan_out[8]``).
 
 Reset
 -----
@@ -275,7 +278,7 @@ per flop.
      - 326 or 327
      - for the chains of 327
 
-The chain lengths are those of run 14. The stitch sets the spine
+The chain lengths are those of run 18 (the same as run 14). The stitch sets the spine
 chains by placement, and the chain description that it writes gives each
 chain's length, order and parity. It is handed off as
 ``dir_slice_scan_chains.txt`` and ``dir_bank_scan_chains.txt``.
@@ -286,7 +289,7 @@ may take 10% of the period (1 ns). Its routes to ``scan_in`` and from
 ``scan_out`` may each take 30% (3 ns). During shift every macro's chip enable
 is held off, so scan leaves the directory contents alone. Outside shift
 ``scan_out`` shows the last flop of its chain and is undefined. The scan
-flush through all 36 chains passed on the final netlists of run 14.
+flush through all 36 chains passed on the final netlists of run 18.
 
 Memory BIST
 -----------
@@ -327,7 +330,7 @@ is done, while configuration packets are still served, so the status can be
 polled. BIST then runs March C- over four backgrounds on all twelve macros
 and writes zeros into every row. On an idle slice it ends within 10,520
 cycles of the starting write, and the bench measured 10,514 cycles with every
-macro passing (run 14), and 10,502 cycles on the routed netlists. A second start while BIST runs is ignored, and
+macro passing (run 18), and 10,502 cycles on the routed netlists of run 18. A second start while BIST runs is ignored, and
 the status and fail registers keep their values until the next start.
 
 The closing sweep leaves every line untracked, so BIST belongs before the
@@ -348,20 +351,20 @@ Views
    * - layout
      - ``dir_slice.gds``
      -
-     - the bank layout is merged in (run 14)
+     - the bank layout is merged in (run 18)
    * - abstract
      - ``dir_slice.lef``
      -
-     - written by the flow's hand-off step (run 14)
+     - written by the flow's hand-off step (run 18)
    * - timing
      - ``dir_slice_slow.lib``, ``dir_slice_fast.lib``,
        ``dir_slice_typical.lib``
      - SS, FF, TT
-     - written by the flow's hand-off step (run 14)
+     - written by the flow's hand-off step (run 18), one corner a session
    * - netlist
      - ``dir_slice.v`` with ``dir_bank.v``
      -
-     - final netlists (run 14), the banks as instances of ``dir_bank``
+     - final netlists (run 18), the banks as instances of ``dir_bank``
    * - parasitics
      - ``dir_slice_ss.spef``, ``dir_slice_ff.spef``, ``dir_slice_tt.spef``,
        and the same three for ``dir_bank``
@@ -377,7 +380,7 @@ Views
      - ``dir_bank.gds``, ``dir_bank.lef``, ``dir_bank_slow.lib``,
        ``dir_bank_fast.lib``, ``dir_bank_typical.lib``, ``dir_bank.sdc``
      - SS, FF, TT
-     - for flat timing with the bank netlists (run 14)
+     - for flat timing with the bank netlists (run 18)
    * - budgets
      - Lesser-DIR port budgets
      -
@@ -392,8 +395,15 @@ timing that runs through a macro is an estimate at every corner.
 Open items
 ----------
 
-- Hold at FF misses by 3.4 ps on eight scan-in paths of the spine, in the
-  top's sign-off and in flat timing (run 14).
-- The top's IR drop is 2.81% on VSS against its 1.5% share, along the spine
-  channel's top row under ``u_bank0`` (run 14).
-- The slice is therefore not signed off, and release 1.0 is not cut.
+- Both levels give SIGNOFF PASS in run 18, from one ``make signoff`` on an
+  empty ``build/``. The top's setup margin is 2.1 ps at SS; the chiplet's
+  tree must not delay ``clk`` to the slice relative to the neighbours
+  beyond the budgets above.
+- Flat timing with the bank netlists misses setup by 11.8 ps at SS (run
+  18), on ``bist_addr[2]`` into ``u_bank3``. The banks' timing views give
+  their input pins no slew limit, so the top's repair and its sign-off
+  through the views (+2.1 ps) do not see that 12 bank pins stand over
+  320 ps at SS, up to 1.10 ns. The top's timing through the views is not
+  accurate for such slews (run 17 read +2.8 ps through the views where flat
+  timing read -199.5 ps at 1.45 ns). Until the views carry a limit, the
+  chiplet's own timing of the slice should use the bank netlists.

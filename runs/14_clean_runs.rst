@@ -72,3 +72,88 @@ without edits.
 Own checks of run 17: scan flush, reset check, clock slew, memory paths,
 the BIST on the routed netlists and the floorplan and scan targets passed;
 flat timing failed as above (hold +7.9 ps).
+
+Run 18, commit ``9ba372b``
+--------------------------
+
+The commit adds the ECO's slew repair to run 17. The run took from 17:07 to
+19:44. Every stage up to the routed database was the same as in run 17, and
+the ECO made the edits that it had made in its trial on run 17's database:
+54 repeaters on 45 nets, 293 hold buffers, two cell swaps; the route along
+the kept guides ended with no violations after eight passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - IR drop
+   * - ``dir_bank``
+     - SIGNOFF PASS (27 checks)
+     - +20.2 ps
+     - +8.8 ps
+     - 0.38%
+   * - ``dir_slice``
+     - SIGNOFF PASS (28 checks)
+     - +2.1 ps
+     - +11.1 ps
+     - 0.82%
+
+At the top the worst setup path runs from ``u_bank1/rsp_valid`` to a
+response entry's clock gate enable; the flow read +2.1 ps after the ECO as
+well. Port skew is 34.6 ps at SS, 31.7 ps at TT and 30.6 ps at FF; clock
+slew at the registers 44.2 ps at TT; the worst pin slew 280.6 ps at SS.
+Power on the workload run is 82.4 mW for the slice.
+
+Both levels were then run again with ``signoff run --release`` on the
+results of run 18, from a clone beside the locked limits, so that the lock
+was compared (run 19): SIGNOFF PASS at ``dir_bank`` (29 checks) and at
+``dir_slice`` (30 checks), with the record check comparing the figures of
+``runs/signoff.csv``.
+
+Own checks of run 18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan flush, both levels
+     - pass, 36 chains
+   * - reset check, both levels
+     - pass
+   * - flat timing
+     - **fail**: setup -11.8 ps at SS in ``func`` and ``mbist``, hold
+       +8.8 ps at FF
+   * - clock slew
+     - pass
+   * - memory paths
+     - pass: worst 77.3 ps in ``func`` (S address), 180.3 ps in ``mbist``
+       (S write data)
+   * - netlist BIST
+     - pass: the clean run passes all twelve macros in 10,502 cycles, the
+       run with four stuck cells flags exactly those four macros
+   * - floorplan and scan targets
+     - pass at both levels
+
+The flat miss::
+
+    bist_addr[2]$_SDFF_PN0_/QN          86.2   479.5
+    _5633_/Y (INVx6)                    43.5   522.9   92.2 fF, four banks
+    u_bank3/hold1731/Y (HB4xp67)       802.0  1324.9
+    slack                                      -11.8
+
+The ECO's repair gave every pin of the top a 320 ps limit with
+``set_max_transition`` on the design, and fixed the four drivers of run 17,
+but 12 bank pins still stand over 320 ps at SS (up to 1.10 ns on
+``bist_addr[2]``), against 52 in run 17. The limit on the design did not
+reach the bank pins, whose views carry none, so the repair left those nets
+as they were. That was read from the slews after the run (the sign-off's
+own timing setup, with a tighter limit on the design, listing every pin
+over it); it was not traced inside the resizer.
+
+Next: give the bank views' inputs a max_transition (or buffer the nets into
+the banks by wire length) so that the route stage and the ECO see them, and
+find why the routes into the banks grew by 9% after the grid change.

@@ -189,7 +189,27 @@ that decided something.
      - 0
      - 1,926 bank, 1,769 slice
      - ``14_clean_runs.rst``
+   * - 18
+     - both
+     - ``make signoff`` from an empty ``build/``, eight threads, commit ``9ba372b``
+     - +20.2 bank, +2.1 slice
+     - 0
+     - +8.8 bank, +11.1 slice
+     - 0
+     - 0
+     - 1,926 bank, 1,774 slice
+     - ``14_clean_runs.rst``
+   * - 19
+     - both
+     - ``signoff run --release`` on run 18's results, lock compared
+     - +20.2 bank, +2.1 slice
+     - 0
+     - +8.8 bank, +11.1 slice
+     - 0
+     - 0
+     -
+     - ``14_clean_runs.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
-partitions, and the clock tree drawn from each driver to its loads) of run 14.
+partitions, and the clock tree drawn from each driver to its loads) of run 18.
