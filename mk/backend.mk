@@ -103,7 +103,7 @@ $(BANK_VIEW_DIR)/dir_bank.lef: $(BACKEND_BANK)/6_final.odb
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_BANK) FLOW_VIEW=lef \
 	$(OPENROAD) flow/dir_bank/finish.tcl $(call logged,$(BACKEND_BANK)/logs/6_view_lef.log)
 
-$(BANK_VIEW_DIR)/dir_bank_%.lib: $(BACKEND_BANK)/6_final.odb constraints/dir_bank/view.sdc
+$(BANK_VIEW_DIR)/dir_bank_%.lib: $(BACKEND_BANK)/6_final.odb constraints/dir_bank/view.sdc flow/common/timing_model.tcl
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_BANK) FLOW_VIEW=lib FLOW_CORNER=$(call view_corner,$*) \
 	$(OPENROAD) flow/dir_bank/finish.tcl $(call logged,$(BACKEND_BANK)/logs/6_view_$*.log)
 
@@ -174,7 +174,7 @@ $(SLICE_VIEW_DIR)/dir_slice.lef: $(BACKEND_SLICE)/6_final.odb
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_VIEW=lef \
 	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(BACKEND_SLICE)/logs/6_view_lef.log)
 
-$(SLICE_VIEW_DIR)/dir_slice_%.lib: $(BACKEND_SLICE)/6_final.odb constraints/dir_slice/view.sdc $(SLICE_BANK_VIEWS)
+$(SLICE_VIEW_DIR)/dir_slice_%.lib: $(BACKEND_SLICE)/6_final.odb constraints/dir_slice/view.sdc flow/common/timing_model.tcl $(SLICE_BANK_VIEWS)
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_VIEW=lib \
 	FLOW_CORNER=$(call view_corner,$*) \
 	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(BACKEND_SLICE)/logs/6_view_$*.log)

@@ -91,7 +91,7 @@ bank-modes: $(BANK_BUILD)/3_place.odb
 # Timing views are written one corner a session, because with both corners
 # loaded the fast view takes the slow clock-to-output.
 $(BANK_BUILD)/abstract.stamp: $(BANK_BUILD)/3_place.odb FORCE
-	$(call content_stamp,$@,$< $(FLOW_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/abstract.tcl $(BANK_SDC_FILES),)
+	$(call content_stamp,$@,$< $(FLOW_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/abstract.tcl flow/common/timing_model.tcl $(BANK_SDC_FILES),)
 
 $(BANK_BUILD)/dir_bank.lef: $(BANK_BUILD)/abstract.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BANK_BUILD) FLOW_CORNER=ss FLOW_VIEW=lef \

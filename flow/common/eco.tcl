@@ -52,9 +52,10 @@ repair_clock_slew 75 {} 1
 # Slew and load on extracted parasitics, 10% inside the cells' limits.
 # Sign-off judges each driver against its cell's limit (320 ps at SS), and
 # after the route of run 17 four drivers of long top-level nets stood at 325
-# to 346 ps. The banks' pins have no limit in their views, so at the top
-# every pin gets the cells' limit, and the long nets into the banks, up to
-# 1.45 ns at a bank pin in run 17, get repeaters too.
+# to 346 ps. The top design gets the cells' limit for its ports as well.
+# The banks' pins had no limit in their views until run 20, and long nets
+# into the banks reached 1.45 ns at a bank pin in run 17 and 1.10 ns in run
+# 18; the views now hold every data pin to 320 ps (timing_model.tcl).
 if {$design eq "dir_slice"} {
     set_max_transition 320 [current_design]
 }

@@ -1,5 +1,6 @@
 # dir_bank views for the top level: abstract LEF, or the timing model of one corner
 source $::env(FLOW_ROOT)/flow/common/openroad.tcl
+source $flow_root/flow/common/timing_model.tcl
 source $flow_root/flow/dir_bank/setup.tcl
 
 set view $::env(FLOW_VIEW)
@@ -17,4 +18,4 @@ read_db $build_dir/$abstract_stage.odb
 read_constraints $flow_root/constraints/$design/view.sdc
 set_parasitic_rc
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+write_slew_model ${design}_$corner $design $build_dir/${design}_$corner.lib $view_input_slews $kit_max_transition_ps

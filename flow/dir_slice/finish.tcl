@@ -1,6 +1,7 @@
 # dir_slice final database, netlist and parasitics
 source $::env(FLOW_ROOT)/flow/common/openroad.tcl
 source $flow_root/flow/common/backend.tcl
+source $flow_root/flow/common/timing_model.tcl
 source $flow_root/flow/dir_slice/setup.tcl
 set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
 
@@ -31,7 +32,7 @@ if {$view eq "lib"} {
     set ::clock_tree_built 1
     read_constraints $flow_root/constraints/$design/view.sdc
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${design}_$name -cell_name $design $views_dir/${design}_$name.lib
+    write_slew_model ${design}_$name $design $views_dir/${design}_$name.lib $view_input_slews $kit_max_transition_ps
     report_clock_tree $report_dir/6_final_clock_$corner.txt clk
     exit
 }

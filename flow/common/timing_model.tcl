@@ -1,0 +1,154 @@
+# Timing view of a hardened level whose input constraints follow the input slew
+#
+# write_timing_model gives every setup and hold check at an input pin one
+# scalar value, taken at the input slew that the constraints set. The views
+# used to be written at an ideal slew, so the top read a bank's setup at
+# bist_addr[2] as -86 ps, where the bank's own logic needs +16 ps at 320 ps
+# of slew and more beyond it (run 18: the top's timing through the views read
+# +2.1 ps, flat timing -11.8 ps, with 1.10 ns at the pin). The views also gave
+# the inputs no slew limit, so nothing held the top to one.
+#
+# write_slew_model therefore writes the model once for each input slew in
+# $slews (ps, in one session of one corner), and merges them: every input
+# check becomes a table over constrained_pin_transition, and every data input
+# gets a max_transition of $limit_ps. The clock input keeps the slew of the
+# constraints, and the clock-to-output arcs do not depend on the data inputs'
+# slew, so they are taken from the first model. A combinational arc from a
+# data input would keep the first model's delays too; neither level has one.
+
+# Every cell Liberty of the kit gives its pins a max_transition of 320 ps at
+# each corner: a view holds its data inputs to that, and tables its input
+# checks over these input slews (ps).
+set kit_max_transition_ps 320
+set view_input_slews {5 20 40 80 160 320 640}
+
+proc write_slew_model {library_name cell_name path slews limit_ps} {
+    set data_inputs [all_inputs -no_clocks]
+    set models {}
+    foreach slew $slews {
+        set_input_transition $slew $data_inputs
+        set part $path.slew$slew
+        write_timing_model -library_name $library_name -cell_name $cell_name $part
+        lappend models $part
+    }
+    set_input_transition 0 $data_inputs
+    set clock_names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_names [get_full_name $source]
+        }
+    }
+    merge_slew_models $models $slews $limit_ps $clock_names $path
+    foreach part $models {
+        file delete $part
+    }
+}
+
+# Scalar constraint values of one model, keyed by pin, the check's number in
+# the pin, its timing type and rise or fall.
+proc read_model_constraints {path} {
+    set channel [open $path]
+    set values [dict create]
+    set pin ""
+    set check -1
+    set type ""
+    set edge ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+            set pin $name
+            set check -1
+        } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            incr check
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> value]} {
+            set type $value
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> value]} {
+            set edge $value
+        } elseif {$edge ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
+            dict set values [list $pin $check $type $edge] $value
+            set edge ""
+        }
+    }
+    close $channel
+    return $values
+}
+
+proc merge_slew_models {models slews limit_ps clock_names path} {
+    set tables {}
+    foreach model $models {
+        lappend tables [read_model_constraints $model]
+    }
+    set first [lindex $tables 0]
+    if {[dict size $first] == 0} {
+        error "$path: the timing model has no input constraint to index by slew"
+    }
+    foreach table [lrange $tables 1 end] {
+        if {[lsort [dict keys $table]] ne [lsort [dict keys $first]]} {
+            error "$path: the models at different input slews have different checks"
+        }
+    }
+    set index [join [lmap slew $slews {format %.5f $slew}] ", "]
+
+    set in [open [lindex $models 0]]
+    set out [open $path w]
+    set pin ""
+    set check -1
+    set type ""
+    set edge ""
+    set direction ""
+    set limited 0
+    set indexed 0
+    set templated 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
+            puts $out "${indent}lu_table_template(input_slew) \{"
+            puts $out "${indent}  variable_1 : constrained_pin_transition;"
+            puts $out "${indent}  index_1(\"$index\");"
+            puts $out "${indent}\}"
+            incr templated
+        }
+        if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+            set pin $name
+            set check -1
+        } elseif {[regexp {^\s*bus\(} $line]} {
+            # A bus's own direction line gets no limit: its bits get theirs.
+            set pin ""
+        } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            incr check
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> value]} {
+            set type $value
+        }
+        if {[regexp {^(\s*)direction\s*:\s*input;} $line -> indent] && $pin ne ""} {
+            puts $out $line
+            set port [regsub {\[\d+\]$} $pin ""]
+            if {$pin ni $clock_names && $port ni $clock_names} {
+                puts $out "${indent}max_transition : $limit_ps;"
+                incr limited
+            }
+            continue
+        }
+        if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent value rest]} {
+            set edge $value
+            puts $out "${indent}${edge}_constraint(input_slew)$rest"
+            continue
+        }
+        if {$edge ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value]} {
+            set key [list $pin $check $type $edge]
+            set row [lmap table $tables {dict get $table $key}]
+            puts $out "${indent}index_1(\"$index\");"
+            puts $out "${indent}values(\"[join $row {, }]\");"
+            set edge ""
+            incr indexed
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {!$templated} {
+        error "$path: the timing model has no template_1 to place the slew template beside"
+    }
+    if {$indexed != [dict size $first]} {
+        error "$path: $indexed of [dict size $first] constraints indexed by slew"
+    }
+    puts "$path: $indexed input constraints indexed by slew at [llength $slews] points, $limited inputs held to $limit_ps ps"
+}
