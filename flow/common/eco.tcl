@@ -40,8 +40,12 @@ puts [format "routed: setup %.1f ps at ss, hold %.1f ps at ff" $setup_ps $hold_p
 # under 3 ps, with a 15 ps margin, and setup under 12 ps with a 12 ps
 # margin, since the route that follows moves slack by a few picoseconds.
 # The global router takes up the routed database's guides before the edits,
-# so that afterwards only the changed nets get new guides.
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+# so that afterwards only the changed nets get new guides, at the capacity
+# of the level's route stage (the bank's is 0.25).
+if {![info exists route_layer_adjustment]} {
+    set route_layer_adjustment 0.25
+}
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
 global_route -start_incremental
 set before [eco_snapshot]
 eco_lock_cells

@@ -7,7 +7,7 @@ set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_buil
 
 open_built_stage $build_dir/4_cts.odb $::env(FLOW_SDC) $model_libs
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
 
 # Global route for the estimate
 global_route -congestion_iterations 50

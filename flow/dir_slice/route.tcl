@@ -12,7 +12,7 @@ open_built_stage $build_dir/4_1_clock.odb $::env(FLOW_SDC) $model_libs
 # trimmed. So the clock takes every signal layer, and the port registers were
 # trimmed again on a routed estimate in the stage before.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
 
 # Global route
 global_route -congestion_iterations 50 -verbose \

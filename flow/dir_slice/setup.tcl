@@ -36,6 +36,15 @@ set min_route_layer M2
 set max_route_layer M7
 set supply_pin_layer M7
 set tap_distance 25
+# Global-route capacity kept back on every layer. At 0.25 the channel's
+# horizontal tracks overflowed where the four banks' pins meet the spine
+# (3,817 overflow before any congestion iteration, run 20), and the router
+# cleared it with detours round the die margin: the top's first clock net
+# ran 400 um round u_bank1 for a 70 um span, the clock spread reached 614 ps
+# at SS under global route, and the port trim, the repairs and legalization
+# that followed failed (runs 20 and 21). At 0.15 the same placement routed
+# globally with the clock's spread at 190 ps and setup at -82 ps.
+set route_layer_adjustment 0.15
 
 # Placement
 set place_density 0.50
