@@ -209,6 +209,26 @@ that decided something.
      - 0
      -
      - ``14_clean_runs.rst``
+   * - 20
+     - slice
+     - run 18's build at ``3ca3680`` (views tabled over input slew): route stage, legalization failed (DPL-0036)
+     - -1,569.0 under global route
+     -
+     - -605.0 under global route
+     - 0
+     -
+     -
+     - ``15_slew_views.rst``
+   * - 21
+     - both
+     - ``make signoff`` from an empty ``build/`` at ``3ca3680``: bank SIGNOFF PASS, top failed as run 20, stopped
+     - +20.2 bank
+     - 0
+     - +8.8 bank
+     - 0
+     - 0
+     - 1,926 bank
+     - ``15_slew_views.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
