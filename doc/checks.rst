@@ -387,3 +387,16 @@ run of the slice testbench rather than by a script:
   requests and the BIST runs.
 - While ``rsp_valid`` is low, ``rsp_flit`` must keep its value, except that a
   reset may clear it to zero.
+
+View merge test
+---------------
+
+The hardened levels' timing views table each input check over the input
+slew and hold the data inputs to 320 ps (Lesser-DIR integration notes,
+Views). ``tests/views/merge_test.tcl`` (tclsh, run by CI as
+``view-merge``) merges two small models written as ``write_timing_model``
+writes them and passes when every check is tabled over both slews, the two
+data inputs and not the clock or a bus's own line carry the limit, and a
+pair of models whose checks differ is refused. With the clock no longer
+left out of the limit, it fails two of its six items (seen once by hand on
+a changed copy of the merge).

@@ -386,6 +386,14 @@ Views
      -
      - port and partition pin budgets, modes
 
+Each timing view tables its input checks (setup and hold at every data
+input) over the slew at the pin, from 5 to 640 ps, and gives every data
+input a ``max_transition`` of 320 ps, the kit cells' own limit. The views
+are written at seven input slews in one session a corner and merged
+(``flow/common/timing_model.tcl``); the clock input and the clock-to-output
+arcs are as ``write_timing_model`` gives them. Views before commit
+``3ca3680`` had one value a check, at an ideal slew, and no input limit.
+
 The flow extracts each level once with the kit's rules and copies the result
 to every corner, so the three SPEF files of a level are the same. The fakeram
 macros have typical Liberty views only. The bank is timed with a 10% derate

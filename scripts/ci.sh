@@ -45,6 +45,9 @@ step_fails() {
 step function-slice signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
 step function-bank signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_bank
 
+# Merge of the slew-indexed timing views, on small models
+step view-merge tclsh tests/views/merge_test.tcl
+
 # Bank through global placement, then its constraints and taps
 step bank-gp make bank-gp NUM_THREADS="$threads"
 step early-bank signoff run signoff/dir_bank.toml --early build/dir_bank/3_gp.odb -j "$threads" --out build/signoff/ci_early_bank
