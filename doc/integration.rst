@@ -95,16 +95,16 @@ into every strap.
        the bank pins
      - 1.5%
      - 0.82% on VDD and 0.74% on VSS, the worst points inside ``u_bank0``
-       (run 18)
+       (run 23)
    * - grid of each bank, from its M6 pins to its cells and macros
      - 1.5%
-     - 0.38% on VDD and 0.36% on VSS (run 18)
+     - 0.38% on VDD and 0.36% on VSS (run 23)
 
 The two shares inside the slice add up to the 3% of the Lesser-DIR
 implementation plan for a bank cell, which sees the top's drop and its own.
 
-Power on the workload bench run is 19.9 mW a bank and 82.4 mW for the whole
-slice (run 18).
+Power on the workload bench run is 19.9 mW a bank and 82.3 mW for the whole
+slice (run 23).
 
 Clock
 -----
@@ -135,19 +135,20 @@ earlier than to the neighbours' registers by the slice's insertion delay.
      - ``clk`` pin to the spine registers, min, mean and max
      - ``clk`` pin to the bank clock pins
    * - SS
-     - 305.0, 349.8 and 384.4 ps
-     - 169.6 ps (``u_bank2``), and each bank adds its own tree inside
+     - 310.0, 336.7 and 358.9 ps
+     - 139.1 (``u_bank1``) to 139.3 ps (``u_bank2``), and each bank adds
+       its own tree inside
    * - TT
-     - 231.6, 268.6 and 300.3 ps
-     - 129.2 (``u_bank0``) to 139.2 ps (``u_bank2``)
+     - 235.8, 255.2 and 273.6 ps
+     - 111.8 (``u_bank1``) to 112.0 ps (``u_bank2``)
    * - FF
-     - 190.1, 222.6 and 253.2 ps
-     - 111.3 (``u_bank0``) to 120.8 ps (``u_bank2``)
+     - 192.1, 209.7 and 225.9 ps
+     - 95.8 (``u_bank1``) to 95.9 ps (``u_bank2``)
 
-The figures come from the final database of run 18 (the flow's clock report
+The figures come from the final database of run 23 (the flow's clock report
 at each corner, which names the earliest and latest bank clock pin). Its
-port registers lie at most 34.6 ps (SS), 31.7 ps (TT) and 30.6 ps (FF) from
-the mean arrival, against a 50 ps bar.
+port registers lie at most 14.8 ps (SS), 13.9 ps (TT) and 17.4 ps (FF) from
+the mean arrival in functional operation, against a 50 ps bar (sign-off).
 
 Port timing
 -----------
@@ -199,9 +200,10 @@ the neighbour may change its data right at the clock edge.
      - 500 to the first synchronizer stage, clock latency ignored
      - not checked
 
-In run 18 setup is met with 2.1 ps to spare at SS (``u_bank1/rsp_valid`` to
-a response-entry clock gate), hold with 11.1 ps at FF, and every port path
-meets its budget (worst output setup 10.7 ps at SS, ``scan_out[8]``).
+In run 23 setup is met with 32.1 ps to spare at SS (``u_rsp_arbiter.credits[3]``
+to an ingress entry's clock gate), hold with 12.3 ps at FF, and every port
+path meets its budget (worst output setup 122.4 ps at SS, ``scan_out[15]``;
+worst output hold 48.9 ps at FF, ``rsp_flit[64]``).
 
 Reset
 -----
@@ -278,7 +280,7 @@ per flop.
      - 326 or 327
      - for the chains of 327
 
-The chain lengths are those of run 18 (the same as run 14). The stitch sets the spine
+The chain lengths are those of run 23 (the same as runs 14 and 18). The stitch sets the spine
 chains by placement, and the chain description that it writes gives each
 chain's length, order and parity. It is handed off as
 ``dir_slice_scan_chains.txt`` and ``dir_bank_scan_chains.txt``.
@@ -289,7 +291,7 @@ may take 10% of the period (1 ns). Its routes to ``scan_in`` and from
 ``scan_out`` may each take 30% (3 ns). During shift every macro's chip enable
 is held off, so scan leaves the directory contents alone. Outside shift
 ``scan_out`` shows the last flop of its chain and is undefined. The scan
-flush through all 36 chains passed on the final netlists of run 18.
+flush through all 36 chains passed on the final netlists of run 23.
 
 Memory BIST
 -----------
@@ -330,7 +332,7 @@ is done, while configuration packets are still served, so the status can be
 polled. BIST then runs March C- over four backgrounds on all twelve macros
 and writes zeros into every row. On an idle slice it ends within 10,520
 cycles of the starting write, and the bench measured 10,514 cycles with every
-macro passing (run 18), and 10,502 cycles on the routed netlists of run 18. A second start while BIST runs is ignored, and
+macro passing (run 23), and 10,502 cycles on the routed netlists of run 23. A second start while BIST runs is ignored, and
 the status and fail registers keep their values until the next start.
 
 The closing sweep leaves every line untracked, so BIST belongs before the
@@ -351,20 +353,20 @@ Views
    * - layout
      - ``dir_slice.gds``
      -
-     - the bank layout is merged in (run 18)
+     - the bank layout is merged in (run 23)
    * - abstract
      - ``dir_slice.lef``
      -
-     - written by the flow's hand-off step (run 18)
+     - written by the flow's hand-off step (run 23)
    * - timing
      - ``dir_slice_slow.lib``, ``dir_slice_fast.lib``,
        ``dir_slice_typical.lib``
      - SS, FF, TT
-     - written by the flow's hand-off step (run 18), one corner a session
+     - written by the flow's hand-off step (run 23), one corner a session
    * - netlist
      - ``dir_slice.v`` with ``dir_bank.v``
      -
-     - final netlists (run 18), the banks as instances of ``dir_bank``
+     - final netlists (run 23), the banks as instances of ``dir_bank``
    * - parasitics
      - ``dir_slice_ss.spef``, ``dir_slice_ff.spef``, ``dir_slice_tt.spef``,
        and the same three for ``dir_bank``
@@ -380,7 +382,7 @@ Views
      - ``dir_bank.gds``, ``dir_bank.lef``, ``dir_bank_slow.lib``,
        ``dir_bank_fast.lib``, ``dir_bank_typical.lib``, ``dir_bank.sdc``
      - SS, FF, TT
-     - for flat timing with the bank netlists (run 18)
+     - for flat timing with the bank netlists (run 23)
    * - budgets
      - Lesser-DIR port budgets
      -
@@ -403,15 +405,11 @@ timing that runs through a macro is an estimate at every corner.
 Open items
 ----------
 
-- Both levels give SIGNOFF PASS in run 18, from one ``make signoff`` on an
-  empty ``build/``. The top's setup margin is 2.1 ps at SS; the chiplet's
-  tree must not delay ``clk`` to the slice relative to the neighbours
-  beyond the budgets above.
-- Flat timing with the bank netlists misses setup by 11.8 ps at SS (run
-  18), on ``bist_addr[2]`` into ``u_bank3``. The banks' timing views give
-  their input pins no slew limit, so the top's repair and its sign-off
-  through the views (+2.1 ps) do not see that 12 bank pins stand over
-  320 ps at SS, up to 1.10 ns. The top's timing through the views is not
-  accurate for such slews (run 17 read +2.8 ps through the views where flat
-  timing read -199.5 ps at 1.45 ns). Until the views carry a limit, the
-  chiplet's own timing of the slice should use the bank netlists.
+- Both levels give SIGNOFF PASS in run 23, from one ``make signoff`` on an
+  empty ``build/``, and flat timing with the bank netlists passes (setup
+  +24.1 ps at SS, hold +8.8 ps at FF). The top's setup margin is 32.1 ps at
+  SS; the chiplet's tree must not delay ``clk`` to the slice relative to
+  the neighbours beyond the budgets above.
+- The timing views bound the input slew at 320 ps and table the input
+  checks up to 640 ps. Beyond 640 ps the timer extrapolates; a chiplet
+  that drives a pin that hard is already in breach of the limit.

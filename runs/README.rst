@@ -229,7 +229,27 @@ that decided something.
      - 0
      - 1,926 bank
      - ``15_slew_views.rst``
+   * - 22
+     - slice
+     - run 20's build at ``e1d21e0`` (0.15 kept back in global routing), to the hand-off views
+     - +32.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 1,703
+     - ``16_closure.rst``
+   * - 23
+     - both
+     - ``make signoff`` from an empty ``build/``, eight threads, commit ``e1d21e0``
+     - +20.2 bank, +32.1 slice
+     - 0
+     - +8.8 bank, +12.3 slice
+     - 0
+     - 0
+     - 1,926 bank, 1,703 slice
+     - ``16_closure.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
-partitions, and the clock tree drawn from each driver to its loads) of run 18.
+partitions, and the clock tree drawn from each driver to its loads) of run 23.

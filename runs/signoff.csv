@@ -17,16 +17,16 @@ dir_bank,wire_length_um,88405.7
 dir_slice,bench_bist_cycles,10514
 dir_slice,bench_latency_cycles,10
 dir_slice,bench_requests_per_kcycle,1000
-dir_slice,cell_area_um2,1773.93
+dir_slice,cell_area_um2,1702.93
 dir_slice,core_area_um2,55987.2
 dir_slice,die_area_um2,57018.3
 dir_slice,excepted_endpoints,6
 dir_slice,exceptions,5
-dir_slice,hold_slack_ns,0.011063
+dir_slice,hold_slack_ns,0.012302
 dir_slice,max_delays_ns,0.5
 dir_slice,period_ns,1
-dir_slice,power_mw,82.3857
-dir_slice,setup_slack_ns,0.002084
+dir_slice,power_mw,82.3003
+dir_slice,setup_slack_ns,0.032134
 dir_slice,synth_cells,5903
 dir_slice,timed_endpoints,19690
-dir_slice,wire_length_um,119897
+dir_slice,wire_length_um,99113.2

@@ -12,39 +12,32 @@ steering, the response arbiter, the configuration registers and the memory
 BIST controller. Memory BIST (March C-, four backgrounds) and full scan are
 built in.
 
-![dir_slice routed (run 18): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_route.png)
+![dir_slice routed (run 23): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_route.png)
 
 ## Status
 
 Both levels give **SIGNOFF PASS** from one `make signoff` on an empty
-`build/` at eight threads, commit `9ba372b` (run 18 in `runs/README.rst`,
-record `runs/14_clean_runs.rst`), with `--record`, and again with `signoff
-run --release` on those results with the lock compared (run 19). Their rows
-are in `runs/signoff.csv`. Every figure below comes from run 18 unless it
-names another run.
+`build/` at eight threads, commit `e1d21e0` (run 23 in `runs/README.rst`,
+record `runs/16_closure.rst`), with `--record`, and the project's own checks
+all pass on the same run, flat timing across both levels included. Their
+rows are in `runs/signoff.csv`. Every figure below comes from run 23 unless
+it names another run.
 
-The design is still not closed in one respect: the project's own flat
-timing, which times the top with the banks' netlists in place of their
-timing views, misses setup by **11.8 ps** at SS (`signoff/pending`). The
-net `bist_addr[2]` reaches two banks' pins with 1.10 ns of slew, which the
-bank view gives no limit and so neither the flow's repair nor the top's
-sign-off sees. Release 1.0 is therefore described below with that miss.
-
-| Target | Limit | Measured (run 18, commit `9ba372b`) | Source |
+| Target | Limit | Measured (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|
 | Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | bench `workload` |
 | West-to-east latency, every bank | at most 11 cycles | 10 | bench `latency` |
 | Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench, 10,502 on the routed netlists, all twelve macros pass | bench `bist`, `make bist-netlist` |
 | Clock, bank, routed | 1.0 GHz | +20.2 ps setup at SS, +8.8 ps hold at FF | sign-off, PASS |
-| Clock, top, routed | 1.0 GHz | +2.1 ps setup at SS, +11.1 ps hold at FF | sign-off, PASS |
-| Flat timing, both levels | 1.0 GHz | **-11.8 ps** setup at SS, +8.8 ps hold at FF | `make flat-timing`, FAIL |
-| Port skew, top | at most 50 ps | 34.6 ps SS, 31.7 ps TT, 30.6 ps FF | sign-off |
-| Clock slew at the registers | at most 60 ps at TT | 44.8 ps bank, 44.2 ps top | sign-off |
-| Slew at SS | at most 320 ps | 269.3 ps bank, 280.6 ps top (cell pins); 12 bank pins at the top over 320 ps, up to 1.10 ns, which no view limits | sign-off; `runs/14_clean_runs.rst` |
+| Clock, top, routed | 1.0 GHz | +32.1 ps setup at SS, +12.3 ps hold at FF | sign-off, PASS |
+| Flat timing, both levels | 1.0 GHz | +24.1 ps setup at SS, +8.8 ps hold at FF | `make flat-timing`, PASS |
+| Port skew, top | at most 50 ps | 14.8 ps SS, 13.9 ps TT, 17.4 ps FF | sign-off |
+| Clock slew at the registers | at most 60 ps at TT | 44.8 ps bank, 39.7 ps top | sign-off |
+| Slew at SS | at most 320 ps | 269.3 ps bank, 277.1 ps top, the banks' pins at the top included | sign-off |
 | IR drop | 1.5% in each level | 0.38% bank, 0.82% top | sign-off |
-| Macro pins, setup at SS | no negative slack | 77.3 ps `func`, 180.3 ps `mbist` | `make memory-paths` |
+| Macro pins, setup at SS | no negative slack | 77.4 ps `func`, 180.4 ps `mbist` | `make memory-paths` |
 | Outline | 11,911 and 57,019 um2 | 11,911 and 57,018 um2 | sign-off goals |
-| Power, workload run | | 19.9 mW a bank, 82.4 mW the slice | sign-off |
+| Power, workload run | | 19.9 mW a bank, 82.3 mW the slice | sign-off |
 | Scan chains | at most 400 flops, balanced within 10% | 28 of 343 and 8 of 326 or 327 | scan flush, targets |
 | Coverage | 90% of lines and branches | 100% and 100% bank, 99.6% and 99.6% slice | sign-off |
 | DRC, LVS, routing, equivalence | clean | clean at both levels | sign-off |
@@ -71,21 +64,22 @@ Closed:
   netlist, SPEF, SDC, scan chain descriptions, BIST results) in
   `build/handoff/`.
 - `dir_bank` and `dir_slice`: SIGNOFF PASS from one clean `make signoff`
-  (run 18), and with `--release` (run 19).
-- Own checks: scan flush, four-state reset check, clock slew, memory paths,
-  BIST on the routed netlists, floorplan and scan targets. CI (`make ci`).
+  (run 23), with flat timing met across both levels.
+- Own checks: scan flush, four-state reset check, flat timing, clock slew,
+  memory paths, BIST on the routed netlists, floorplan and scan targets.
+  CI (`make ci`), with a test of the timing views' merge.
+- The banks' timing views table each input check over the input slew and
+  hold the data inputs to 320 ps, so the top's repairs and sign-off see the
+  slew at the bank pins (run 18 had 12 pins over 320 ps, up to 1.10 ns, and
+  flat timing -11.8 ps; `runs/15_slew_views.rst`).
 
 Open:
 
-- Flat timing: -11.8 ps setup at SS on `bist_addr[2]` into `u_bank3`. The
-  bank views carry no input slew limit, so 12 bank pins at the top stand
-  over 320 ps (up to 1.10 ns) and the top's timing through the views reads
-  +2.1 ps where the bank netlist reads -11.8 ps. Next: a max_transition on
-  the views' inputs, or buffering into the banks by wire length, in the
-  route stage and the ECO.
-- The routes into the banks grew about 9% (global route wire length) after
-  the grid's straps were taken to 0.5 um from the banks; why was not
-  traced. The top's setup margin is 2.1 ps.
+- Detailed routing of the top now works with 15% of each layer kept back
+  in global routing (25% before). It closed with no violations in the
+  route stage and the ECO of run 23; the spine channel's horizontal tracks
+  are the tightest resource, and a larger top netlist would meet them
+  first.
 - Mutants that no port-level test can reach: the collar's read-data load
   enable (two mutants) and the bank's response payload enable load extra
   words that nothing reads (`doc/checks.rst`). A bank macro's chip enable
@@ -94,18 +88,19 @@ Open:
   response arbiter's assertion at `rsp_arbiter.v:139` fires at 1 ns, before
   reset. The sign-off's own settings do not trigger it.
 
-## Release 1.0
+## Release
 
-Release 1.0 is commit `9ba372b`: the RTL (frozen at `e73dc03`) and its
+Release 1.1 is commit `e1d21e0`: the RTL (frozen at `e73dc03`) and its
 bench, constraints by mode, synthesis, scan, floorplan, power grid,
-placement, clock tree, routing and routed ECO scripts, the sign-off
-configuration and the own checks, with `doc/` and the Makefile. `make`
-builds its hand-off views in `build/handoff/` (GDS, LEF, Liberty at SS, FF
-and TT, netlists, SPEF, SDC by mode, scan chains, BIST results). Later
-commits add only the records of runs 17 to 19, this README, the
-integration notes and the pending row. The release is signed off by the
-sign-off command at both levels (runs 18 and 19); it is not closed in flat
-timing, as above, and that row stays in `signoff/pending`.
+placement, clock tree, routing and routed ECO scripts, the timing-view
+writer, the sign-off configuration and the own checks, with `doc/` and the
+Makefile. `make` builds its hand-off views in `build/handoff/` (GDS, LEF,
+Liberty at SS, FF and TT, netlists, SPEF, SDC by mode, scan chains, BIST
+results). Later commits add only the records of runs 20 to 24, the CI test
+of the view merge, this README and the integration notes. It is signed off
+by the sign-off command at both levels and passes every own check (run 23).
+Release 1.0 (commit `9ba372b`, run 18) missed flat timing by 11.8 ps and
+its bank views gave the bank pins no slew limit; 1.1 replaces it.
 
 ## Tools
 
