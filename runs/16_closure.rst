@@ -143,3 +143,12 @@ Own checks, run 23
 Flat timing in run 18 read -11.8 ps on ``bist_addr[2]`` into ``u_bank3``
 with 1.10 ns at the pin; in run 23 no bank pin is over 320 ps, and the worst
 flat path lies inside a bank.
+
+Run 24: the release bars
+------------------------
+
+``signoff run --release`` at both levels on run 23's results, from a clone
+at commit ``2bc5eff`` (which holds run 23's rows in ``runs/signoff.csv``)
+beside the locked limits, so that the lock was compared: SIGNOFF PASS at
+``dir_bank`` (29 checks) and at ``dir_slice`` (30 checks, ``levels`` and
+``record`` among them).

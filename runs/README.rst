@@ -249,6 +249,16 @@ that decided something.
      - 0
      - 1,926 bank, 1,703 slice
      - ``16_closure.rst``
+   * - 24
+     - both
+     - ``signoff run --release`` on run 23's results, lock compared
+     - +20.2 bank, +32.1 slice
+     - 0
+     - +8.8 bank, +12.3 slice
+     - 0
+     - 0
+     -
+     - ``16_closure.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or

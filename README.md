@@ -20,7 +20,8 @@ Both levels give **SIGNOFF PASS** from one `make signoff` on an empty
 `build/` at eight threads, commit `e1d21e0` (run 23 in `runs/README.rst`,
 record `runs/16_closure.rst`), with `--record`, and the project's own checks
 all pass on the same run, flat timing across both levels included. Their
-rows are in `runs/signoff.csv`. Every figure below comes from run 23 unless
+rows are in `runs/signoff.csv`. `signoff run --release` on those results,
+with the lock compared, passes at both levels too (run 24). Every figure below comes from run 23 unless
 it names another run.
 
 | Target | Limit | Measured (run 23, commit `e1d21e0`) | Source |
@@ -64,7 +65,8 @@ Closed:
   netlist, SPEF, SDC, scan chain descriptions, BIST results) in
   `build/handoff/`.
 - `dir_bank` and `dir_slice`: SIGNOFF PASS from one clean `make signoff`
-  (run 23), with flat timing met across both levels.
+  (run 23), with flat timing met across both levels, and with `--release`
+  (run 24).
 - Own checks: scan flush, four-state reset check, flat timing, clock slew,
   memory paths, BIST on the routed netlists, floorplan and scan targets.
   CI (`make ci`), with a test of the timing views' merge.
