@@ -99,7 +99,8 @@ writer, the sign-off configuration and the own checks, with `doc/` and the
 Makefile. `make` builds its hand-off views in `build/handoff/` (GDS, LEF,
 Liberty at SS, FF and TT, netlists, SPEF, SDC by mode, scan chains, BIST
 results). Later commits add only the records of runs 20 to 24, the CI test
-of the view merge, this README and the integration notes. It is signed off
+of the view merge, this README, the integration notes and the emptied
+`signoff/pending`. It is signed off
 by the sign-off command at both levels and passes every own check (run 23).
 Release 1.0 (commit `9ba372b`, run 18) missed flat timing by 11.8 ps and
 its bank views gave the bank pins no slew limit; 1.1 replaces it.
