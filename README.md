@@ -82,6 +82,9 @@ Open:
   route stage and the ECO of run 23; the spine channel's horizontal tracks
   are the tightest resource, and a larger top netlist would meet them
   first.
+- In run 23 the route stage's hold repair stopped at +3.3 ps, under its
+  8 ps margin (RSZ-0064, 20 buffers); the ECO's repair on extracted
+  parasitics brought hold to +12.3 ps. Hold at the top leans on the ECO.
 - Mutants that no port-level test can reach: the collar's read-data load
   enable (two mutants) and the bank's response payload enable load extra
   words that nothing reads (`doc/checks.rst`). A bank macro's chip enable
