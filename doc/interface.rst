@@ -478,7 +478,7 @@ after the write.
    * - 0
      - ``ID``
      - read
-     - 0x4C44_0100
+     - 0x4C44_0102
    * - 1
      - ``BIST_CTRL``
      - write
@@ -511,12 +511,19 @@ after the write.
      - ``SCRATCH``
      - read, write
      - 32 bits, no function
-   * - 8 to 15
+   * - 8
+     - ``BIST_DIAG``
+     - read
+     - the first failing compare of the last BIST run (see `BIST failure
+       record`_)
+   * - 9 to 15
      - reserved
      - read
      - 0; writes are ignored
 
-All registers are 0 after reset, except ``ID``.
+All registers are 0 after reset, except ``ID``. Release 1.1 of the slice
+reads ``ID`` as 0x4C44_0100 and has no ``BIST_DIAG``, so index 8 reads 0
+there.
 
 Memory BIST
 -----------
@@ -544,8 +551,60 @@ always covers cycles 10,256 to 10,496, and done follows within 8 cycles of
 the sweep's end. BIST therefore ends within 10,520 cycles; the limit is
 12,000. Configuration
 packets are served during BIST, so the status can be polled. A starting write
-while BIST runs is ignored. ``BIST_STATUS`` and ``BIST_FAIL`` keep their
-values until the next start.
+while BIST runs is ignored. ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_DIAG``
+keep their values until the next start.
+
+The march elements are numbered 0 to 5 in the order given above, so element
+0 is the first (w0) and element 5 the final (r0). Elements 1 and 2 run with
+ascending rows, 3 and 4 with descending rows, and 0 and 5 ascending. Each
+element runs once for each background, backgrounds 0 to 3 in the order
+solid, checkerboard, column stripe, row stripe. A compare is one read of one
+row in all twelve macros at once, and it fails in a macro when any bit that
+the macro returns differs from the pattern written there.
+
+BIST failure record
+~~~~~~~~~~~~~~~~~~~
+
+``BIST_DIAG`` tells where the first failing compare of a run took place, so
+that a failing part can be diagnosed. The first failing compare is the
+earliest read of the march, in march order, that failed in at least one
+macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 31
+     - valid: a compare has failed since the last accepted start
+   * - [19:16]
+     - the failing macro's number 3b+m, as in ``BIST_FAIL``; when several
+       macros fail in the same compare, the lowest of their numbers
+   * - [13:12]
+     - the background of the failing read (0 solid, 1 checkerboard, 2
+       column stripe, 3 row stripe)
+   * - [10:8]
+     - the march element of the failing read, 1 to 5 (element 0 only
+       writes)
+   * - [7:0]
+     - the row of the failing read (0 to 255, and 0 to 63 for macro S)
+
+Every other bit reads 0, and so does the whole register while valid is 0.
+The register is cleared by reset and by a starting write that starts a run.
+A starting write that is ignored, because BIST is already running, leaves
+the record as it is. Later failing compares of the same run, in the same
+macro or in others, leave the record as it is, while ``BIST_FAIL`` collects
+all failing macros. When a run ends with valid 0, ``BIST_FAIL`` is 0, and
+when it ends with valid 1, ``BIST_FAIL`` has the recorded macro's bit set.
+
+A compare's result reaches the record a few cycles after its read, which
+for the last read of the march (background 3, element 5, row 255) is during
+the sweep. During a run the register therefore reads 0 until the first
+failing compare has been recorded and its final value from then on. At
+done the record is final. For example, a cell of bank 1, P1 (macro 4) that
+reads 1 at row 37 when 0 was written fails first in background 0, element 1
+at row 37, and the register then reads 0x8004_0125.
 
 Reset
 -----
