@@ -373,20 +373,45 @@ Views
      - SS, FF, TT
      - the slice files cover the spine's wires only
    * - constraints
-     - the ``func``, ``mbist`` and ``shift`` files of ``constraints/dir_slice``,
-       and ``dir_slice.sdc``
-     - all
-     - each mode reads its files in the order given in Lesser-DIR port
-       budgets, Modes. ``dir_slice.sdc`` is the flow's own set.
+     - ``dir_slice_func.sdc``, ``dir_slice_mbist.sdc``,
+       ``dir_slice_shift.sdc``
+     - SS, FF, TT
+     - one file a mode, which reads on its own (see below)
    * - bank views
      - ``dir_bank.gds``, ``dir_bank.lef``, ``dir_bank_slow.lib``,
-       ``dir_bank_fast.lib``, ``dir_bank_typical.lib``, ``dir_bank.sdc``
+       ``dir_bank_fast.lib``, ``dir_bank_typical.lib``,
+       ``dir_bank_func.sdc``, ``dir_bank_mbist.sdc``, ``dir_bank_shift.sdc``
      - SS, FF, TT
      - for flat timing with the bank netlists (run 23)
    * - budgets
      - Lesser-DIR port budgets
      -
      - port and partition pin budgets, modes
+
+An integrator reads one SDC file for each mode and level:
+``dir_slice_func.sdc``, ``dir_slice_mbist.sdc`` and ``dir_slice_shift.sdc``
+for the slice, and ``dir_bank_func.sdc``, ``dir_bank_mbist.sdc`` and
+``dir_bank_shift.sdc`` for the banks in flat timing. Each file is complete
+for its mode and sources nothing. It holds the clock and its uncertainty, the
+derates, case analysis, drivers, loads, port delays and exceptions, with the
+reasons from the project's constraints as comments. The port delays are
+written out in ps against one reference pin, the clock pin of the register
+nearest the level's mean clock arrival at SS, FF and TT, so a file holds only
+for the routed layout it was generated from. The project's own constraints in
+``constraints/`` find that pin with the sign-off tool's procedures and cannot
+be read without that tool. ``make handoff-sdc`` generates the files from the
+routed databases and checks that worst setup and hold slack in every mode
+and at every corner match those of the project's constraints within 1 ps.
+Copies are kept in ``handoff/sdc``, and CI reads them in plain OpenSTA. The
+sign-off reads the project's constraints one corner a session and may pick
+another register at each corner. On the layouts of run 23 that moved worst
+slack by at most 0.5 ps.
+
+``dir_slice.sdc`` and ``dir_bank.sdc`` are what ``write_sdc`` gave at the
+end of the flow's final stage, from the flow's own constraints. These time
+the 1.0 GHz clock with no case analysis, so ``scan_en`` stays free and only
+its setup is cut, as placement and routing repair the design. They match no
+sign-off mode and are not meant for chip timing.
 
 Each timing view tables its input checks (setup and hold at every data
 input) over the slew at the pin, from 5 to 640 ps, and gives every data

@@ -18,9 +18,20 @@ memory-paths:
 BIST_WORK ?= $(CHECKS_BUILD)/bist_netlist
 BIST_OUT ?= $(HANDOFF)/bist
 BIST_SEED ?= 1
-BIST_FAULTS ?= u_bank0.u_sram_p0:200:17:1,u_bank1.u_sram_s:63:255:0,u_bank2.u_sram_p1:0:0:1,u_bank3.u_sram_s:5:100:1
+BIST_DIAG ?= 0
+BIST_SPREAD := u_bank0.u_sram_p0:200:17:1,u_bank1.u_sram_s:63:255:0,u_bank2.u_sram_p1:0:0:1,u_bank3.u_sram_s:5:100:1
+
+# Release 1.2 reads BIST_DIAG after each run, so BIST_DIAG=1 adds fault sets
+# whose first failing compares lie in a north and a south bank, at either
+# stuck value. The second set holds three stuck-at-1 cells in row 37, where
+# macro 4 must win, and a stuck-at-0 cell in macro 0 that fails later.
+BIST_TIE := u_bank0.u_sram_p0:3:0:0,u_bank1.u_sram_p1:37:5:1,u_bank2.u_sram_s:37:200:1,u_bank3.u_sram_p1:37:90:1
+BIST_SOUTH := u_bank3.u_sram_s:63:255:0
+BIST_NORTH := u_bank0.u_sram_p0:255:127:0
+BIST_FAULTS ?= $(if $(filter 1,$(BIST_DIAG)),$(BIST_SPREAD) $(BIST_TIE) $(BIST_SOUTH) $(BIST_NORTH),$(BIST_SPREAD))
 
 bist-netlist: $(CHECKS_BUILD)/asap7_cells.v
 	$(foreach name,BANK_NETLIST SLICE_NETLIST,$(call MEMORY_FINAL_ONLY,$(name)))
 	tclsh scripts/bist_netlist.tcl -work $(BIST_WORK) -out $(BIST_OUT) -cells $(CHECKS_BUILD)/asap7_cells.v \
-	  -netlist $(SLICE_NETLIST) -bank_netlist $(BANK_NETLIST) -faults $(BIST_FAULTS) -seed $(BIST_SEED)
+	  -netlist $(SLICE_NETLIST) -bank_netlist $(BANK_NETLIST) -faults "$(BIST_FAULTS)" -seed $(BIST_SEED) \
+	  -diag $(BIST_DIAG)

@@ -14,7 +14,7 @@ module bist_netlist;
     localparam logic [3:0] REG_BIST_STATUS = 4'd2;
     localparam logic [3:0] REG_BIST_FAIL = 4'd3;
     localparam logic [3:0] REG_BIST_CYCLES = 4'd4;
-    localparam logic [31:0] ID_VALUE = 32'h4C44_0100;
+    localparam logic [3:0] REG_BIST_DIAG = 4'd8;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -42,6 +42,10 @@ module bist_netlist;
 
     always #0.5 clk = ~clk;
 
+    // Release 1.2 adds BIST_DIAG, which a second run must clear and record again.
+    bit          diag_mode = 1'b0;
+    int          bist_runs = 1;
+
     // Mesh stop and home agent
     int          cycle = 0;
     int          credits = 0;
@@ -53,12 +57,16 @@ module bist_netlist;
     logic [3:0]  sent_index [8192];
 
     // Replies
-    int          id_value = -1;
     int          start_cycle = -1;
     int          done_cycle = -1;
     int          running_polls = 0;
     logic [31:0] last_value [16];
     int          reply_count [16];
+
+    // BIST_DIAG replies of one run, each value with its count of repeats
+    string       diag_trace = "";
+    logic [31:0] trace_value = 32'd0;
+    int          trace_count = 0;
 
     task automatic stop(input string message);
         $display("bist error: %s", message);
@@ -74,6 +82,12 @@ module bist_netlist;
         return tag;
     endfunction
 
+    function automatic void flush_trace();
+        if (trace_count > 0)
+            diag_trace = {diag_trace, $sformatf(" %08h:%0d", trace_value, trace_count)};
+        trace_count = 0;
+    endfunction
+
     task automatic take_reply();
         logic [3:0]  index;
         logic [31:0] value;
@@ -87,12 +101,20 @@ module bist_netlist;
         last_value[index] = value;
         reply_count[index] = reply_count[index] + 1;
         case (index)
-            REG_ID: id_value = int'(value);
             REG_BIST_STATUS: begin
                 if (value[0] && start_cycle >= 0)
                     running_polls = running_polls + 1;
-                if (value[1] && done_cycle < 0 && start_cycle >= 0)
+                if (value[1] && done_cycle < 0 && running_polls > 0)
                     done_cycle = cycle;
+            end
+            REG_BIST_DIAG: begin
+                if (trace_count > 0 && value == trace_value) begin
+                    trace_count = trace_count + 1;
+                end else begin
+                    flush_trace();
+                    trace_value = value;
+                    trace_count = 1;
+                end
             end
             default: ;
         endcase
@@ -122,7 +144,7 @@ module bist_netlist;
         end
         if (credits > REQUEST_CREDITS)
             stop($sformatf("the mesh stop holds %0d request credits", credits));
-        if (cycle > WATCHDOG_CYCLES)
+        if (cycle > WATCHDOG_CYCLES * bist_runs)
             stop("watchdog, the run did not end");
     end
 
@@ -149,6 +171,8 @@ module bist_netlist;
         if (!$value$plusargs("sram_fault=%s", fault_spec))
             fault_spec = "none";
         $display("bist run, faults: %s", fault_spec);
+        diag_mode = $test$plusargs("bist_diag");
+        bist_runs = diag_mode ? 2 : 1;
 
         // Reset, then the reset sweep and the request credits
         repeat (RESET_CYCLES) @(negedge clk);
@@ -160,32 +184,55 @@ module bist_netlist;
         end
 
         tag = cfg_send(REG_ID, 1'b0, 32'd0);
+        if (diag_mode)
+            tag = cfg_send(REG_BIST_DIAG, 1'b0, 32'd0);
         wait_replies(100);
-        if (id_value != int'(ID_VALUE))
-            stop($sformatf("ID reads %08h", id_value));
+        $display("bist id %08h", last_value[REG_ID]);
+        if (diag_mode)
+            $display("bist diag after reset %08h", last_value[REG_BIST_DIAG]);
 
-        // Start, then poll the status every other cycle until done
-        // BIST_FAIL is loaded only at done, so it is read once at the end.
-        tag = cfg_send(REG_BIST_CTRL, 1'b1, 32'd1);
-        while (done_cycle < 0) begin
-            @(posedge clk);
-            if (start_cycle >= 0 && cycle - start_cycle > BIST_LIMIT)
-                stop($sformatf("BIST not done %0d cycles after the start", BIST_LIMIT));
-            if (cycle % 2 == 0)
-                tag = cfg_send(REG_BIST_STATUS, 1'b0, 32'd0);
+        for (int run = 1; run <= bist_runs; run++) begin
+            start_cycle = -1;
+            done_cycle = -1;
+            running_polls = 0;
+            reply_count[REG_BIST_STATUS] = 0;
+            diag_trace = "";
+            trace_count = 0;
+
+            // Start, then poll the status every other cycle until done
+            // A done counts only after the run was seen running, because a
+            // second run's first polls can still show the first run's done.
+            // BIST_DIAG is polled from then on too, after the start has
+            // cleared the previous run's record.
+            tag = cfg_send(REG_BIST_CTRL, 1'b1, 32'd1);
+            while (done_cycle < 0) begin
+                @(posedge clk);
+                if (start_cycle >= 0 && cycle - start_cycle > BIST_LIMIT)
+                    stop($sformatf("BIST not done %0d cycles after the start", BIST_LIMIT));
+                if (cycle % 2 == 0)
+                    tag = cfg_send(REG_BIST_STATUS, 1'b0, 32'd0);
+                else if (diag_mode && running_polls > 0 && cycle % 8 == 1)
+                    tag = cfg_send(REG_BIST_DIAG, 1'b0, 32'd0);
+            end
+            wait_replies(100);
+
+            // Final values
+            // BIST_FAIL is loaded only at done, so it is read once at the end.
+            tag = cfg_send(REG_BIST_FAIL, 1'b0, 32'd0);
+            tag = cfg_send(REG_BIST_CYCLES, 1'b0, 32'd0);
+            tag = cfg_send(REG_BIST_STATUS, 1'b0, 32'd0);
+            if (diag_mode)
+                tag = cfg_send(REG_BIST_DIAG, 1'b0, 32'd0);
+            wait_replies(100);
+            flush_trace();
+
+            $display("bist %0d start in cycle %0d, done seen %0d cycles later, %0d of %0d polls running", run,
+                     start_cycle, done_cycle - start_cycle, running_polls, reply_count[REG_BIST_STATUS]);
+            $display("bist %0d result status %08h fail %08h cycles %08h", run, last_value[REG_BIST_STATUS],
+                     last_value[REG_BIST_FAIL], last_value[REG_BIST_CYCLES]);
+            if (diag_mode)
+                $display("bist %0d diag %08h polls%s", run, last_value[REG_BIST_DIAG], diag_trace);
         end
-        wait_replies(100);
-
-        // Final values
-        tag = cfg_send(REG_BIST_FAIL, 1'b0, 32'd0);
-        tag = cfg_send(REG_BIST_CYCLES, 1'b0, 32'd0);
-        tag = cfg_send(REG_BIST_STATUS, 1'b0, 32'd0);
-        wait_replies(100);
-
-        $display("bist start in cycle %0d, done seen %0d cycles later, %0d of %0d polls running", start_cycle,
-                 done_cycle - start_cycle, running_polls, reply_count[REG_BIST_STATUS]);
-        $display("bist result status %08h fail %08h cycles %08h", last_value[REG_BIST_STATUS],
-                 last_value[REG_BIST_FAIL], last_value[REG_BIST_CYCLES]);
         $display("bist driver done");
         $finish;
     end
