@@ -388,6 +388,129 @@ run of the slice testbench rather than by a script:
 - While ``rsp_valid`` is low, ``rsp_flit`` must keep its value, except that a
   reset may clear it to zero.
 
+The design's assertions are off from time 0 until ``rst_n`` has been low at
+three rising edges. The bench turns them on at the next falling edge, so the
+fourth low edge is the first that they judge, and it is also the first edge
+that sees the spine's reset register low. That register and both synchronizer
+stages have no reset, so before then the qualifier of an assertion such as
+the lane check in ``rsp_arbiter.v`` (line 139) is itself a random power-up
+value. With every variable random at the start and the assertions left on,
+that assertion fires at 1 ns for Verilator seeds 102, 113 and 114 of 101 to
+116. Later resets leave the assertions on.
+
+Load bench
+----------
+
+The last paragraph of the interface specification (Macro access) also says
+when the read-data register of a macro and the response payload register of a
+bank load. No port and no value check can see an extra load of either. The
+macro output changes only on a read, so an extra load of the read-data
+register takes the word that the register already holds, and the payload
+register's output is taken only with ``rsp_valid``. We therefore count the
+loads themselves, as rising edges of each register's gated clock.
+
+The load bench is the slice testbench with ``tb/gate_load_monitor.sv`` added
+and ``+gate_loads`` on each of its twelve runs. That file binds a monitor into
+every ``ICGx1_ASAP7_75t_R``. A monitor counts when its instance path holds
+``u_bankB`` followed by ``u_collar_p0``, ``u_collar_p1`` or ``u_collar_s`` and
+``u_read_gate``, or by ``u_egress`` and ``u_payload_gate``. Escapes and
+separators are folded to dots first, so the same gates are found in the
+flattened netlists of the sign-off's mutant check, where the gate cells keep
+their names and the registers lose theirs. From the first request credit after
+each reset, wherever the bench compares the macro accesses it also compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated clock
+     - Rising edges must equal
+   * - ``u_read_gate`` of macro P0, P1 or S of bank b
+     - the reads of that macro that the reference model expects since the
+       reset
+   * - ``u_payload_gate`` of the four banks, added up
+     - the requests that reached a bank since the first credit, which are the
+       model's outcomes up to and including a parity rejection
+
+Counting starts at the first credit because a gate is open while its bank is
+in reset, and no macro is read between the reset and the first request. The
+payload loads are added up because the model counts outcomes for the whole
+slice. A run with ``+gate_loads`` fails when any of the 16 gates is found
+other than once, so a build without the monitors cannot pass it. With the
+collar's ``read_pending`` held at 1 out of reset, every run fails at the first
+comparison::
+
+    ERROR cycle 273: clock gate loads since the first request credit: bank 0 P0 read data loaded 1 times for 0 reads; ...
+
+The sign-off's design check counts a ``bind`` as reaching inside the design,
+so the monitors cannot go into the main bench. Both sign-off configurations
+list the load bench under ``[[extra_bench]]`` instead, with the bench files of
+their design and ``tb/gate_load_monitor.sv``. An extra bench counts for
+coverage and the mutant check, but not at a release, and the sign-off's bench
+and gate-level checks run only the main bench. The main bench carries the
+counters and the comparison, which stay idle without the monitors.
+
+Surviving mutants
+-----------------
+
+Run 23 (``make signoff`` at ``e1d21e0``) left three mutants that no run of
+the slice testbench caught, and run 24 (``--release`` on its results) showed
+the same three. Each adds loads to a register behind a clock gate. We ran
+``design``, ``bench``, ``coverage`` and ``mutants`` at both levels with the
+load bench added. The draw was the same as in run 23, all three were caught,
+and no other verdict changed. The mutant check names
+``test=cfg_lanes_full,seed=6`` of the load bench as the catching run of each,
+which fails at its first comparison (cycle 273).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Level, mutant
+     - Change
+     - Effect
+     - Caught by
+   * - ``dir_bank`` 94 (control)
+     - ``rtl/mem_collar.v:80``, the next value of P1's ``read_pending``
+       stuck at 1 out of reset
+     - the read-data register loads in every cycle
+     - the read-data count of P1 in each bank (1 load for 0 reads)
+   * - ``dir_bank`` 108 (control)
+     - ``rtl/mem_collar.v:85``, ``~rst_n`` in P0's ``read_enable`` stuck
+       at 1
+     - the same for P0
+     - the read-data count of P0 in each bank
+   * - ``dir_slice`` 1 (all)
+     - ``rtl/bank_egress.v:31``, ``~rst_n`` in bank 0's ``payload_enable``
+       inverted
+     - the payload register loads in every cycle out of reset, and not in
+       reset
+     - the payload count (1, 0, 0 and 0 loads for 0 requests)
+
+A release counts only the main bench, so ``signoff run --release`` will still
+list these three as survivors. Both levels meet the mutant bars with them, at
+29 of 30 for the slice and 18 of 20 control mutants for the bank.
+
+Power-up seeds
+--------------
+
+``make bench-seeds`` builds the bench with the Verilator options of the
+sign-off's bench check, from the files that ``BENCH_CONFIG``
+(``signoff/dir_slice.toml``) and its design name, with the kit's clock gate
+model in place of the one that the sign-off writes. It then runs all twelve
+runs from each seed in ``BENCH_SEEDS`` (101 to 116) with
+``+verilator+rand+reset+2``. A run passes when it exits 0 and its last line is
+BENCH PASS, with no error, failed assertion or BENCH FAIL in its log, and a
+run that takes over a minute fails. The target takes about two and a half
+minutes at four threads (``BENCH_THREADS``), most of it the build, and writes
+to ``build/bench_seeds`` (``BENCH_WORK``). CI runs it at every landing.
+``BENCH_EXTRA`` and ``BENCH_PLUSARGS`` add files and plusargs, so
+``BENCH_EXTRA=tb/gate_load_monitor.sv BENCH_PLUSARGS=+gate_loads`` runs the
+load bench. With the bench's ``$assertoff`` removed it gives::
+
+    seed 102, +test=workload +seed=1: exit 1, [1000] %Error: rsp_arbiter.v:139: Assertion failed in dir_slice_tb.dut.u_rsp_arbiter.gen_lane[2]: 'assert' failed.
+    ...
+    bench seeds: FAIL, 36 of 192 runs failed, logs in build/bench_seeds
+
 View merge test
 ---------------
 

@@ -54,3 +54,35 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Load bench: the bench again with a monitor bound into every clock gate cell, which
+# counts the loads of the read-data and response payload registers
+[[extra_bench]]
+top = "dir_slice_tb"
+files = [
+  "rtl/rst_sync.v",
+  "rtl/req_ingress.v",
+  "rtl/req_steer.v",
+  "rtl/rsp_arbiter.v",
+  "rtl/cfg_decoder.v",
+  "rtl/bist_ctrl.v",
+  "rtl/dir_slice.v",
+  "model/dir_ref.sv",
+  "tb/dir_slice_tb.sv",
+  "tb/gate_load_monitor.sv"
+]
+inc = ["rtl"]
+plusargs = [
+  "+test=workload +seed=1 +gate_loads",
+  "+test=latency +seed=2 +gate_loads",
+  "+test=bist +seed=3 +gate_loads",
+  "+test=one_bank +seed=4 +gate_loads",
+  "+test=two_banks +seed=5 +gate_loads",
+  "+test=cfg_lanes_full +seed=6 +gate_loads",
+  "+test=credits_withheld +seed=7 +gate_loads",
+  "+test=collisions +seed=8 +gate_loads",
+  "+test=parity +seed=9 +gate_loads",
+  "+test=opcodes +seed=10 +gate_loads",
+  "+test=reset +seed=11 +gate_loads",
+  "+test=mixed +seed=12 +sram_fault=u_bank0.u_sram_p0:200:17:1,u_bank0.u_sram_p1:131:126:0,u_bank0.u_sram_s:63:255:0,u_bank3.u_sram_p1:128:64:1 +gate_loads"
+]

@@ -1,9 +1,11 @@
 // Self-checking top-level testbench of dir_slice
 `timescale 1ns/1ps
+`include "gate_loads.svh"
 
 module dir_slice_tb;
   import dir_ref_pkg::*;
   import macro_access_pkg::*;
+  import gate_loads_pkg::*;
 
   localparam int REQUEST_CREDITS = 8;
   localparam int RESPONSE_CREDITS = 16;
@@ -762,6 +764,7 @@ module dir_slice_tb;
 
   task automatic check_macro_access();
     string names [3];
+    string loads;
     names[0] = "P0";
     names[1] = "P1";
     names[2] = "S";
@@ -775,6 +778,11 @@ module dir_slice_tb;
                         expected_read_rows[m], expected_write_rows[m])});
         access_failed = 1'b1;
       end
+    loads = gate_loads_mismatch();
+    if (loads != "") begin
+      fail(loads);
+      access_failed = 1'b1;
+    end
   endtask
 
   always @(negedge clk) begin
@@ -786,6 +794,11 @@ module dir_slice_tb;
         macro_access_clear();
         access_counting = 1'b1;
       end
+      if (cycle == first_credit_cycle)
+        gate_loads_clear();
+      // The next rising edge sees the spine register in reset
+      if (reset_seen && rst_level == 1'b0 && cycle == fall_cycle + 3)
+        $asserton;
       if (access_settled() && !access_failed)
         check_macro_access();
       ha_pulse_prev = ha_pulse_now;
@@ -1860,7 +1873,11 @@ module dir_slice_tb;
     gen_mode = GEN_OFF;
   endtask
 
+  // The spine's reset register and both synchronizer stages have no reset and can power up at 1, so the design's
+  // assertions would judge a random state. They stay off until rst_n is held low for a fourth cycle, which is when
+  // the spine register has taken the reset.
   initial begin
+    $assertoff;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("test=%s", test_name))
