@@ -507,3 +507,51 @@ The timing modes are ``func`` (``scan_en`` held at 0), ``mbist`` (also the
 banks' registered collar select held at BIST) and ``shift`` (10 ns clock,
 ``scan_en`` launched on the falling edge and timed into every scan flop, clock
 gate and chip-enable gate).
+
+Release 1.2: BIST failure record
+--------------------------------
+
+``BIST_FAIL`` names the failing macros but not the failing row, so a part
+that fails BIST cannot be diagnosed. Release 1.2 adds the read-only register
+``BIST_DIAG`` (index 8), which holds the position of the first failing
+compare of the last run, and raises ``ID`` to 0x4C44_0102. The banks are not
+changed, so the record is built in the spine from what it already sees: the
+march position in ``bist_ctrl`` and the banks' sticky fail flags.
+
+A read leaves the controller's position registers at edge t and the result
+of its compare reaches the spine's fail register six edges later. The
+spine's BIST pin registers load at t, the bank's input registers at t+1, the
+macro reads at t+2, the collar's read-data register loads at t+3, the bank's
+sticky fail flag at t+4, and the spine registers the flags at t+5 (the
+``fail_seen`` register). The flags leave the banks late in the cycle (477 ps
+after the clock at SS in the first routed trial, which missed setup by 210 ps
+when the record logic read them directly), so they are registered before the
+priority encoder. For the last read of the march (background 3, element 5,
+row 255) the record is taken during the sweep, when the position registers
+have moved on, so ``bist_ctrl`` carries each position (background, element,
+row and whether it is a read) along a six-stage trail and records the trail's
+last stage. A record is taken when that stage is a read, some registered
+flag is set and no record has been taken in the run. The flags are cleared
+in the controller's clear state, long before the first read of a run
+reaches the end of the trail (element 0 writes 256 rows first), so a flag
+that is set at that point was set by that read, and the previous run's
+flags, still visible during the drain, are never taken. The lowest set flag
+gives the macro number. The record is cleared by reset and by a starting
+write that the controller accepts, that is, in its idle state.
+
+The change adds 113 flops to the spine: the trail (5 + 12 + 18 + 48, its
+first read bit is the existing ``bist_cmp`` register, which synthesis
+shares), the 12 registered flags and the 18 record bits. Synthesis of the
+patched RTL gives 5,701 logic and flop cells against 5,450.
+
+Release 1.1 is signed off and its layout is kept, so the change is made as an
+ECO of the routed top (``eco/``). The patches in ``eco/`` are applied to a
+copy of the RTL, bench and model, which is synthesized as the top is. The
+ECO script copies the new registers, as scan flops, and the fan-in cones of
+every register that is new or whose new cone reads a new register (18 bits
+of the configuration reply register) into release 1.1's routed database. It
+removes the old cones' gates that nothing reads any more, places the new
+cells in the spine with every kept cell locked, while fill and decap give
+way, hangs the new flops on existing leaf buffers and scan enable nets near
+them, and stitches them into the four spine scan chains nearest to them. Only
+the new and touched nets are routed again.

@@ -5,7 +5,7 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
  // credits go out. A start write drains the banks, clears their fail flags and
  // runs March C- over four backgrounds, one operation a cycle, followed by the
  // same sweep. The operations go to every bank at once on registered pins.
-+// The march position of each read travels along a five-stage trail, so that
++// The march position of each read travels along a six-stage trail, so that
 +// the first fail flag to rise in a run is recorded with the read that set it.
  module bist_ctrl (
      input  wire        clk,
@@ -24,33 +24,42 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
      // bank BIST pins
      output reg         bist_sel,
      output reg         bist_ce,
-@@ -204,4 +213,63 @@
+@@ -204,4 +213,72 @@
          end
      end
  
 +    // Failing-read trail
 +    // A read leaves here at edge t and its compare sets the bank's fail flag
-+    // at t+4 (pins, bank pins, macro, read data, flag), so the flag is seen
-+    // together with the fifth stage. The last read's flag arrives during the
-+    // sweep, when the position registers already hold other values.
++    // at t+4 (pins, bank pins, macro, read data, flag). The flags come late
++    // in the cycle from the banks, so they are registered here at t+5 and
++    // meet the sixth stage. The last read's flag arrives during the sweep,
++    // when the position registers already hold other values.
 +    wire read_now = marching && !op_write;
 +
-+    reg [4:0]  trail_read;
-+    reg [9:0]  trail_background;
-+    reg [14:0] trail_element;
-+    reg [39:0] trail_row;
++    reg [5:0]  trail_read;
++    reg [11:0] trail_background;
++    reg [17:0] trail_element;
++    reg [47:0] trail_row;
++    reg [11:0] fail_seen;
 +
 +    always @(posedge clk) begin
 +        if (!rst_n)
-+            trail_read <= 5'd0;
++            trail_read <= 6'd0;
 +        else
-+            trail_read <= {trail_read[3:0], read_now};
++            trail_read <= {trail_read[4:0], read_now};
 +    end
 +
 +    always @(posedge clk) begin
-+        trail_background <= {trail_background[7:0], background};
-+        trail_element <= {trail_element[11:0], element};
-+        trail_row <= {trail_row[31:0], address};
++        trail_background <= {trail_background[9:0], background};
++        trail_element <= {trail_element[14:0], element};
++        trail_row <= {trail_row[39:0], address};
++    end
++
++    always @(posedge clk) begin
++        if (!rst_n)
++            fail_seen <= 12'd0;
++        else
++            fail_seen <= bank_fail;
 +    end
 +
 +    // Lowest failing macro
@@ -60,7 +69,7 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
 +    always @* begin
 +        lowest_fail = 4'd0;
 +        for (macro = 11; macro >= 0; macro = macro - 1) begin
-+            if (bank_fail[macro])
++            if (fail_seen[macro])
 +                lowest_fail = macro[3:0];
 +        end
 +    end
@@ -69,7 +78,7 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
 +    // The flags are cleared before the first read of a run reaches the end of
 +    // the trail, so a flag seen with a trailing read and no record yet was set
 +    // by that read. Flags left from the previous run are never taken.
-+    wire record_fail = trail_read[4] && (bank_fail != 12'd0) && !diag_valid;
++    wire record_fail = trail_read[5] && (fail_seen != 12'd0) && !diag_valid;
 +
 +    always @(posedge clk) begin
 +        if (!rst_n || begin_run) begin
@@ -81,9 +90,9 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
 +        end else if (record_fail) begin
 +            diag_valid <= 1'b1;
 +            diag_macro <= lowest_fail;
-+            diag_background <= trail_background[9:8];
-+            diag_element <= trail_element[14:12];
-+            diag_row <= trail_row[39:32];
++            diag_background <= trail_background[11:10];
++            diag_element <= trail_element[17:15];
++            diag_row <= trail_row[47:40];
 +        end
 +    end
 +

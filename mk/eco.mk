@@ -35,3 +35,59 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
 	FLOW_ABC_TARGET_PS=$(ABC_TARGET_PS) FLOW_BLACKBOXES="$(SLICE_BLACKBOXES)" FLOW_RTL="$(ECO_RTL)" \
 	yosys -c flow/synth/synth.tcl $(call logged,$(ECO_BUILD)/logs/1_synth.log)
 	FLOW_ROOT=$(CURDIR) FLOW_OUT=$(ECO_BUILD) tclsh scripts/flow_synth_stat.tcl
+
+# The ECO on release 1.1's routed top, then the top's final stage, stream and
+# views as for release 1.1. The bank is not touched.
+ECO_START := $(BACKEND_SLICE)/6_final.odb
+ECO_START_FILES := $(ECO_START) $(BACKEND_SLICE)/scan_chains.txt \
+	$(SLICE_VIEW_DIR)/dir_slice_ss.spef $(SLICE_VIEW_DIR)/dir_slice_ff.spef
+ECO_VIEW_DIR := $(ECO_BUILD)/views
+ECO_VIEWS := $(ECO_VIEW_DIR)/dir_slice.lef $(foreach corner,slow fast typical,$(ECO_VIEW_DIR)/dir_slice_$(corner).lib)
+
+.PHONY: eco eco-views
+
+eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final_modes.txt
+eco-views: $(ECO_VIEWS)
+
+$(ECO_BUILD)/5_eco.stamp: $(ECO_BUILD)/1_synth.v $(ECO_START) FORCE
+	$(call content_stamp,$@,$(ECO_BUILD)/1_synth.v $(ECO_START_FILES) $(SLICE_BANK_VIEWS) eco/bist_diag.tcl eco/netlist.tcl \
+	  $(BACKEND_COMMON) flow/dir_slice/setup.tcl $(SLICE_SDC_FILES),$(NUM_THREADS))
+
+$(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/5_eco.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
+	ECO_START=$(ECO_START) ECO_START_CHAINS=$(BACKEND_SLICE)/scan_chains.txt ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
+	ECO_START_SPEF=$(SLICE_VIEW_DIR)/dir_slice_CORNER.spef ECO_LOG=$(ECO_BUILD)/logs/5_eco.log \
+	$(OPENROAD) eco/bist_diag.tcl $(call logged,$(ECO_BUILD)/logs/5_eco.log)
+
+$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_eco.odb FORCE
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl scripts/tree_picture.py \
+	  $(SLICE_SDC_FILES),$(NUM_THREADS))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
+	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(ECO_BUILD)/logs/6_final.log)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(BACKEND_BANK)/6_final.gds scripts/stream_gds.py
+	$(call stream_gds,dir_slice,$(ECO_BUILD),$(BANK_VIEW_DIR)/dir_bank.lef,$(BACKEND_BANK)/6_final.gds)
+
+$(ECO_BUILD)/reports/6_final_modes.txt: $(ECO_BUILD)/6_final.odb flow/common/stage_timing.tcl
+	$(call stage_modes,dir_slice,$(ECO_BUILD),6_final,FLOW_BANK_BUILD=$(BACKEND_BANK) \
+	  FLOW_MODEL_LIBS="$(SLICE_MODEL_LIBS)" FLOW_SPEF=$(ECO_VIEW_DIR)/dir_slice_CORNER.spef)
+
+$(ECO_VIEW_DIR)/dir_slice.lef: $(ECO_BUILD)/6_final.odb
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_VIEW=lef \
+	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(ECO_BUILD)/logs/6_view_lef.log)
+
+$(ECO_VIEW_DIR)/dir_slice_%.lib: $(ECO_BUILD)/6_final.odb constraints/dir_slice/view.sdc flow/common/timing_model.tcl $(SLICE_BANK_VIEWS)
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) FLOW_BANK_BUILD=$(BACKEND_BANK) FLOW_VIEW=lib \
+	FLOW_CORNER=$(call view_corner,$*) \
+	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(ECO_BUILD)/logs/6_view_$*.log)
+
+# Floorplan and scan targets of the ECO'd top
+.PHONY: check-targets-eco-final
+
+check-targets-eco-final: build/eco/6_final.odb build/dir_bank/6_final.odb
+	FLOW_BANK_BUILD=build/dir_bank CHECK_LEVEL=dir_slice CHECK_DB=build/eco/6_final.odb \
+	CHECK_SETTINGS=flow/dir_slice/setup.tcl CHECK_BANK_DB=build/dir_bank/6_final.odb \
+	$(CHECK_OPENROAD) scripts/check_targets.tcl

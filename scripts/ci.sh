@@ -45,6 +45,9 @@ step_fails() {
 step function-slice signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
 step function-bank signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_bank
 
+# Bench from random power-up states
+step bench-seeds make bench-seeds BENCH_THREADS="$threads"
+
 # Merge of the slew-indexed timing views, on small models
 step view-merge tclsh tests/views/merge_test.tcl
 
@@ -55,6 +58,12 @@ step early-bank signoff run signoff/dir_bank.toml --early build/dir_bank/3_gp.od
 # Top on its synthesized netlist
 step slice-synth make slice-synth NUM_THREADS="$threads"
 step early-slice signoff run signoff/dir_slice.toml --early build/dir_slice/1_synth.v -j "$threads" --out build/signoff/ci_early_slice
+
+# Patched RTL of release 1.2, synthesized as the top
+step eco-synth make eco-synth NUM_THREADS="$threads"
+
+# Hand-off SDC files in plain OpenSTA on the synthesized netlists, and damaged copies refused
+step handoff-sdc-read make handoff-sdc-read
 
 # Floorplan and scan targets, and the same check on a damaged copy
 step targets-bank make check-targets-bank

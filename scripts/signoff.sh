@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Full build of both levels to GDS, the sign-off command at each level and the
-# project's own checks on the final netlists
+# Full build of both levels to GDS, the release 1.2 ECO of the top, the
+# sign-off command at each level and the project's own checks on the final
+# netlists
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,21 +48,41 @@ else
     tail -n 30 build/signoff_logs/signoff-bank.log
     echo "== signoff-bank: FAIL"
 fi
-step signoff-slice signoff run signoff/dir_slice.toml --record -j "$jobs"
 
-# Own checks on the final netlists and parasitics
-final="BANK_NETLIST=$PWD/build/dir_bank/6_final.v SLICE_NETLIST=$PWD/build/dir_slice/6_final.v"
-spef="BANK_SPEF=$PWD/build/dir_bank/views/dir_bank_CORNER.spef SLICE_SPEF=$PWD/build/dir_slice/views/dir_slice_CORNER.spef"
+# Release 1.1's top and the release 1.2 ECO of it, side by side
+rm -f build/signoff_logs/signoff-slice.status
+( signoff run signoff/dir_slice.toml --record -j "$jobs" > build/signoff_logs/signoff-slice.log 2>&1
+  echo $? > build/signoff_logs/signoff-slice.status ) &
+slice_signoff=$!
+step signoff-eco signoff run signoff/dir_slice_eco.toml --record -j "$jobs"
+wait "$slice_signoff"
+if [ "$(cat build/signoff_logs/signoff-slice.status 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    tail -n 3 build/signoff_logs/signoff-slice.log
+    echo "== signoff-slice: PASS"
+else
+    failed=$((failed + 1))
+    failures+=("signoff-slice")
+    tail -n 30 build/signoff_logs/signoff-slice.log
+    echo "== signoff-slice: FAIL"
+fi
+
+# Own checks on the final netlists and parasitics of the bank and the ECO'd top
+final="BANK_NETLIST=$PWD/build/dir_bank/6_final.v SLICE_NETLIST=$PWD/build/eco/6_final.v"
+spef="BANK_SPEF=$PWD/build/dir_bank/views/dir_bank_CORNER.spef SLICE_SPEF=$PWD/build/eco/views/dir_slice_CORNER.spef"
+eco_sources="SLICE_CHAINS=$PWD/build/eco/scan_chains.txt SLICE_SYNTH=$PWD/build/eco/1_synth.v"
+eco_rtl="CHECKS_RTL=$(ls build/eco/src/rtl/*.v | tr '\n' ' ')"
 step scan-flush-bank make scan-flush-bank $final
-step scan-flush-slice make scan-flush-slice $final
+step scan-flush-slice make scan-flush-slice $final $eco_sources
 step reset-xcheck-bank make reset-xcheck-bank $final
-step reset-xcheck-slice make reset-xcheck-slice $final
+step reset-xcheck-slice make reset-xcheck-slice $final $eco_sources "$eco_rtl"
 step flat-timing make flat-timing $final $spef CHECKS_CLOCKS=propagated CHECKS_PARASITICS=extracted
 step clock-slew make clock-slew $final $spef
 step memory-paths make memory-paths $final $spef
-step bist-netlist make bist-netlist $final
+step bist-netlist make bist-netlist $final BIST_DIAG=1
 step targets-bank make check-targets-bank-final
-step targets-slice make check-targets-slice-final
+step targets-slice make check-targets-eco-final
+step handoff-sdc make handoff-sdc-check
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

@@ -82,3 +82,22 @@ output_ns = [0.0, 0.40]
 name = ["rsp_valid", "rsp_flit*"]
 modes = ["shift"]
 output_ns = [0.0, 0.50]
+
+# The ECO keeps release 1.1's routed top: every start cell stays where it
+# was, apart from fill and decap, which give way to the new cells and are put
+# back, and the gates of the old reply-register cones, which nothing reads
+# once their registers take the new cones (eco/bist_diag.tcl records both).
+[frozen]
+start = "build/dir_slice/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "fill and decap give way to the new cells, the old cones of the changed reply-register bits are removed, and the new flops are sinks of existing leaf buffers"
+
+# ECO targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
