@@ -391,7 +391,9 @@ write_chain_file $chains $build_dir/scan_chains.txt
 # Repair of the new paths
 # Before the route, on placement estimates, and only on what the ECO added or
 # touched: the nets that the ECO left alone are marked dont_touch meanwhile,
-# and for setup the kept cells too. The margins cover the estimate.
+# and for setup the kept cells too. The estimate also replaces the clock
+# nets' extracted parasitics, and in the first routed trial hold came out
+# 26 ps under its estimate, so hold is repaired with a 35 ps margin.
 set touched_now [dict create]
 foreach name [eco_touched_nets $before] {
     dict set touched_now $name 1
@@ -407,7 +409,7 @@ estimate_parasitics -placement
 puts [format "eco estimate: setup %.1f ps at ss, hold %.1f ps at ff" \
     [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
 set_dont_use [get_lib_cells $slvt_cells]
-repair_timing -hold -hold_margin 15 -max_utilization $max_repair_utilization
+repair_timing -hold -hold_margin 35 -max_utilization $max_repair_utilization
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -max_utilization $max_repair_utilization
 unset_dont_use [get_lib_cells $slvt_cells]
 set held_cells {}
@@ -473,7 +475,7 @@ proc clear_fill {cells clear_x clear_y} {
 set targets [lmap inst $added_cells {$inst getLocation}]
 set fill_removed 0
 set legal 0
-foreach scale {1 2 4 8} {
+foreach scale {4 8 16} {
     foreach inst $added_cells target $targets {
         $inst setLocation {*}$target
     }

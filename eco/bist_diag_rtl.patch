@@ -15,7 +15,7 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
      output reg  [15:0] cycles,
  
 +    // first failing compare
-+    output reg         diag_valid,
++    output wire        diag_valid,
 +    output reg  [3:0]  diag_macro,
 +    output reg  [1:0]  diag_background,
 +    output reg  [2:0]  diag_element,
@@ -24,7 +24,7 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
      // bank BIST pins
      output reg         bist_sel,
      output reg         bist_ce,
-@@ -204,4 +213,72 @@
+@@ -204,4 +213,79 @@
          end
      end
  
@@ -78,23 +78,30 @@ diff -ru a/rtl/bist_ctrl.v b/rtl/bist_ctrl.v
 +    // The flags are cleared before the first read of a run reaches the end of
 +    // the trail, so a flag seen with a trailing read and no record yet was set
 +    // by that read. Flags left from the previous run are never taken.
-+    wire record_fail = trail_read[5] && (fail_seen != 12'd0) && !diag_valid;
++    // The record is cleared in the clear state and hidden from the drain on,
++    // which reads exactly as a clear by the accepted start. A clear at the
++    // start itself would hang the record on the configuration write path.
++    reg  record_valid;
++    wire record_fail = trail_read[5] && (fail_seen != 12'd0) && !record_valid;
++    wire record_hidden = (state == STATE_DRAIN) || (state == STATE_CLEAR);
 +
 +    always @(posedge clk) begin
-+        if (!rst_n || begin_run) begin
-+            diag_valid <= 1'b0;
-+            diag_macro <= 4'd0;
-+            diag_background <= 2'd0;
-+            diag_element <= 3'd0;
-+            diag_row <= 8'd0;
-+        end else if (record_fail) begin
-+            diag_valid <= 1'b1;
++        if (!rst_n || (state == STATE_CLEAR))
++            record_valid <= 1'b0;
++        else if (record_fail)
++            record_valid <= 1'b1;
++    end
++
++    always @(posedge clk) begin
++        if (record_fail) begin
 +            diag_macro <= lowest_fail;
 +            diag_background <= trail_background[11:10];
 +            diag_element <= trail_element[17:15];
 +            diag_row <= trail_row[47:40];
 +        end
 +    end
++
++    assign diag_valid = record_valid && !record_hidden;
 +
  endmodule
 diff -ru a/rtl/cfg_decoder.v b/rtl/cfg_decoder.v
@@ -127,7 +134,7 @@ diff -ru a/rtl/cfg_decoder.v b/rtl/cfg_decoder.v
              INDEX_PARITY_INJECT: read_data = {28'd0, parity_inject};
              INDEX_PARITY_STATUS: read_data = {16'd0, error_count, 4'd0, error_banks};
              INDEX_SCRATCH: read_data = scratch;
-+            INDEX_BIST_DIAG: read_data = {diag_valid, 11'd0, diag_macro, 2'd0, diag_background, 1'b0, diag_element, diag_row};
++            INDEX_BIST_DIAG: read_data = diag_valid ? {1'b1, 11'd0, diag_macro, 2'd0, diag_background, 1'b0, diag_element, diag_row} : 32'd0;
              default: read_data = 32'd0;
          endcase
      end

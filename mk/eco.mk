@@ -91,3 +91,12 @@ check-targets-eco-final: build/eco/6_final.odb build/dir_bank/6_final.odb
 	FLOW_BANK_BUILD=build/dir_bank CHECK_LEVEL=dir_slice CHECK_DB=build/eco/6_final.odb \
 	CHECK_SETTINGS=flow/dir_slice/setup.tcl CHECK_BANK_DB=build/dir_bank/6_final.odb \
 	$(CHECK_OPENROAD) scripts/check_targets.tcl
+
+# Picture of the spine with the ECO's cells
+.PHONY: eco-picture
+
+eco-picture: $(ECO_BUILD)/reports/eco_spine.png
+
+$(ECO_BUILD)/reports/eco_spine.png: $(ECO_BUILD)/6_final.odb eco/picture.tcl eco/picture.py
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) \
+	openroad -exit -no_init -no_splash eco/picture.tcl $(call logged,$(ECO_BUILD)/logs/eco_picture.log)
