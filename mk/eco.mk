@@ -49,16 +49,25 @@ ECO_VIEWS := $(ECO_VIEW_DIR)/dir_slice.lef $(foreach corner,slow fast typical,$(
 eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final_modes.txt
 eco-views: $(ECO_VIEWS)
 
-$(ECO_BUILD)/5_eco.stamp: $(ECO_BUILD)/1_synth.v $(ECO_START) FORCE
+$(ECO_BUILD)/5_0_eco.stamp: $(ECO_BUILD)/1_synth.v $(ECO_START) FORCE
 	$(call content_stamp,$@,$(ECO_BUILD)/1_synth.v $(ECO_START_FILES) $(SLICE_BANK_VIEWS) eco/bist_diag.tcl eco/netlist.tcl \
 	  $(BACKEND_COMMON) flow/dir_slice/setup.tcl $(SLICE_SDC_FILES),$(NUM_THREADS))
 
-$(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/5_eco.stamp
+$(ECO_BUILD)/5_0_eco.odb: $(ECO_BUILD)/5_0_eco.stamp
 	@mkdir -p $(ECO_BUILD)/logs
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
 	ECO_START=$(ECO_START) ECO_START_CHAINS=$(BACKEND_SLICE)/scan_chains.txt ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
-	ECO_START_SPEF=$(SLICE_VIEW_DIR)/dir_slice_CORNER.spef ECO_LOG=$(ECO_BUILD)/logs/5_eco.log \
-	$(OPENROAD) eco/bist_diag.tcl $(call logged,$(ECO_BUILD)/logs/5_eco.log)
+	ECO_START_SPEF=$(SLICE_VIEW_DIR)/dir_slice_CORNER.spef ECO_LOG=$(ECO_BUILD)/logs/5_0_eco.log \
+	$(OPENROAD) eco/bist_diag.tcl $(call logged,$(ECO_BUILD)/logs/5_0_eco.log)
+
+# Second round: hold on the ECO's own nets, on the routed database
+$(ECO_BUILD)/5_eco.stamp: $(ECO_BUILD)/5_0_eco.odb FORCE
+	$(call content_stamp,$@,$< $(ECO_BUILD)/5_0_eco_ss.spef $(ECO_BUILD)/5_0_eco_ff.spef $(SLICE_BANK_VIEWS) \
+	  eco/bist_diag_fix.tcl $(BACKEND_COMMON) flow/dir_slice/setup.tcl $(SLICE_SDC_FILES),$(NUM_THREADS))
+
+$(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/5_eco.stamp
+	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
+	$(OPENROAD) eco/bist_diag_fix.tcl $(call logged,$(ECO_BUILD)/logs/5_eco.log)
 
 $(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_eco.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl scripts/tree_picture.py \

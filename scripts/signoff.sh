@@ -28,44 +28,43 @@ step() {
     fi
 }
 
-# The bank to GDS, then its sign-off beside the top's build. The top's levels
-# check reads the bank's run, so the top's sign-off waits for it.
-step build-bank make bank-final bank-views NUM_THREADS="$threads"
-echo "== signoff-bank: signoff run signoff/dir_bank.toml --record -j $jobs (beside the top's build)"
-rm -f build/signoff_logs/signoff-bank.status
-( signoff run signoff/dir_bank.toml --record -j "$jobs" > build/signoff_logs/signoff-bank.log 2>&1
-  echo $? > build/signoff_logs/signoff-bank.status ) &
-bank_signoff=$!
-step build make handoff NUM_THREADS="$threads"
-wait "$bank_signoff"
-if [ "$(cat build/signoff_logs/signoff-bank.status 2>/dev/null)" = 0 ]; then
-    passed=$((passed + 1))
-    tail -n 3 build/signoff_logs/signoff-bank.log
-    echo "== signoff-bank: PASS"
-else
-    failed=$((failed + 1))
-    failures+=("signoff-bank")
-    tail -n 30 build/signoff_logs/signoff-bank.log
-    echo "== signoff-bank: FAIL"
-fi
+# A step that runs beside the others, and its verdict once it has ended
+background() {
+    local name=$1
+    shift
+    echo "== $name (beside the others): $*"
+    rm -f "build/signoff_logs/$name.status"
+    ( "$@" > "build/signoff_logs/$name.log" 2>&1
+      echo $? > "build/signoff_logs/$name.status" ) &
+    eval "pid_${name//-/_}=$!"
+}
 
-# Release 1.1's top and the release 1.2 ECO of it, side by side
-rm -f build/signoff_logs/signoff-slice.status
-( signoff run signoff/dir_slice.toml --record -j "$jobs" > build/signoff_logs/signoff-slice.log 2>&1
-  echo $? > build/signoff_logs/signoff-slice.status ) &
-slice_signoff=$!
-step signoff-eco signoff run signoff/dir_slice_eco.toml --record -j "$jobs"
-wait "$slice_signoff"
-if [ "$(cat build/signoff_logs/signoff-slice.status 2>/dev/null)" = 0 ]; then
-    passed=$((passed + 1))
-    tail -n 3 build/signoff_logs/signoff-slice.log
-    echo "== signoff-slice: PASS"
-else
-    failed=$((failed + 1))
-    failures+=("signoff-slice")
-    tail -n 30 build/signoff_logs/signoff-slice.log
-    echo "== signoff-slice: FAIL"
-fi
+collect() {
+    local name=$1
+    local pid_name="pid_${name//-/_}"
+    wait "${!pid_name}"
+    if [ "$(cat "build/signoff_logs/$name.status" 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+        tail -n 3 "build/signoff_logs/$name.log"
+        echo "== $name: PASS"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 30 "build/signoff_logs/$name.log"
+        echo "== $name: FAIL"
+    fi
+}
+
+# The bank to GDS, then its sign-off beside the top's build. The top's levels
+# check reads the bank's run, so the top's sign-offs wait for it.
+step build-bank make bank-final bank-views NUM_THREADS="$threads"
+background signoff-bank signoff run signoff/dir_bank.toml --record -j "$jobs"
+step build make handoff NUM_THREADS="$threads"
+collect signoff-bank
+
+# Release 1.1's top and the release 1.2 ECO of it, beside the own checks
+background signoff-slice signoff run signoff/dir_slice.toml --record -j "$jobs"
+background signoff-eco signoff run signoff/dir_slice_eco.toml --record -j "$jobs"
 
 # Own checks on the final netlists and parasitics of the bank and the ECO'd top
 final="BANK_NETLIST=$PWD/build/dir_bank/6_final.v SLICE_NETLIST=$PWD/build/eco/6_final.v"
@@ -83,6 +82,8 @@ step bist-netlist make bist-netlist $final BIST_DIAG=1
 step targets-bank make check-targets-bank-final
 step targets-slice make check-targets-eco-final
 step handoff-sdc make handoff-sdc-check
+collect signoff-slice
+collect signoff-eco
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
