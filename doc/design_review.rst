@@ -122,6 +122,79 @@ first and settled in the specification before the RTL was written.
        on the falling edge of the 10 ns clock, which the interface states.
      - shift-mode timing at sign-off (setup and hold from ``scan_en``)
 
+Release 1.2 change
+------------------
+
+The BIST failure record (``BIST_DIAG``) was reviewed against the interface
+specification and the spine RTL in the same way, by a reader who had no
+part in it. Rows D1 to D5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A stuck cell present from the start always fails first in
+       background 0, element 1 (stuck at 1) or 2 (stuck at 0), ascending.
+       A record with its background bits tied to 0, or with a wrong row in
+       descending elements, passes every such test. Rows above 63 do not
+       exist in the 64-word macro.
+     - high
+     - The macro models take an activation point for a stuck cell (the
+       macro's read count from which it is stuck), and the bench arms cells
+       per BIST run.
+     - bench run ``bist`` of the ECO configuration: every background, every
+       element with a read, ascending and descending, the last read, stuck
+       at 0 and 1, rows 0, 64, 200, 255 and rows 0, 63 of S; a copy with
+       the background field tied to 0 fails it
+   * - D2
+     - A failure at background 3, element 5, row 255 reaches the spine
+       about five cycles later, when the controller is in the sweep with the
+       background wrapped and the address reused. Capturing the controller's
+       current position records the wrong place.
+     - high
+     - The position of each read travels along a six-stage trail to the
+       registered fail flags (``doc/plan.rst``, Release 1.2).
+     - bench run ``bist`` (the last read, recorded during the sweep);
+       copies with the flags one or two cycles late fail it
+   * - D3
+     - A stuck cell in bank 0, P0 fails in element 1. A second write of 1
+       to ``BIST_CTRL`` at cycle 3,000 is ignored by the controller but
+       clears the record, and the sticky flag gives no new edge, so at done
+       ``BIST_DIAG`` is 0 while ``BIST_FAIL`` shows the macro.
+     - medium
+     - The record is cleared only in the controller's clear state, which
+       only an accepted start reaches, and hidden from the drain on; only a
+       flag seen with a trailing read and no record yet is taken.
+     - bench run ``bist``: starts during the drain, the march and the
+       sweep, a second run that clears the record, a reset; ``make
+       bist-netlist BIST_DIAG=1`` (two runs each, the second clears)
+   * - D4
+     - The arbiter's assertion is qualified by the spine reset register,
+       which, like both synchronizer stages, has no reset. Under one
+       power-up state it starts at 1 and the assertion fires at 1 ns.
+     - medium
+     - The bench turns the design's assertions on only once its own reset
+       has been low for three edges.
+     - ``make bench-seeds`` (16 seeds, 102 among them, in CI); without the
+       qualification 36 of 192 runs fail
+   * - D5
+     - An extra load of a macro's read-data register reloads the value that
+       the macro still drives, so a check of the register's value passes
+       with the mutant in.
+     - medium
+     - A monitor bound into every clock gate cell counts the loads of the
+       read-data and response payload registers against the model, in the
+       load bench (RTL only; the gate-level run of the same bench builds
+       without it).
+     - the load bench (``[[extra_bench]]``) at both levels and in the ECO
+       configuration; the three survivors of run 23 are caught
+
 Checked and found to close
 --------------------------
 

@@ -1,7 +1,9 @@
 # Release 1.2 ECO, second round: hold on the new paths, on the routed database
-# Only endpoints on the ECO's own cells are repaired, and only the nets that
-# the ECO added or touched may take a buffer, so the kept design stays as
-# the first round left it.
+# Only endpoints on the ECO's nets are mended, by swapping the threshold
+# voltage of a flop in place. The flavours share one layout, so the routing
+# stays as the first round left it. Delay cells were tried first: their
+# placement took a pin access from a new flop (DRT-1231), and the route
+# that followed stopped at 76 spacing violations on kept clock nets.
 source $::env(FLOW_ROOT)/flow/common/openroad.tcl
 source $flow_root/flow/common/backend.tcl
 source $flow_root/flow/dir_slice/setup.tcl
@@ -18,7 +20,11 @@ set ff [sta::find_scene ff]
 puts [format "first round: setup %.1f ps at ss, hold %.1f ps at ff" \
     [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
 
-# The ECO's cells, from the first round's record
+# The ECO's cells, from the first round's record, by their names without
+# the database's escapes
+proc plain {name} {
+    return [string map {\\[ [ \\] ]} $name]
+}
 set added [dict create]
 set channel [open $report_dir/eco_changes.txt]
 foreach line [split [read $channel] "\n"] {
@@ -42,7 +48,7 @@ proc on_eco_net {iterm} {
         return 0
     }
     foreach other [$net getITerms] {
-        if {[dict exists $added [[$other getInst] getName]]} {
+        if {[dict exists $added [plain [[$other getInst] getName]]]} {
             return 1
         }
     }
@@ -53,7 +59,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     foreach pin_name {D SI} {
         set iterm [$inst findITerm $pin_name]
-        if {![dict exists $added [$inst getName]] && ![on_eco_net $iterm]} continue
+        if {![dict exists $added [plain [$inst getName]]] && ![on_eco_net $iterm]} continue
         set pin [get_pins "[$inst getName]/$pin_name"]
         set slack [get_property $pin slack_min]
         if {$slack ne "" && $slack < $hold_margin_ps} {
@@ -63,85 +69,73 @@ foreach inst [$block getInsts] {
 }
 puts "eco fix: [llength $endpoints] endpoints on the ECO's nets under $hold_margin_ps ps"
 
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
-global_route -start_incremental
-set before [eco_snapshot]
-
-# Delay cells ahead of each such endpoint, as many as the miss needs at
-# about 12 ps each at FF
-set delay_cell HB1xp67_ASAP7_75t_L
-set inserted {}
+# Threshold swaps
+# The capturing flop of the ECO goes to SLVT, whose hold requirement is
+# lower. Where that is not enough and the launching flop is an LVT flop that
+# drives the ECO's net, it goes to RVT, which launches later, provided the
+# worst setup slack does not fall.
+proc flavour_of {inst flavour} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_$flavour name
+    return $name
+}
+proc setup_ps {} {
+    return [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+}
+set swaps {}
 foreach entry $endpoints {
     lassign $entry pin slack
-    set count [expr {max(1, int(ceil(($hold_margin_ps - $slack) / 12.0)))}]
-    puts "eco fix: [sta::get_full_name $pin] at [format %.1f $slack] ps takes $count delay cells"
-    for {set index 0} {$index < $count} {incr index} {
-        set name eco_hold_[llength $inserted]
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-        lappend inserted $name
+    set name [string map {[ \\[ ] \\]} [sta::get_full_name [$pin instance]]]
+    set inst [$block findInst $name]
+    if {![dict exists $added [plain $name]]} {
+        puts "eco fix: [sta::get_full_name $pin] at [format %.1f $slack] ps is on a kept flop, left alone"
+        continue
     }
-}
-# insert_buffer may extend the names it is given, so the new cells are
-# found against the snapshot.
-set inserted {}
-foreach inst [$block getInsts] {
-    if {![dict exists [lindex $before 0] [$inst getName]]} {
-        lappend inserted [$inst getName]
-    }
-}
-puts "eco fix: [llength $inserted] delay cells inserted: $inserted"
-
-if {[llength $inserted] > 0} {
-    # Legal places next to their loads, with fill giving way
-    eco_lock_cells
-    foreach name $inserted {
-        set inst [$block findInst $name]
-        $inst setPlacementStatus PLACED
-        lassign [$inst getLocation] x y
-        set clear [expr {round(3.0 * $dbu)}]
-        foreach other [$block getInsts] {
-            if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} continue
-            lassign [$other getLocation] other_x other_y
-            if {abs($other_x - $x) < $clear && abs($other_y - $y) < $clear} {
-                odb::dbInst_destroy $other
+    replace_cell [get_cells $name] [flavour_of $inst SL]
+    lappend swaps "$name [flavour_of $inst SL]"
+    set slack_now [get_property $pin slack_min]
+    if {$slack_now >= $hold_margin_ps} continue
+    # Back along the path: the ECO's buffers and inverters, then the
+    # launching flop, each to RVT while that helps and setup does not fall
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL" && [get_property $pin slack_min] < $hold_margin_ps} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set launch [$driver getInst]
+        set master [[$launch getMaster] getName]
+        set single [regexp {^(BUF|HB|INV)} $master]
+        if {!$single && ![string match SDFH* $master]} break
+        if {[regexp {_(L|SL)$} $master] && ($single ? [dict exists $added [plain [$launch getName]]] : 1)} {
+            set setup_before [setup_ps]
+            set slack_before [get_property $pin slack_min]
+            replace_cell [get_cells [$launch getName]] [flavour_of $launch R]
+            puts [format "eco fix: %s to RVT: hold %.1f ps (%.1f before), setup %.1f ps (%.1f before)" \
+                [$launch getName] [get_property $pin slack_min] $slack_before [setup_ps] $setup_before]
+            if {[setup_ps] < $setup_before || [get_property $pin slack_min] <= $slack_before} {
+                replace_cell [get_cells [$launch getName]] $master
+            } else {
+                lappend swaps "[$launch getName] [flavour_of $launch R]"
+            }
+        }
+        if {!$single} break
+        set net NULL
+        foreach iterm [$launch getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
             }
         }
     }
-    detailed_placement
-    eco_unlock_cells
-
-    global_route -end_incremental -congestion_iterations 50
-    set touched [eco_touched_nets $before]
-    foreach name $touched {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco fix: [llength $touched] nets touched and routed again"
-    set fill_cells {}
-    foreach vt {R L SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${cell}_ASAP7_75t_$vt
-        }
-    }
-    fill_rows
-    detailed_route -output_drc $report_dir/eco_fix_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "eco fix detailed route violations: $violations"
-    if {$violations > 0} {
-        error "$violations routing violations left after the hold fix, see $report_dir/eco_fix_drc.rpt"
-    }
-    check_supply_connections
+}
+foreach entry $endpoints {
+    lassign $entry pin slack
+    puts [format "eco fix: %s %.1f ps, now %.1f ps" [sta::get_full_name $pin] $slack [get_property $pin slack_min]]
 }
 save_stage 5_eco
 
 # Record
 set channel [open $report_dir/eco_fix_changes.txt w]
-puts $channel "# Cells that the ECO's hold round added, written by eco/bist_diag_fix.tcl"
-foreach name $inserted {
-    set inst [$block findInst $name]
-    puts $channel "added $name [[$inst getMaster] getName] [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]"
+puts $channel "# Threshold swaps of the ECO's hold round, written by eco/bist_diag_fix.tcl"
+foreach entry $swaps {
+    puts $channel "swapped $entry"
 }
 close $channel
 

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
     if {[$master isBlock]} {
         set kind macro
-    } elseif {[dict exists $added [$inst getName]]} {
+    } elseif {[dict exists $added [string map {\\[ [ \\] ]} [$inst getName]]]} {
         set kind [expr {[string match SDFH* [$master getName]] ? "new_flop" : "new_logic"}]
     } else {
         set kind kept

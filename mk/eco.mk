@@ -67,7 +67,7 @@ $(ECO_BUILD)/5_eco.stamp: $(ECO_BUILD)/5_0_eco.odb FORCE
 
 $(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/5_eco.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
-	$(OPENROAD) eco/bist_diag_fix.tcl $(call logged,$(ECO_BUILD)/logs/5_eco.log)
+	ECO_LOG=$(ECO_BUILD)/logs/5_eco.log $(OPENROAD) eco/bist_diag_fix.tcl $(call logged,$(ECO_BUILD)/logs/5_eco.log)
 
 $(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_eco.odb FORCE
 	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl scripts/tree_picture.py \

@@ -133,6 +133,9 @@ reason = "fill and decap give way to the new cells, the old cones of the changed
 figure = "cells_moved"
 max = 0
 
+# Kept cells may change threshold flavour in place where a new path needs
+# hold (eco/bist_diag_fix.tcl), and slew repair on a touched net may size a
+# kept driver within its footprint: two at most.
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 2
