@@ -374,6 +374,43 @@ Verilator has no unknown value, so X propagation is left to the reset X
 check, and with zero cell delays the run says nothing about timing. A stuck
 cell shows only when it is read, and each macro model holds at most one.
 
+With ``BIST_DIAG=1``, for release 1.2's netlists, the driver also reads
+``BIST_DIAG`` after reset (it must be 0), every 8 cycles while BIST runs (0
+until the record, then only the final record) and after done, and it runs
+BIST twice, so that the second start is seen to clear the record. ``ID``
+must read 0x4C44_0102 (0x4C44_0100 without the option). The expected record
+is computed from the faults: a cell stuck at 1 fails first in background 0,
+element 1, and one stuck at 0 in element 2, at its row, and the earliest
+compare wins, then the lowest macro number. Four fault sets run on one
+build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Faults
+     - ``BIST_DIAG``
+   * - 1
+     - the four above
+     - 0x8007_0100
+   * - 2
+     - stuck at 1 in row 37 of macros 4, 8 and 10, stuck at 0 in row 3 of
+       macro 0
+     - 0x8004_0125
+   * - 3
+     - bank 3 S, row 63, bit 255, stuck at 0
+     - 0x800B_023F
+   * - 4
+     - bank 0 P0, row 255, bit 127, stuck at 0
+     - 0x8000_02FF
+
+On release 1.1's netlists the option fails with 29 misses (``ID 4c440100,
+4c440102 expected``, ``BIST_DIAG valid 0, 1 expected`` and so on), and a copy
+of the script that breaks ties towards the highest macro number fails on
+set 2. Only cells stuck from the start are injected here, so these records
+are all in background 0; the other backgrounds and elements are the bench's
+(``bist`` run of the ECO configuration).
+
 Testbench checks
 ----------------
 

@@ -10,8 +10,9 @@ Lesser-DIR interface specification and the budgets in Lesser-DIR port
 budgets.
 
 Every measured figure below names the run that produced it, numbered as in
-the Runs table. The slice is not signed off yet (see `Open items`_), so the
-timing, clock and IR figures of the top can still change.
+the Runs table. Release 1.2's top (run 27) is release 1.1's (run 23) with
+the ECO of the BIST failure record, and the bank is the same in both, so the
+bank's figures of run 23 stand for release 1.2 as well.
 
 Outline and pins
 ----------------
@@ -275,12 +276,18 @@ per flop.
      - ``u_bank3``
      - 343
      - yes
-   * - 28 to 35
+   * - 28, 34, 35
      - spine
      - 326 or 327
      - for the chains of 327
+   * - 29 to 33
+     - spine
+     - 347 to 350
+     - for the chains of odd length
 
-The chain lengths are those of run 23 (the same as runs 14 and 18). The stitch sets the spine
+The chain lengths are those of run 27: the release 1.2 ECO put its 113 new
+flops into chains 29 to 33 (21 to 23 each), and release 1.1 had 326 or 327
+flops in every spine chain (run 23). The stitch sets the spine
 chains by placement, and the chain description that it writes gives each
 chain's length, order and parity. It is handed off as
 ``dir_slice_scan_chains.txt`` and ``dir_bank_scan_chains.txt``.
@@ -291,7 +298,7 @@ may take 10% of the period (1 ns). Its routes to ``scan_in`` and from
 ``scan_out`` may each take 30% (3 ns). During shift every macro's chip enable
 is held off, so scan leaves the directory contents alone. Outside shift
 ``scan_out`` shows the last flop of its chain and is undefined. The scan
-flush through all 36 chains passed on the final netlists of run 23.
+flush through all 36 chains passed on the final netlists of run 27.
 
 Memory BIST
 -----------
@@ -325,6 +332,11 @@ to the index and the register value in ``vaddr[31:0]``
      - read ``BIST_CYCLES`` (index 4)
      - 0xF0_0000_0000_8000
      - cycles from the starting write to done, bits [15:0]
+   * - diagnosis
+     - read ``BIST_DIAG`` (index 8)
+     - 0xF0_0000_0001_0000
+     - bit 31 valid, [19:16] macro 3b+m, [13:12] background, [10:8] march
+       element, [7:0] row of the first failing compare
 
 Requests that entered before the starting write finish first. Every
 coherence request after it is rejected as busy (REJECT, reason 0) until BIST
@@ -333,7 +345,17 @@ polled. BIST then runs March C- over four backgrounds on all twelve macros
 and writes zeros into every row. On an idle slice it ends within 10,520
 cycles of the starting write, and the bench measured 10,514 cycles with every
 macro passing (run 23), and 10,502 cycles on the routed netlists of run 23. A second start while BIST runs is ignored, and
-the status and fail registers keep their values until the next start.
+the status, fail and diagnosis registers keep their values until the next
+start.
+
+Release 1.2 adds ``BIST_DIAG``, which tells where a failing part failed
+first: the macro, the data background, the March C- element and the row of
+the first failing compare, as the interface specification defines them. For
+example, a cell of bank 1, P1 that reads 1 where 0 was written, at row 37,
+reads back as 0x8004_0125. ``ID`` reads 0x4C44_0102 in release 1.2 and
+0x4C44_0100 in release 1.1, so software can tell whether the register is
+there. The record is final at done. The slice's ports, pins, outline,
+budgets and the bank views are those of release 1.1.
 
 The closing sweep leaves every line untracked, so BIST belongs before the
 cores cache any line of the slice. BIST operation is timed in the ``mbist``
@@ -353,20 +375,21 @@ Views
    * - layout
      - ``dir_slice.gds``
      -
-     - the bank layout is merged in (run 23)
+     - the bank layout is merged in (run 27, the bank's of run 23)
    * - abstract
      - ``dir_slice.lef``
      -
-     - written by the flow's hand-off step (run 23)
+     - written by the flow's hand-off step (run 27)
    * - timing
      - ``dir_slice_slow.lib``, ``dir_slice_fast.lib``,
        ``dir_slice_typical.lib``
      - SS, FF, TT
-     - written by the flow's hand-off step (run 23), one corner a session
+     - written by the flow's hand-off step (run 27), one corner a session
    * - netlist
      - ``dir_slice.v`` with ``dir_bank.v``
      -
-     - final netlists (run 23), the banks as instances of ``dir_bank``
+     - final netlists (the ECO'd top of run 27 and the bank of run 23), the
+       banks as instances of ``dir_bank``
    * - parasitics
      - ``dir_slice_ss.spef``, ``dir_slice_ff.spef``, ``dir_slice_tt.spef``,
        and the same three for ``dir_bank``

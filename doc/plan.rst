@@ -553,5 +553,9 @@ of the configuration reply register) into release 1.1's routed database. It
 removes the old cones' gates that nothing reads any more, places the new
 cells in the spine with every kept cell locked, while fill and decap give
 way, hangs the new flops on existing leaf buffers and scan enable nets near
-them, and stitches them into the four spine scan chains nearest to them. Only
-the new and touched nets are routed again.
+them, and stitches them into the five spine scan chains nearest to them
+(347 to 350 flops after it, against 326 and 327 in the others and 343 in the
+banks, so within 10% and under 400). Hold and slew are repaired before the
+route on the new and touched nets only, and only those nets are routed
+again. A second round mends what hold the first leaves on the ECO's nets by
+threshold swaps in place, which keep every wire.

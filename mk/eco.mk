@@ -94,9 +94,11 @@ $(ECO_VIEW_DIR)/dir_slice_%.lib: $(ECO_BUILD)/6_final.odb constraints/dir_slice/
 	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(ECO_BUILD)/logs/6_view_$*.log)
 
 # Floorplan and scan targets of the ECO'd top
+# The databases are named by absolute path, so that the check never starts
+# the ECO.
 .PHONY: check-targets-eco-final
 
-check-targets-eco-final: build/eco/6_final.odb build/dir_bank/6_final.odb
+check-targets-eco-final: $(CURDIR)/build/eco/6_final.odb $(CURDIR)/build/dir_bank/6_final.odb
 	FLOW_BANK_BUILD=build/dir_bank CHECK_LEVEL=dir_slice CHECK_DB=build/eco/6_final.odb \
 	CHECK_SETTINGS=flow/dir_slice/setup.tcl CHECK_BANK_DB=build/dir_bank/6_final.odb \
 	$(CHECK_OPENROAD) scripts/check_targets.tcl

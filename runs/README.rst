@@ -259,7 +259,39 @@ that decided something.
      - 0
      -
      - ``16_closure.rst``
+   * - 25
+     - slice ECO
+     - first ECO round routed, flags read directly, commit ``63d9ff6``
+     - -210.3
+     -
+     - -96.1
+     - 0
+     - 0
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 26
+     - slice ECO
+     - first ECO round routed, record cleared at the start
+     - -90.7
+     - -1,025.7
+     - -17.6
+     - 0
+     - 0
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 27
+     - slice ECO
+     - both ECO rounds, then ``make signoff`` on the build of run 23, commit ``7cd2f0a``; ECO configuration FAIL (clock slew, slew)
+     - +10.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,787
+     - ``17_bist_diag_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
 partitions, and the clock tree drawn from each driver to its loads) of run 23.
+``dir_slice_eco_spine.png`` is the spine strip of run 27's ECO'd top, with
+the ECO's flops in red, its other cells in green and the kept cells in grey.

@@ -43,6 +43,8 @@ step_fails() {
 
 # Function of both levels on the RTL
 step function-slice signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
+step eco-source make eco-source
+step function-eco signoff run signoff/dir_slice_eco.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_eco
 step function-bank signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_bank
 
 # Bench from random power-up states

@@ -106,14 +106,14 @@ plusargs = [
 ]
 
 # The ECO keeps release 1.1's routed top: every start cell stays where it
-# was, apart from fill and decap, which give way to the new cells and are put
-# back, and the gates of the old reply-register cones, which nothing reads
-# once their registers take the new cones (eco/bist_diag.tcl records both).
+# was, apart from the gates of the old reply-register cones, which nothing
+# reads once their registers take the new cones (eco/bist_diag.tcl records
+# them). Fill and decap give way to the new cells and are put back; the
+# check does not count them.
 [frozen]
 start = "build/dir_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "FILLER_*",
   "diag_*", "u_bist_ctrl.trail_*", "u_bist_ctrl.fail_seen*", "u_bist_ctrl.record_valid*",
   "_8626_", "_8573_", "_8563_", "_8560_", "_8541_", "_8539_", "_8536_", "_8533_",
   "_8620_", "_8615_", "_8502_", "_8604_", "_8598_", "_8594_", "_8591_", "_8587_",
@@ -126,7 +126,7 @@ except = [
   "_8585_", "_8581_", "_8574_", "_8621_", "_8616_", "_8608_", "_8611_", "_8599_",
   "_8601_", "_8579_", "_8580_", "_8607_", "_8610_", "_8600_", "_8606_",
 ]
-reason = "fill and decap give way to the new cells, the old cones of the changed reply-register bits are removed, and the new flops are sinks of existing leaf buffers"
+reason = "the old cones of the changed reply-register bits are removed, and the new flops are sinks of existing leaf buffers"
 
 # ECO targets
 [[goal]]

@@ -1,0 +1,156 @@
+Release 1.2: the BIST failure record as an ECO of the routed top
+================================================================
+
+Release 1.2 adds ``BIST_DIAG`` (``doc/plan.rst``, Release 1.2). The banks
+are untouched, and the top is release 1.1's routed database (run 23's
+``build/dir_slice/6_final.odb``, which make rebuilds from the unchanged flow)
+with the new logic copied in by ``eco/bist_diag.tcl`` and a hold round by
+``eco/bist_diag_fix.tcl``. Runs 25 and 26 are routed trials of the first
+round that decided the RTL patch; run 27 is the ECO that stands, and the
+``make signoff`` that judged it.
+
+Runs 25 and 26: two changes to the RTL patch
+--------------------------------------------
+
+Run 25 read the banks' fail flags straight into the record logic. The ECO
+routed clean, but setup missed by 210 ps:
+
+::
+
+    Startpoint: u_bank2 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: diag_row[2]$_SDFFE_PP0P_
+         4   30.75  203.02  477.47  653.80 ^ u_bank2/bist_fail[0] (dir_bank)
+         2   12.81  164.06  129.31  783.11 ^ eco_diag_183/Y (OR4x1_ASAP7_75t_L)
+                                    -210.33   slack (VIOLATED)
+
+The flag leaves the bank 477 ps after the clock at SS, within the bank's
+0.6 ns output budget, and the OR of twelve flags and the priority encoder
+cannot follow in the rest of the cycle. The patch now registers the flags in
+the spine (``fail_seen``) and the trail gets a sixth stage. Hold missed by
+135 ps because the new flops had taken the nearest leaf nets regardless of
+their tree: one was a gated request-entry clock. Leaves are now taken only
+from the ungated register tree, and only where they clock no port register.
+
+Run 26 missed setup by 91 ps from ``u_rsp_arbiter.credits[3]`` to every
+record bit, 13 levels of unsized copied gates. Clearing the record at the
+accepted start hung all 18 bits on the configuration write path. The record
+is now cleared in the controller's clear state and hidden from the drain on
+(``record_hidden``), which reads exactly like a clear at the start, and only
+the valid bit has a clear. Hold came out 26 ps under its placement estimate,
+so the pre-route hold repair takes a 35 ps margin.
+
+Run 27: the ECO
+---------------
+
+The first round (commit ``c51edae``, eight threads) found 113 new registers
+and 18 reply-register bits whose new cones read them, copied 417 cells and
+removed the 79 gates of the old cones that nothing read any more. Its hold
+and slew repair on the new and touched nets, with every other net held,
+added 368 hold buffers and one slew buffer and sized one driver. The
+legalizer needed 6,007 fill and decap cells to give way (at the first, wider
+clearing); no kept cell moved. 953 nets were routed again, clean after eight
+iterations (5,096 violations after the first). Routed wire grew from 99,113
+um (run 23, sign-off) to 108,934 um (router's count).
+
+After the first round setup was +10.3 ps and hold -4.2 ps, on three new
+trail flops fed from the controller's address registers. The second round
+first put delay cells ahead of them. The router then found no access point
+on ``diag_row[7]/D`` beside one of them (DRT-1231), and after that net was
+routed again it stopped at 76 spacing violations on kept clock nets with
+non-default rules. The round now swaps threshold flavours in place, which
+share one layout and keep every wire: the three flops to SLVT, two of the
+ECO's inverters and the kept ``u_bist_ctrl.address[5]`` to RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 23)
+     - Run 25
+     - Run 26
+     - Run 27
+   * - New registers
+     -
+     - 87
+     - 113
+     - 113
+   * - Cells added, removed by the ECO
+     -
+     - 481, 79
+     - 639, 79
+     - 786, 79
+   * - Nets routed again
+     -
+     - 757
+     - 908
+     - 953
+   * - Setup at SS, hold at FF, flow timing (ps)
+     - +32.1, +12.3
+     - -210.3, -96.1
+     - -90.7, -17.6
+     - +10.3, +5.3
+   * - Clock arrival at the spine's registers, SS (ps)
+     - 324.5 to 373.5
+     -
+     -
+     - 326.3 to 438.3
+
+Scan: the new flops joined spine chains 29 to 33 in groups of 21 to 23
+beside the flops nearest to them, so the spine chains are 326 to 350 flops
+and the bank chains 343 (within 10%, under 400).
+
+What this run leaves open
+-------------------------
+
+Setup and hold at the top are worse than release 1.1's: +10.3 ps against
++32.1 ps and +5.3 ps against +12.3 ps. The paths show why. The release 1.1
+critical path (``credits[3]`` to the request-entry clock gate) launches 6 ps
+later, because its leaf buffer got five new sinks, and its first gates carry
+the copied reply cones as new loads (arrival at the gate 27 ps later). The
+tightest kept hold path (``read_select`` in response lane 1) fell to 5.9 ps
+the same way. The new trail flops themselves are clocked up to 65 ps later
+than any register of release 1.1, because the leaves that may take them
+(ungated, no port register) lie up to 36 um away, and 12 new sinks a leaf
+were allowed. The spine's clock spread at its registers therefore rose from
+48.9 ps to 112.0 ps at SS (the flow's clock report). The port registers' leaves took no new sink, and
+the sign-off's port skew is in the table below. A next round would give the
+new flops leaf buffers of their own on the register tree or place them next
+to leaves with room, at a few sinks each.
+
+Sign-off of run 27
+------------------
+
+``make signoff`` (commit ``7cd2f0a``, eight threads) ran on the build of
+run 23, whose content stamps matched, so only the ECO, the top's views and
+hand-off, the sign-offs and the own checks ran. ``dir_bank`` and release
+1.1's ``dir_slice`` give SIGNOFF PASS (28 and 29 checks). ``dir_slice-eco``
+gives SIGNOFF FAIL, 27 passed:
+
+::
+
+    FAIL  frozen       6 of 7 items passed, 41 s
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+    FAIL  electrical   16 of 19 items passed, 407 s
+            fail slew/func/SS: 9 pins over; worst diag_macro[0]$_SDFFCE_PP0P_/SI 0.3922 ns (at most 0.32), hold624/Y 0.3891 ns (at most 0.32)
+    FAIL  clocks       12 of 15 items passed, 637 s
+            fail slew/func/TT: 241.05 ps (at most 60), u_bist_ctrl.trail_row[8]$_DFF_P_/CLK; 97 of 2724 pins over
+
+The check does not count fill, so ``FILLER_*`` was taken out of the
+``[frozen]`` exceptions, and ``--only frozen`` then passed (7 of 7: no start
+cell moved, 79 removed as listed, 113 new sinks on the tree as listed). The
+slews are the ECO's: the new trail flops hung on leaf buffers up to 93 um
+away (``trail_row[8]`` on ``clknet_leaf_16_clk_regs``, which also clocks the
+release 1.1 critical path's launch), and hold buffers drive long scan links
+into the new flops. The figures went to ``runs/signoff.csv``.
+
+Own checks on the ECO'd netlists all passed: scan flush (36 chains, 326 to
+350 flops), the four-state reset check (patched RTL, synthesis and netlist),
+flat timing (+10.3 ps setup at SS, +5.3 ps hold at FF), clock slew report,
+memory paths, netlist BIST with the ``BIST_DIAG`` read-back over 10 BIST
+runs, and the targets. The slice's target check failed inside the run only
+because its rule named the ECO database by a relative path, so make began
+the changed ECO again; it was stopped, the rule now names the databases by
+absolute path, and the check passed on run 27's database (0 failed).
+
+Frozen figures: cells added 786, removed 79, resized 2, moved 0, nets
+rerouted 1,606.

@@ -16,32 +16,45 @@ built in.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** from one `make signoff` on an empty
-`build/` at eight threads, commit `e1d21e0` (run 23 in `runs/README.rst`,
-record `runs/16_closure.rst`), with `--record`, and the project's own checks
-all pass on the same run, flat timing across both levels included. Their
-rows are in `runs/signoff.csv`. `signoff run --release` on those results,
-with the lock compared, passes at both levels too (run 24). Every figure below comes from run 23 unless
-it names another run.
+Release 1.2 adds `BIST_DIAG`, a configuration register that records where
+the first failing compare of a memory BIST run took place (macro, data
+background, March C- element, row), and raises `ID` to 0x4C44_0102. It is
+made as an ECO of release 1.1's routed top: the banks, the frozen RTL and
+every flow script of release 1.1 are unchanged, so `make` rebuilds release
+1.1's database, and `eco/` holds the RTL, bench and model patches and the
+two ECO rounds that put the new logic into that database
+(`runs/17_bist_diag_eco.rst`).
 
-| Target | Limit | Measured (run 23, commit `e1d21e0`) | Source |
-|---|---|---|---|
-| Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | bench `workload` |
-| West-to-east latency, every bank | at most 11 cycles | 10 | bench `latency` |
-| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench, 10,502 on the routed netlists, all twelve macros pass | bench `bist`, `make bist-netlist` |
-| Clock, bank, routed | 1.0 GHz | +20.2 ps setup at SS, +8.8 ps hold at FF | sign-off, PASS |
-| Clock, top, routed | 1.0 GHz | +32.1 ps setup at SS, +12.3 ps hold at FF | sign-off, PASS |
-| Flat timing, both levels | 1.0 GHz | +24.1 ps setup at SS, +8.8 ps hold at FF | `make flat-timing`, PASS |
-| Port skew, top | at most 50 ps | 14.8 ps SS, 13.9 ps TT, 17.4 ps FF | sign-off |
-| Clock slew at the registers | at most 60 ps at TT | 44.8 ps bank, 39.7 ps top | sign-off |
-| Slew at SS | at most 320 ps | 269.3 ps bank, 277.1 ps top, the banks' pins at the top included | sign-off |
-| IR drop | 1.5% in each level | 0.38% bank, 0.82% top | sign-off |
-| Macro pins, setup at SS | no negative slack | 77.4 ps `func`, 180.4 ps `mbist` | `make memory-paths` |
-| Outline | 11,911 and 57,019 um2 | 11,911 and 57,018 um2 | sign-off goals |
-| Power, workload run | | 19.9 mW a bank, 82.3 mW the slice | sign-off |
-| Scan chains | at most 400 flops, balanced within 10% | 28 of 343 and 8 of 326 or 327 | scan flush, targets |
-| Coverage | 90% of lines and branches | 100% and 100% bank, 99.6% and 99.6% slice | sign-off |
-| DRC, LVS, routing, equivalence | clean | clean at both levels | sign-off |
+Run 27 (commit `7cd2f0a`, `make signoff` at eight threads on the build of
+run 23, whose content stamps matched, so release 1.1's stages were not run
+again) gives **SIGNOFF PASS** for `dir_bank` and for release 1.1's
+`dir_slice`, and **SIGNOFF FAIL** for the ECO's configuration
+(`dir_slice-eco`): its clock slew (241 ps at TT at the new trail flops,
+limit 60 ps) and its data slew (9 pins over 320 ps at SS, worst 392 ps on a
+scan link into the new flops) miss, and its `[frozen]` table named fill
+cells that the check does not count (fixed after the run, and the check then
+passed alone). Every own check passed on the ECO'd netlists, the BIST_DIAG
+read-back included. **Release 1.2 is therefore not signed off yet**; the
+misses stand in `signoff/pending` and in Open below. Release 1.1 stays
+signed off (runs 23 and 24).
+
+| Target | Limit | Release 1.2 (run 27, commit `7cd2f0a`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
+|---|---|---|---|---|
+| Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | bench `workload` |
+| West-to-east latency, every bank | at most 11 cycles | 10 | 10 | bench `latency` |
+| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench; on the routed netlists all twelve macros pass and `BIST_DIAG` reads the expected record in 10 BIST runs | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
+| Clock, bank, routed | 1.0 GHz | +20.2 ps setup at SS, +8.8 ps hold at FF (the same bank) | +20.2 ps, +8.8 ps | sign-off, PASS |
+| Clock, top, routed | 1.0 GHz | +10.3 ps setup at SS, +5.3 ps hold at FF | +32.1 ps, +12.3 ps | sign-off |
+| Flat timing, both levels | 1.0 GHz | +10.3 ps setup at SS, +5.3 ps hold at FF | +24.1 ps, +8.8 ps | `make flat-timing`, PASS |
+| Port skew, top | at most 50 ps | 18.1 ps SS, 17.7 ps TT, 20.8 ps FF | 14.8, 13.9, 17.4 ps | sign-off |
+| Clock slew at the registers, top | at most 60 ps at TT | **241.0 ps** (97 new flops over) | 39.7 ps | sign-off |
+| Slew at SS, top | at most 320 ps | **392.2 ps** (9 pins over) | 277.1 ps | sign-off |
+| IR drop, top | 1.5% | 0.82% | 0.82% | sign-off |
+| Power, workload run | | 82.6 mW the slice | 82.3 mW | sign-off |
+| ECO: start cells moved, resized, removed | moved 0, resized at most 2 | 0, 2, 79 (old cone gates); 786 cells added, 1,606 nets rerouted | | sign-off `frozen`, goals |
+| Scan chains | at most 400 flops, balanced within 10% | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
+| Coverage | 90% of lines and branches | 99.6% and 99.6% (patched RTL) | 99.6% and 99.6% | sign-off |
+| DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
 
 The requirements estimate 22,000 cells a bank and 12,000 at the top (about
 100,000 as placed). The design measures about 10,000 and 5,900 (about 46,000)
@@ -49,64 +62,71 @@ with the in-flight table at its largest accepted size, 12 entries, and no
 logic is added to reach the estimate. `doc/plan.rst` has the table of cells
 and flops by unit (`make unit-cells`).
 
-The RTL is frozen at commit `e73dc03`.
+The RTL of release 1.1 is frozen at commit `e73dc03`; release 1.2's changes
+to it are `eco/bist_diag_rtl.patch`.
+
+![Spine of the ECO'd top (run 27): new flops red, other new cells green, kept cells grey](runs/dir_slice_eco_spine.png)
 
 ## What is closed and what is open
 
 Closed:
 
-- The interface specification, the implementation plan, the budget sheet,
-  the design review table (R1 to R10), the integration notes and the two
-  Murphi models (`make model`).
+- The interface specification (with `BIST_DIAG`), the implementation plan
+  (with its release 1.2 section), the budget sheet, the design review table
+  (R1 to R10 and D1 to D5), the integration notes and the two Murphi models
+  (`make model`).
 - The full-size RTL of both levels, its self-checking bench and reference
-  model, with macro access counts checked against the model.
-- Both levels through the make-driven flow to GDS, with a routed ECO stage
-  and hand-off views of both levels (GDS, LEF, Liberty at SS, FF and TT,
-  netlist, SPEF, SDC, scan chain descriptions, BIST results) in
+  model, with macro access counts and, in a load bench, the loads of the
+  read-data and payload registers checked against the model. The three
+  mutants that survived run 23 are caught by the load bench
+  (`doc/checks.rst`, Surviving mutants). The bench's assertions wait for
+  reset to reach the spine, and `make bench-seeds` runs it from 16 random
+  power-up states, 102 among them.
+- Both levels of release 1.1 through the make-driven flow to GDS, and the
+  release 1.2 ECO on the routed top (`make eco`), with hand-off views
+  (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, one self-contained SDC
+  a mode and level, scan chain descriptions, BIST results) in
   `build/handoff/`.
-- `dir_bank` and `dir_slice`: SIGNOFF PASS from one clean `make signoff`
-  (run 23), with flat timing met across both levels, and with `--release`
-  (run 24).
-- Own checks: scan flush, four-state reset check, flat timing, clock slew,
-  memory paths, BIST on the routed netlists, floorplan and scan targets.
-  CI (`make ci`), with a test of the timing views' merge.
-- The banks' timing views table each input check over the input slew and
-  hold the data inputs to 320 ps, so the top's repairs and sign-off see the
-  slew at the bank pins (run 18 had 12 pins over 320 ps, up to 1.10 ns, and
-  flat timing -11.8 ps; `runs/15_slew_views.rst`).
+- `dir_bank` and release 1.1's `dir_slice`: SIGNOFF PASS in run 27 as in
+  runs 23 and 24. Own checks on the bank and the ECO'd top in run 27: scan
+  flush (36 chains, 326 to 350 flops), four-state reset check, flat timing,
+  clock slew report, memory paths, netlist BIST with the `BIST_DIAG`
+  read-back, targets. CI (`make ci`) adds the ECO configuration's function
+  checks, the power-up seeds and the plain-OpenSTA read of the hand-off SDC
+  files.
 
 Open:
 
-- Detailed routing of the top now works with 15% of each layer kept back
-  in global routing (25% before). It closed with no violations in the
-  route stage and the ECO of run 23; the spine channel's horizontal tracks
-  are the tightest resource, and a larger top netlist would meet them
-  first.
-- In run 23 the route stage's hold repair stopped at +3.3 ps, under its
-  8 ps margin (RSZ-0064, 20 buffers); the ECO's repair on extracted
-  parasitics brought hold to +12.3 ps. Hold at the top leans on the ECO.
-- Mutants that no port-level test can reach: the collar's read-data load
-  enable (two mutants) and the bank's response payload enable load extra
-  words that nothing reads (`doc/checks.rst`). A bank macro's chip enable
-  stuck at 1 is caught by the access counts.
-- With a rare random power-up state (Verilator seed 102, reset value 2), the
-  response arbiter's assertion at `rsp_arbiter.v:139` fires at 1 ns, before
-  reset. The sign-off's own settings do not trigger it.
+- Release 1.2 is not signed off: in run 27 the ECO configuration fails
+  `clocks` (slew 241 ps at TT at the new trail flops, whose leaf buffers lay
+  up to 93 um away) and `electrical` (9 pins over 320 ps at SS, on scan links
+  and hold buffers into the new flops). The ECO script now puts each new flop
+  next to its leaf buffer (run 28, in progress when this was written).
+- Setup and hold at the top fell from +32.1 and +12.3 ps to +10.3 and
+  +5.3 ps, for the reasons in `runs/17_bist_diag_eco.rst` (new loads on the
+  configuration write path and on leaf buffers), and the spine's clock
+  spread at its registers rose from 48.9 to 112.0 ps at SS.
+- The ECO adds 786 cells, 368 of them hold buffers, against 251 more cells
+  in the patched RTL's synthesis: the copied cones duplicate logic that
+  they share with kept gates, and the hold repair's 35 ps margin covers the
+  placement estimate.
+- `make signoff` did not run from an empty `build/` for release 1.2; run 27
+  reused run 23's build, with content stamps deciding what ran.
+- At a release, extra benches do not count, so the load bench that kills
+  the three collar and payload mutants is not part of `signoff run
+  --release`; the bars pass without it.
+- Top detailed routing works with 15% of each layer kept back in global
+  routing; the spine channel's horizontal tracks are the tightest resource.
 
 ## Release
 
-Release 1.1 is commit `e1d21e0`: the RTL (frozen at `e73dc03`) and its
-bench, constraints by mode, synthesis, scan, floorplan, power grid,
-placement, clock tree, routing and routed ECO scripts, the timing-view
-writer, the sign-off configuration and the own checks, with `doc/` and the
-Makefile. `make` builds its hand-off views in `build/handoff/` (GDS, LEF,
-Liberty at SS, FF and TT, netlists, SPEF, SDC by mode, scan chains, BIST
-results). Later commits add only the records of runs 20 to 24, the CI test
-of the view merge, this README, the integration notes and the emptied
-`signoff/pending`. It is signed off
-by the sign-off command at both levels and passes every own check (run 23).
-Release 1.0 (commit `9ba372b`, run 18) missed flat timing by 11.8 ps and
-its bank views gave the bank pins no slew limit; 1.1 replaces it.
+Release 1.2 is commit `7cd2f0a`: release 1.1 unchanged, the patches and
+ECO scripts in `eco/`, the ECO's sign-off configuration
+(`signoff/dir_slice_eco.toml`, with a `[frozen]` table against release 1.1's
+routed top and its own goals), the bench and check changes above, and the
+hand-off of the ECO'd top. Release 1.1 is commit `e1d21e0` (run 23, with
+`--release` in run 24). Release 1.0 (commit `9ba372b`, run 18) missed flat
+timing by 11.8 ps; 1.1 replaced it.
 
 ## Tools
 
@@ -123,7 +143,10 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make model` | the Murphi models of the protocol and the bank pipeline |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` |
 | `make unit-cells` | cells and flops by unit from a hierarchical synthesis |
-| `make signoff` | a clean build, the sign-off command at both levels and the own checks |
+| `make eco` | release 1.2's ECO of the routed top (after the top is built) |
+| `make signoff` | a clean build, the ECO, the sign-off command at both levels and in the ECO's configuration, and the own checks |
+| `make bench-seeds` | the bench under 16 random power-up states |
+| `make handoff-sdc` | the self-contained SDC of each mode and level |
 | `make bank-place`, `make slice-place` | each level through placement |
 
 `build/` holds every result and is rebuilt from the committed files.
