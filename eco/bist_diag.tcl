@@ -251,15 +251,16 @@ foreach inst $added_cells {
     $inst setPlacementStatus PLACED
 }
 # Clock
-# Each new register takes the nearest leaf buffer of the ungated register
-# tree that clocks no port register, at most eleven new sinks a leaf, and
-# moves next to that buffer. The port registers' leaves and the kept sinks'
-# wires are left alone, and a new sink adds little wire to its leaf. In run
-# 27 the new flops stayed where their cones put them and took leaves up to
-# 93 um away, and the clock slew at one of them reached 250 ps at SS. The
-# register tree has 11 such leaves, so 113 flops need eleven a leaf.
-set leaf_limit 11
-set leaf_reach [expr {round(3.0 * $dbu)}]
+# Each new register takes the leaf net of the nearest kept flop on the
+# ungated register tree, so that it gets the same clock arrival as its
+# neighbours, with at most a few new sinks a leaf and never a leaf that
+# clocks a port register, so that the port registers' spread and the leaves'
+# delays barely move.
+set leaf_limit 12
+set port_set [dict create]
+foreach name $port_registers {
+    dict set port_set $name 1
+}
 set port_leaves [dict create]
 foreach name $port_registers {
     set inst [$block findInst $name]
@@ -269,21 +270,6 @@ foreach name $port_registers {
         dict set port_leaves [$net getName] 1
     }
 }
-set leaves {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $port_leaves [$net getName]]} continue
-    set has_flop 0
-    foreach iterm [$net getITerms] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-            set has_flop 1
-            break
-        }
-    }
-    if {!$has_flop || ![ungated_tree_net $net clk]} continue
-    lappend leaves [list $net {*}[[$driver getInst] getLocation] 0]
-}
-puts "eco: [llength $leaves] leaf nets of the register tree may take new flops"
 set kept_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $added_cells $inst] < 0} {
@@ -304,58 +290,30 @@ proc nearest_kept {x y accept} {
     }
     return [list $nearest $best_distance]
 }
+set leaf_use [dict create]
+proc leaf_open {inst} {
+    global port_leaves leaf_use leaf_limit
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set name [$net getName]
+    if {[dict exists $port_leaves $name] || ![ungated_tree_net $net clk]} {
+        return 0
+    }
+    return [expr {![dict exists $leaf_use $name] || [dict get $leaf_use $name] < $leaf_limit}]
+}
 set clock_moves {}
 foreach name $new_registers {
     set inst [$block findInst [db_name $name]]
-    lassign [$inst getLocation] x y
-    set best -1
-    set best_distance 1e18
-    for {set index 0} {$index < [llength $leaves]} {incr index} {
-        lassign [lindex $leaves $index] net leaf_x leaf_y used
-        if {$used >= $leaf_limit} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $index
-            set best_distance $distance
-        }
-    }
-    if {$best < 0} {
+    lassign [nearest_kept {*}[$inst getLocation] leaf_open] nearest distance
+    if {$nearest eq "NULL"} {
         error "eco: no leaf net left for $name"
     }
-    lassign [lindex $leaves $best] net leaf_x leaf_y used
-    lset leaves $best 3 [expr {$used + 1}]
+    set net [[$nearest findITerm CLK] getNet]
+    dict incr leaf_use [$net getName]
     [$inst findITerm CLK] connect $net
-    set x [expr {min(max($x, $leaf_x - $leaf_reach), $leaf_x + $leaf_reach)}]
-    set y [expr {min(max($y, $leaf_y - $leaf_reach), $leaf_y + $leaf_reach)}]
-    $inst setLocation [expr {min(max($x, $spine_left), $spine_right)}] [expr {min(max($y, $spine_bottom), $spine_top)}]
-    lappend clock_moves "$name [$net getName] [format %.1f [expr {$best_distance / double($dbu)}]]"
-}
-
-# The other new cells follow the flops to their new places.
-for {set round 0} {$round < 4} {incr round} {
-    foreach inst $added_cells {
-        if {[string match SDFH* [[$inst getMaster] getName]]} continue
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            if {[llength [$net getITerms]] > 24} continue
-            foreach other [$net getITerms] {
-                if {[$other getInst] eq $inst} continue
-                lassign [iterm_center $other] other_x other_y
-                set sum_x [expr {$sum_x + $other_x}]
-                set sum_y [expr {$sum_y + $other_y}]
-                incr count
-            }
-        }
-        if {$count > 0} {
-            set x [expr {min(max(round($sum_x / $count), $spine_left), $spine_right)}]
-            set y [expr {min(max(round($sum_y / $count), $spine_bottom), $spine_top)}]
-            $inst setLocation $x $y
-        }
-    }
+    lappend clock_moves "$name [$net getName] [format %.1f [expr {$distance / double($dbu)}]]"
 }
 
 # Scan enable

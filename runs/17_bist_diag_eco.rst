@@ -110,12 +110,12 @@ the copied reply cones as new loads (arrival at the gate 27 ps later). The
 tightest kept hold path (``read_select`` in response lane 1) fell to 5.9 ps
 the same way. The new trail flops themselves are clocked up to 65 ps later
 than any register of release 1.1, because the leaves that may take them
-(ungated, no port register) lie up to 36 um away, and 12 new sinks a leaf
+(ungated, no port register) lie up to 93 um away, and 12 new sinks a leaf
 were allowed. The spine's clock spread at its registers therefore rose from
-48.9 ps to 112.0 ps at SS (the flow's clock report). The port registers' leaves took no new sink, and
-the sign-off's port skew is in the table below. A next round would give the
-new flops leaf buffers of their own on the register tree or place them next
-to leaves with room, at a few sinks each.
+48.9 ps to 112.0 ps at SS (the flow's clock report). The port registers'
+leaves took no new sink, and the sign-off's port skew stayed within its
+limit (18.1 ps at SS against 14.8 ps in run 23). Run 28 tried the obvious
+cure.
 
 Sign-off of run 27
 ------------------
@@ -154,3 +154,29 @@ absolute path, and the check passed on run 27's database (0 failed).
 
 Frozen figures: cells added 786, removed 79, resized 2, moved 0, nets
 rerouted 1,606.
+
+Run 28: new flops next to their leaf buffers
+--------------------------------------------
+
+To cure the clock slew, the first round was changed to give each new flop
+the nearest leaf buffer of the ungated register tree that clocks no port
+register (11 such leaves, so eleven new sinks a leaf) and to move the flop to
+within 3 um of that buffer, with the other new cells following. The
+placement estimate improved (setup +31.1 ps, hold +6.5 ps before repair, 277
+hold buffers instead of 368), but the detailed route did not converge:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1159.
+    [INFO DRT-0199]   Number of violations = 7408.
+    [INFO DRT-0199]   Number of violations = 1122.
+    ...
+    [INFO DRT-0195] Start 64th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1122.
+
+The 1,122 violations (510 shorts, 334 pin access, 265 spacing) sit in the
+spine between x = 50 and 125 um, around the leaf buffers where the new flops
+and their cones were packed. The change was taken back, so ``make`` gives run
+27's ECO again. A next attempt would spread the new flops over a few sites
+round each leaf's existing sinks instead of packing them at the buffer, or
+give them leaf buffers of their own on the register tree.

@@ -289,6 +289,16 @@ that decided something.
      - 0
      - 1,787
      - ``17_bist_diag_eco.rst``
+   * - 28
+     - slice ECO
+     - first ECO round with the new flops next to their leaf buffers, in a separate build; detailed route stuck
+     -
+     -
+     -
+     - 0
+     - 1,122
+     -
+     - ``17_bist_diag_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
