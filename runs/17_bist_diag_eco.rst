@@ -177,6 +177,13 @@ hold buffers instead of 368), but the detailed route did not converge:
 The 1,122 violations (510 shorts, 334 pin access, 265 spacing) sit in the
 spine between x = 50 and 125 um, around the leaf buffers where the new flops
 and their cones were packed. The change was taken back, so ``make`` gives run
-27's ECO again. A next attempt would spread the new flops over a few sites
-round each leaf's existing sinks instead of packing them at the buffer, or
-give them leaf buffers of their own on the register tree.
+27's ECO again.
+
+Run 29 kept the leaf choice of run 28 but let each new flop sit up to 10 um
+from its leaf buffer and left the other new cells where their cones put
+them (631 cells after repair, 798 nets routed again). Its detailed route
+went the same way (6,388, then 1,242, then 7,650 violations after the third
+iteration) and was stopped there, before the session's end, without a
+result. A next attempt would give the new flops leaf buffers of their own
+on the register tree, or spread them over sites round each leaf's existing
+sinks, and would judge the idea at global route first.

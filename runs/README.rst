@@ -299,6 +299,16 @@ that decided something.
      - 1,122
      -
      - ``17_bist_diag_eco.rst``
+   * - 29
+     - slice ECO
+     - as run 28 with the new flops within 10 um of their leaf buffers; stopped in detailed route
+     -
+     -
+     -
+     - 0
+     - 7,650 at the third iteration
+     -
+     - ``17_bist_diag_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or

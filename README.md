@@ -100,10 +100,11 @@ Open:
 - Release 1.2 is not signed off: in run 27 the ECO configuration fails
   `clocks` (slew 241 ps at TT at the new trail flops, whose leaf buffers lay
   up to 93 um away) and `electrical` (9 pins over 320 ps at SS, on scan links
-  and hold buffers into the new flops). Run 28 put each new flop next to
-  its leaf buffer; its detailed route stuck at 1,122 violations around the
-  packed leaves, so the script is run 27's again
-  (`runs/17_bist_diag_eco.rst`).
+  and hold buffers into the new flops). Runs 28 and 29 moved each new flop
+  to its leaf buffer (within 3 and 10 um); their detailed routes did not
+  converge (1,122 violations after 64 iterations, 7,650 after three), so the
+  script is run 27's again (`runs/17_bist_diag_eco.rst`). Leaf buffers of
+  the new flops' own, or a spread over each leaf's sinks, is the next step.
 - Setup and hold at the top fell from +32.1 and +12.3 ps to +10.3 and
   +5.3 ps, for the reasons in `runs/17_bist_diag_eco.rst` (new loads on the
   configuration write path and on leaf buffers), and the spine's clock
