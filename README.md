@@ -34,7 +34,9 @@ limit 60 ps) and its data slew (9 pins over 320 ps at SS, worst 392 ps on a
 scan link into the new flops) miss, and its `[frozen]` table named fill
 cells that the check does not count (fixed after the run, and the check then
 passed alone). Every own check passed on the ECO'd netlists, the BIST_DIAG
-read-back included. **Release 1.2 is therefore not signed off yet**; the
+read-back included; the slice's target check passed when run again after
+the run, because inside it the check's rule had started the ECO again
+(fixed, see the record). **Release 1.2 is therefore not signed off yet**; the
 misses stand in `signoff/pending` and in Open below. Release 1.1 stays
 signed off (runs 23 and 24).
 
@@ -123,7 +125,9 @@ Open:
 
 ## Release
 
-Release 1.2 is commit `7cd2f0a`: release 1.1 unchanged, the patches and
+The release 1.2 candidate is commit `4bc1080`, whose ECO scripts and flow
+inputs equal those of run 27 (commit `7cd2f0a`) and whose `[frozen]` table
+no longer names fill. It is not signed off (see Open). It holds release 1.1 unchanged, the patches and
 ECO scripts in `eco/`, the ECO's sign-off configuration
 (`signoff/dir_slice_eco.toml`, with a `[frozen]` table against release 1.1's
 routed top and its own goals), the bench and check changes above, and the
