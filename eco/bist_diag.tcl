@@ -243,24 +243,17 @@ for {set round 0} {$round < 8} {incr round} {
         }
     }
 }
-set xs [lmap inst $added_cells {lindex [$inst getLocation] 0}]
-set ys [lmap inst $added_cells {lindex [$inst getLocation] 1}]
-set window [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-puts "eco: new cells placed in [lmap value $window {expr {$value / double($dbu)}}] um"
-foreach inst $added_cells {
-    $inst setPlacementStatus PLACED
-}
 # Clock
-# Each new register takes the leaf net of the nearest kept flop on the
-# ungated register tree, so that it gets the same clock arrival as its
-# neighbours, with at most a few new sinks a leaf and never a leaf that
-# clocks a port register, so that the port registers' spread and the leaves'
-# delays barely move.
-set leaf_limit 12
-set port_set [dict create]
-foreach name $port_registers {
-    dict set port_set $name 1
-}
+# Each new register hangs on a leaf of the ungated register tree that clocks
+# no port register, so that the port registers' spread stays as it was and the
+# new register gets its neighbours' clock arrival. Run 27 let the new flops
+# stay where their cones put them and took the leaf of the nearest kept flop,
+# up to 93 um from its buffer: the clock slew at the new flops reached 241 ps
+# at TT. Here the flop goes inside its leaf's sink cloud (the kept sinks' box,
+# grown by $leaf_margin um), so that it adds little wire to the leaf, and each
+# leaf takes at most $leaf_limit new sinks. Runs 28 and 29 packed the flops
+# and their cones round the leaf buffers, and the detailed route did not
+# converge: the cells are therefore spread by free area below.
 set port_leaves [dict create]
 foreach name $port_registers {
     set inst [$block findInst $name]
@@ -270,6 +263,205 @@ foreach name $port_registers {
         dict set port_leaves [$net getName] 1
     }
 }
+set leaf_margin 2.0
+set leaves [dict create]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $port_leaves [$net getName]]} continue
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [iterm_center $iterm] x y
+        if {$box eq {}} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+    }
+    if {$box eq {} || ![ungated_tree_net $net clk]} continue
+    set grow [expr {round($leaf_margin * $dbu)}]
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {max($x0 - $grow, $spine_left)}] [expr {max($y0 - $grow, $spine_bottom)}] \
+        [expr {min($x1 + $grow, $spine_right)}] [expr {min($y1 + $grow, $spine_top)}]]
+    dict set leaves [$net getName] [dict create net $net box $box used 0]
+}
+set leaf_limit [expr {int(ceil([llength $new_registers] / double([dict size $leaves])))}]
+puts "eco: [dict size $leaves] leaves of the register tree may take new flops, at most $leaf_limit each"
+proc box_distance {box x y} {
+    lassign $box x0 y0 x1 y1
+    return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+# Flops nearest to an open leaf choose first.
+set wishes {}
+foreach name $new_registers {
+    lassign [[$block findInst [db_name $name]] getLocation] x y
+    set nearest 1e18
+    dict for {leaf entry} $leaves {
+        set nearest [expr {min($nearest, [box_distance [dict get $entry box] $x $y])}]
+    }
+    lappend wishes [list $name $x $y $nearest]
+}
+set clock_moves {}
+set flop_boxes [dict create]
+foreach wish [lsort -real -index 3 $wishes] {
+    lassign $wish name x y
+    set best ""
+    set best_distance 1e18
+    dict for {leaf entry} $leaves {
+        if {[dict get $entry used] >= $leaf_limit} continue
+        set distance [box_distance [dict get $entry box] $x $y]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no leaf net left for $name"
+    }
+    dict set leaves $best used [expr {[dict get $leaves $best used] + 1}]
+    set inst [$block findInst [db_name $name]]
+    [$inst findITerm CLK] connect [dict get $leaves $best net]
+    lassign [dict get $leaves $best box] x0 y0 x1 y1
+    $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
+    dict set flop_boxes $inst [dict get $leaves $best box]
+    lappend clock_moves "$name $best [format %.1f [expr {$best_distance / double($dbu)}]]"
+}
+
+# The cones follow the flops, between them and the kept cells that they read.
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $added_cells {
+        if {[dict exists $flop_boxes $inst]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[llength [$net getITerms]] > 24} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                lassign [iterm_center $other] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            set x [expr {min(max(round($sum_x / $count), $spine_left), $spine_right)}]
+            set y [expr {min(max(round($sum_y / $count), $spine_bottom), $spine_top)}]
+            $inst setLocation $x $y
+        }
+    }
+}
+
+# Spread by free area
+# The spine is cut into bins of four rows by forty sites. The new cells may
+# fill a bin up to $bin_fill of its area, counting the kept cells other than
+# fill and decap, and each goes to the nearest bin with room left, a flop
+# only inside its leaf's box while the box has room. The spine is 62 to 75%
+# full outside the BIST controller's stretch (x = 40 to 90 um, 42 to 53%) and
+# the east end of the reply register (x = 140 to 170 um, 41 to 44%). Run 30
+# opened half of each bin's free room instead; the reply cones then filled
+# x = 100 to 110 um to 78%, and its detailed route stalled near 1,000
+# violations.
+set bin_fill 0.66
+proc spread_cells {cells} {
+    global block dbu spine_left spine_right spine_bottom spine_top bin_fill flop_boxes
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set bin_w [expr {40 * $site_width}]
+    set bin_h [expr {4 * $row_height}]
+    set columns [expr {($spine_right - $spine_left) / $bin_w + 1}]
+    set rows [expr {($spine_top - $spine_bottom) / $bin_h + 1}]
+    set moving [dict create]
+    foreach inst $cells {
+        dict set moving $inst 1
+    }
+    set room [dict create]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            dict set room "$column $row" [expr {$bin_fill * $bin_w * $bin_h}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]] || [dict exists $moving $inst]} continue
+        lassign [$inst getLocation] x y
+        if {$y < $spine_bottom || $y > $spine_top} continue
+        set key "[expr {($x - $spine_left) / $bin_w}] [expr {($y - $spine_bottom) / $bin_h}]"
+        if {[dict exists $room $key]} {
+            dict set room $key [expr {[dict get $room $key] - double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        lassign [$inst getLocation] x y
+        set home_column [expr {($x - $spine_left) / $bin_w}]
+        set home_row [expr {($y - $spine_bottom) / $bin_h}]
+        set box {}
+        if {[dict exists $flop_boxes $inst]} {
+            set box [dict get $flop_boxes $inst]
+        }
+        set chosen ""
+        foreach pass {inside anywhere} {
+            if {$pass eq "inside" && $box eq {}} continue
+            for {set reach 0} {$reach < $columns && $chosen eq ""} {incr reach} {
+                set best ""
+                set best_distance 1e18
+                for {set column [expr {$home_column - $reach}]} {$column <= $home_column + $reach} {incr column} {
+                    for {set row [expr {$home_row - $reach}]} {$row <= $home_row + $reach} {incr row} {
+                        set key "$column $row"
+                        if {![dict exists $room $key] || [dict get $room $key] < $area} continue
+                        set center_x [expr {$spine_left + $column * $bin_w + $bin_w / 2}]
+                        set center_y [expr {$spine_bottom + $row * $bin_h + $bin_h / 2}]
+                        if {$pass eq "inside" && [box_distance $box $center_x $center_y] > 0} continue
+                        set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+                        if {$distance < $best_distance} {
+                            set best $key
+                            set best_distance $distance
+                        }
+                    }
+                }
+                set chosen $best
+            }
+            if {$chosen ne ""} break
+        }
+        if {$chosen eq ""} {
+            error "eco: no room left in the spine for [$inst getName]"
+        }
+        dict set room $chosen [expr {[dict get $room $chosen] - $area}]
+        lassign $chosen column row
+        set low_x [expr {$spine_left + $column * $bin_w}]
+        set low_y [expr {$spine_bottom + $row * $bin_h}]
+        $inst setLocation [expr {min(max($x, $low_x), $low_x + $bin_w - [$master getWidth])}] \
+            [expr {min(max($y, $low_y), $low_y + $bin_h - [$master getHeight])}]
+    }
+}
+set flops_first [dict keys $flop_boxes]
+foreach inst $added_cells {
+    if {![dict exists $flop_boxes $inst]} {
+        lappend flops_first $inst
+    }
+}
+spread_cells $flops_first
+set xs [lmap inst $added_cells {lindex [$inst getLocation] 0}]
+set ys [lmap inst $added_cells {lindex [$inst getLocation] 1}]
+set window [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+puts "eco: new cells placed in [lmap value $window {expr {$value / double($dbu)}}] um"
+foreach inst $added_cells {
+    $inst setPlacementStatus PLACED
+}
+dict for {leaf entry} $leaves {
+    puts "eco: leaf $leaf takes [dict get $entry used] new flops"
+}
+
+# Scan enable
+# The new flops take the scan enable net of a nearby kept flop, a leaf of the
+# scan enable tree, so that the rest of that tree keeps its wires. At run
+# 30's placement the nearest kept flop alone gave one leaf 20 new loads
+# (fanout 42), so each leaf takes at most $enable_limit of them.
 set kept_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $added_cells $inst] < 0} {
@@ -290,43 +482,84 @@ proc nearest_kept {x y accept} {
     }
     return [list $nearest $best_distance]
 }
-set leaf_use [dict create]
-proc leaf_open {inst} {
-    global port_leaves leaf_use leaf_limit
-    set net [[$inst findITerm CLK] getNet]
+set enable_limit 6
+set enable_use [dict create]
+proc enable_open {inst} {
+    global enable_use enable_limit
+    set net [[$inst findITerm SE] getNet]
     if {$net eq "NULL"} {
         return 0
     }
     set name [$net getName]
-    if {[dict exists $port_leaves $name] || ![ungated_tree_net $net clk]} {
-        return 0
-    }
-    return [expr {![dict exists $leaf_use $name] || [dict get $leaf_use $name] < $leaf_limit}]
+    return [expr {![dict exists $enable_use $name] || [dict get $enable_use $name] < $enable_limit}]
 }
-set clock_moves {}
 foreach name $new_registers {
     set inst [$block findInst [db_name $name]]
-    lassign [nearest_kept {*}[$inst getLocation] leaf_open] nearest distance
-    if {$nearest eq "NULL"} {
-        error "eco: no leaf net left for $name"
-    }
-    set net [[$nearest findITerm CLK] getNet]
-    dict incr leaf_use [$net getName]
-    [$inst findITerm CLK] connect $net
-    lappend clock_moves "$name [$net getName] [format %.1f [expr {$distance / double($dbu)}]]"
+    set nearest [lindex [nearest_kept {*}[$inst getLocation] enable_open] 0]
+    set net [[$nearest findITerm SE] getNet]
+    dict incr enable_use [$net getName]
+    [$inst findITerm SE] connect $net
 }
 
-# Scan enable
-# The new flops take the scan enable net of the nearest kept flop, a leaf of
-# the scan enable tree, so that the rest of that tree keeps its wires.
-proc any_flop {inst} {
-    return 1
+# Loads on kept buffer trees
+# A new cell that reads a kept register whose output the flow buffered (the
+# spine reset, for one) is put on the net of that buffer tree nearest to it,
+# not on the register's own net. At run 30's placement two new loads on the
+# spine reset register's own net took 30 ps of estimated setup from the
+# reset paths to the clock gates. Hold buffers are delays, not a tree, and are not followed.
+proc buffer_tree_nets {net} {
+    set found [list $net]
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUFx* $master] || [string match hold* [$inst getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found [$output getNet]
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
 }
-foreach name $new_registers {
-    set inst [$block findInst [db_name $name]]
-    set nearest [lindex [nearest_kept {*}[$inst getLocation] any_flop] 0]
-    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+set added_set [dict create]
+foreach inst $added_cells {
+    dict set added_set $inst 1
 }
+set tree_moves 0
+foreach inst $added_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [dict exists $added_set [$driver getInst]] || ![sequential_inst [$driver getInst]]} continue
+        set tree [buffer_tree_nets $net]
+        if {[llength $tree] < 2} continue
+        lassign [iterm_center $iterm] x y
+        set best $net
+        set best_distance 1e18
+        foreach candidate $tree {
+            lassign [iterm_center [$candidate getFirstOutput]] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            incr tree_moves
+        }
+    }
+}
+puts "eco: $tree_moves new loads moved onto kept buffer trees"
 
 # Scan
 # The new flops join the spine chains nearest to them, split into groups by
@@ -336,42 +569,46 @@ set chains [read_chain_file $start_chains]
 set chain_limit 400
 set spine_bits [lsort -integer [dict keys [dict get $chains chains]]]
 set group_count 5
-set center_x [expr {([lindex $window 0] + [lindex $window 2]) / 2}]
-set center_y [expr {([lindex $window 1] + [lindex $window 3]) / 2}]
-set ranked {}
-foreach bit $spine_bits {
-    set nearest 1e18
-    foreach flop [dict get $chains chains $bit flops] {
-        lassign [[$block findInst [db_name $flop]] getLocation] x y
-        set nearest [expr {min($nearest, abs($x - $center_x) + abs($y - $center_y))}]
-    }
-    lappend ranked [list $bit $nearest]
-}
-set chosen [lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$group_count - 1}]] {lindex $entry 0}]
+# The new flops, in order of x, make $group_count groups; each group joins
+# the spine chain that passes nearest to its middle, one group a chain.
 set by_x [lsort -integer -index 1 [lmap name $new_registers {list $name [lindex [[$block findInst [db_name $name]] getLocation] 0]}]]
 set group_size [expr {int(ceil([llength $by_x] / double($group_count)))}]
 set scan_records {}
-set group_index -1
-foreach bit $chosen {
-    incr group_index
+set free_bits $spine_bits
+for {set group_index 0} {$group_index < $group_count} {incr group_index} {
     set group [lmap entry [lrange $by_x [expr {$group_index * $group_size}] [expr {($group_index + 1) * $group_size - 1}]] {lindex $entry 0}]
     if {[llength $group] == 0} continue
-    set flops [dict get $chains chains $bit flops]
-    if {[llength $flops] + [llength $group] > $chain_limit} {
-        error "eco: chain $bit would pass $chain_limit flops"
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $group {
+        lassign [[$block findInst [db_name $name]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
+    set gx [expr {$sum_x / [llength $group]}]
+    set gy [expr {$sum_y / [llength $group]}]
     # Insert after the chain's flop nearest the group, never after its last.
-    lassign [[$block findInst [db_name [lindex $group 0]]] getLocation] gx gy
+    set bit ""
     set after 0
     set nearest 1e18
-    for {set position 0} {$position < [llength $flops] - 1} {incr position} {
-        lassign [[$block findInst [db_name [lindex $flops $position]]] getLocation] x y
-        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-        if {$distance < $nearest} {
-            set after $position
-            set nearest $distance
+    foreach candidate $free_bits {
+        set flops [dict get $chains chains $candidate flops]
+        if {[llength $flops] + [llength $group] > $chain_limit} continue
+        for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+            lassign [[$block findInst [db_name [lindex $flops $position]]] getLocation] x y
+            set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+            if {$distance < $nearest} {
+                set bit $candidate
+                set after $position
+                set nearest $distance
+            }
         }
     }
+    if {$bit eq ""} {
+        error "eco: no spine chain has room for [llength $group] more flops"
+    }
+    set free_bits [lsearch -all -inline -not -exact $free_bits $bit]
+    set flops [dict get $chains chains $bit flops]
     set ordered [nearest_order $group [lindex $flops $after]]
     set next_iterm [[$block findInst [db_name [lindex $flops [expr {$after + 1}]]]] findITerm SI]
     set scan_net [$next_iterm getNet]
@@ -392,8 +629,14 @@ write_chain_file $chains $build_dir/scan_chains.txt
 # Before the route, on placement estimates, and only on what the ECO added or
 # touched: the nets that the ECO left alone are marked dont_touch meanwhile,
 # and for setup the kept cells too. The estimate also replaces the clock
-# nets' extracted parasitics, and in the first routed trial hold came out
-# 26 ps under its estimate, so hold is repaired with a 35 ps margin.
+# nets' extracted parasitics. In run 26 the new flops hung on leaves far
+# from them, hold came out 26 ps under its estimate, and run 27 repaired hold
+# with a 35 ps margin: 368 hold buffers, which the trail's flop-to-flop
+# stages and the scan links took, and which crowded the spine. With the new
+# flops inside their leaves' sink clouds the launch and capture clocks of the
+# new paths share their leaves' estimate error, so the margin is 15 ps (14
+# hold buffers in run 32, against 253 at 35 ps in run 31) and the second
+# round mends what the route leaves.
 set touched_now [dict create]
 foreach name [eco_touched_nets $before] {
     dict set touched_now $name 1
@@ -408,8 +651,9 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 puts [format "eco estimate: setup %.1f ps at ss, hold %.1f ps at ff" \
     [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+set hold_margin_ps 15
 set_dont_use [get_lib_cells $slvt_cells]
-repair_timing -hold -hold_margin 35 -max_utilization $max_repair_utilization
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -max_utilization $max_repair_utilization
 unset_dont_use [get_lib_cells $slvt_cells]
 set held_cells {}
@@ -510,6 +754,73 @@ foreach name $touched {
     }
 }
 puts "eco: [llength $touched] nets touched and routed again"
+# Kept wires over the new cells
+# A scan flop has pins and obstructions on M2, and every cell has its pins on
+# M1. A kept wire or via that crosses a new cell there leaves shorts that the
+# router must mend round the cell; in run 28 such shorts were among the
+# 1,122 violations that it could not clear. Such kept nets lose their wires
+# too, and are laid again: run 32, which did so, had 759 violations after its
+# third iteration, and run 33, the same ECO without it, 1,200.
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cell_rows [dict create]
+foreach inst $added_cells {
+    set box [$inst getBBox]
+    set layers {M1}
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set layers {M1 M2}
+    }
+    for {set row [expr {[$box yMin] / $site_height}]} {$row * $site_height < [$box yMax]} {incr row} {
+        dict lappend cell_rows $row [list [$box xMin] [$box xMax] $layers]
+    }
+}
+set touched_set [dict create]
+foreach name $touched {
+    dict set touched_set $name 1
+}
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set cleared_nets {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched_set [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+    set crossing 0
+    $path_itr begin $wire
+    while {!$crossing && [$path_itr getNextPath $wire_path]} {
+        while {!$crossing && [$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {M1 M2}} continue
+            set x0 [$shape xMin]
+            set x1 [$shape xMax]
+            for {set row [expr {[$shape yMin] / $site_height}]} {$row * $site_height < [$shape yMax] && !$crossing} {incr row} {
+                if {![dict exists $cell_rows $row]} continue
+                foreach span [dict get $cell_rows $row] {
+                    lassign $span low high layers
+                    if {$x1 > $low && $x0 < $high && $layer in $layers} {
+                        set crossing 1
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {$crossing} {
+        lappend cleared_nets [$net getName]
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $cleared_nets] kept nets crossed new cells on M1 or M2 and are routed again"
+
+
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -564,6 +875,7 @@ foreach entry $scan_records {
     puts $channel "scan $entry"
 }
 puts $channel "nets_touched [llength $touched]"
+puts $channel "nets_cleared [llength $cleared_nets] [lsort $cleared_nets]"
 close $channel
 
 # Extracted timing after the ECO
