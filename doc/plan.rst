@@ -550,12 +550,19 @@ copy of the RTL, bench and model, which is synthesized as the top is. The
 ECO script copies the new registers, as scan flops, and the fan-in cones of
 every register that is new or whose new cone reads a new register (18 bits
 of the configuration reply register) into release 1.1's routed database. It
-removes the old cones' gates that nothing reads any more, places the new
-cells in the spine with every kept cell locked, while fill and decap give
-way, hangs the new flops on existing leaf buffers and scan enable nets near
-them, and stitches them into the five spine scan chains nearest to them
-(347 to 350 flops after it, against 326 and 327 in the others and 343 in the
-banks, so within 10% and under 400). Hold and slew are repaired before the
-route on the new and touched nets only, and only those nets are routed
-again. A second round mends what hold the first leaves on the ECO's nets by
-threshold swaps in place, which keep every wire.
+removes the old cones' gates that nothing reads any more, and hangs each new
+flop on one of the eleven leaves of the ungated register tree that clock no
+port register (at most eleven new sinks a leaf), inside the box of that
+leaf's kept sinks, so that it adds little wire to the leaf and keeps its
+neighbours' clock arrival. The other new cells follow their connections;
+every new cell then takes the nearest free room in the spine that leaves no
+bin of four rows by forty sites more than 66% full, and is legalized with
+every kept cell locked, while fill and decap give way. A new load on a kept
+register's buffered output (the spine reset) takes the nearest net of its
+buffer tree, the new flops take nearby scan enable leaves (six at most a
+leaf), and they are stitched into the five spine scan chains nearest to them
+(under 400 flops and within 10% of the others). Hold (with a 15 ps margin)
+and slew are repaired before the route on the new and touched nets only,
+and only those nets, with the kept nets whose M1 or M2 wiring crosses a new
+cell, are routed again. A second round mends what hold the first leaves on
+the ECO's nets by threshold swaps in place, which keep every wire.

@@ -187,3 +187,102 @@ iteration) and was stopped there, before the session's end, without a
 result. A next attempt would give the new flops leaf buffers of their own
 on the register tree, or spread them over sites round each leaf's existing
 sinks, and would judge the idea at global route first.
+
+Runs 30 to 33: new flops inside their leaves' sink clouds
+---------------------------------------------------------
+
+The eleven leaves that may take new flops (ungated register tree, no port
+register) lie between x = 51 and 86 um and between x = 133 and 154 um; the
+others west of x = 50 um clock port registers. Each new flop now takes the
+leaf whose sink box is nearest to where its cones put it, at most eleven a
+leaf, and moves inside that box (grown by 2 um), so that it adds little wire
+to the leaf; the other new cells follow their connections. Before the route,
+on placement parasitics at SS, the worst clock slew of those leaves is
+53 ps, against 27 to 46 ps at the start (the sign-off limit is 60 ps at TT).
+
+Three more changes came from the placement estimate of the first trial:
+
+- Two new loads of the spine reset hung on the reset register's own net,
+  ahead of its buffer tree, and took the estimated setup from +63.2 ps (the
+  start's, on the same estimate) to +32.5 ps on the reset paths to the
+  request-entry clock gates. A new load on a kept register's buffered output
+  now takes the nearest net of its buffer tree (25 loads moved); the
+  estimate is +63.2 ps again.
+- The nearest kept flop's scan enable gave one scan enable leaf 20 new loads
+  (fanout 42). Each leaf now takes six at most (fanout 28 at most).
+- The cells are spread by free area in bins of four rows by forty sites.
+
+A second way of clocking the new flops was tried at placement only: a new
+leaf buffer (BUFx8) for each group of twelve new flops, left where their
+cones put them, fed by the same net as the nearest register-tree leaf. The
+new leaves' slew was 15 to 35 ps, but ten new loads on the first-level
+clock nets (fanout 11 to 20 on ``clknet_1_0_0_clk_regs``) clocked every
+kept leaf below them about 10 ps later, and the estimated setup fell to
++53.7 ps. It would change the spine's skew that the ECO is to keep, and
+was not routed.
+
+The detailed routes (eight threads for run 34, seven for the trials; runs
+32 and 34 gave the same counts iteration by iteration, and run 35 ran beside
+run 34 as a fallback):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bins
+     - Kept wires over new cells
+     - Hold margin, hold buffers
+     - Violations after each iteration
+   * - 30
+     - half of the free room
+     - cleared (247 nets)
+     - 35 ps, 262
+     - 6,179, 1,007; a kept pin lost its access point (DRT-1231), its net
+       was cleared and the route began again: 7,125, 1,966, 1,653, 1,185,
+       1,069, 1,019, 1,000, 963; stopped
+   * - 31
+     - at most 66% full
+     - kept
+     - 35 ps, 253
+     - 5,869, 1,528; stopped for run 32
+   * - 32
+     - at most 66% full
+     - cleared (269 nets)
+     - 15 ps, 14
+     - 6,348, 1,026, 759, 307, 147, 104, 98, 101, 77, 68; stopped, as
+       run 34 repeated it
+   * - 33
+     - at most 66% full
+     - kept
+     - 15 ps, 14
+     - 5,736, 1,431, 1,200; stopped
+   * - 35
+     - at most 60% full, no new cell in a 10.8 um stretch of the spine
+       already over 62%, leaf boxes grown by 3 um
+     - cleared (227 nets)
+     - 15 ps, 9
+     - 6,926, 1,162, 892, 346, 267, 242; stopped, behind run 34
+
+In run 30 the reply cones filled x = 100 to 110 um to 78% (71% at the
+start). The hold margin was the largest lever: run 27's 35 ps margin covered
+the estimate error of far leaves, and with each new flop inside its leaf's
+sink cloud the launch and capture clocks of the new paths share that error;
+at 15 ps the repair adds 14 buffers instead of 253. Clearing the kept nets
+whose M1 or M2 wiring crosses a new cell let the router lay them again round
+the new flops' M2 pins and obstructions instead of mending shorts in place
+(run 32 against run 33). From the tenth iteration on the router worked one
+region at a time, 9.5 minutes an iteration on one thread.
+
+Run 34: ``make signoff`` from an empty build
+-------------------------------------------
+
+Commit ``d9d8365`` was cloned afresh, with ``build/`` an empty folder, and
+the release 1.1 stages were made by ``make bank-final bank-views
+slice-final slice-views`` at eight threads (commit ``ba6a25d``, whose flow
+inputs are the same) in 1 hour 53 minutes; ``make signoff`` at
+``d9d8365`` then found them current by their content stamps. Both levels'
+final netlists and DEF files are byte for byte those of run 23, and
+``dir_bank`` gives SIGNOFF PASS again (27 passed; +20.2 ps setup at SS,
++8.8 ps hold at FF, 19.944 mW). The ECO's first round then ran as run 32
+had, to the same violation counts, and went on: 46, 46, 4, 4, 2, 2, 2, 2
+violations after iterations 11 to 18.

@@ -309,6 +309,66 @@ that decided something.
      - 7,650 at the third iteration
      -
      - ``17_bist_diag_eco.rst``
+   * - 30
+     - slice ECO
+     - first ECO round, new flops inside their leaves' sink boxes, half of each bin's free room open, kept wires over new cells cleared, hold margin 35 ps; stopped in detailed route
+     - +63.2 (estimate)
+     -
+     - +8.3 (estimate)
+     - 0
+     - 963 at the ninth iteration
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 31
+     - slice ECO
+     - as run 30 with bins filled to 66% at most and no kept wires cleared; stopped after two iterations
+     - +63.2 (estimate)
+     -
+     - +8.3 (estimate)
+     - 0
+     - 1,528 at the second iteration
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 32
+     - slice ECO
+     - as run 31 with kept wires over new cells cleared and a 15 ps hold margin (commit ``d9d8365``); stopped at the tenth iteration, which run 34 repeats
+     - +63.2 (estimate)
+     -
+     - +8.3 (estimate)
+     - 0
+     - 68 at the tenth iteration
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 33
+     - slice ECO
+     - as run 32 without clearing kept wires; stopped after three iterations
+     - +63.2 (estimate)
+     -
+     - +8.3 (estimate)
+     - 0
+     - 1,200 at the third iteration
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 34
+     - both levels, ECO
+     - ``make signoff`` from an empty build, commit ``d9d8365``; release 1.1 stages as in run 23, ``dir_bank`` PASS; ECO in detailed route
+     -
+     -
+     -
+     - 0
+     - 2 at the 18th iteration
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 35
+     - slice ECO
+     - as run 32 with bins filled to 60% at most, none in stretches of the spine over 62%; stopped after six iterations
+     - +63.2 (estimate)
+     -
+     - +8.3 (estimate)
+     - 0
+     - 242 at the sixth iteration
+     -
+     - ``17_bist_diag_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or

@@ -34,11 +34,23 @@ limit 60 ps) and its data slew (9 pins over 320 ps at SS, worst 392 ps on a
 scan link into the new flops) miss, and its `[frozen]` table named fill
 cells that the check does not count (fixed after the run, and the check then
 passed alone). Every own check passed on the ECO'd netlists, the BIST_DIAG
-read-back included; the slice's target check passed when run again after
-the run, because inside it the check's rule had started the ECO again
-(fixed, see the record). **Release 1.2 is therefore not signed off yet**; the
+read-back included. **Release 1.2 is therefore not signed off yet**; the
 misses stand in `signoff/pending` and in Open below. Release 1.1 stays
 signed off (runs 23 and 24).
+
+Since then (runs 30 to 35, `runs/17_bist_diag_eco.rst`) the ECO script
+(commit `d9d8365`) puts each new flop inside the sink box of one of the
+eleven register-tree leaves that clock no port register, spreads the new
+cells so that no bin passes 66%, moves new loads of the buffered spine reset
+onto its buffer tree, clears the kept wires that cross new cells, and
+repairs hold with a 15 ps margin (14 hold buffers instead of 368). On
+placement parasitics the new leaves' clock slew is at most 53 ps at SS and
+the estimated setup equals the start's. Run 34 is `make signoff` at that
+commit from an empty `build/` at eight threads: release 1.1's stages came
+out byte for byte as in run 23 (netlists and DEF of both levels), `dir_bank`
+gives SIGNOFF PASS again (27 checks), and the ECO's detailed route was at 2
+violations after its 19th iteration when this was written. The ECO's
+figures below are still run 27's.
 
 | Target | Limit | Release 1.2 (run 27, commit `7cd2f0a`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|
@@ -102,21 +114,24 @@ Open:
 - Release 1.2 is not signed off: in run 27 the ECO configuration fails
   `clocks` (slew 241 ps at TT at the new trail flops, whose leaf buffers lay
   up to 93 um away) and `electrical` (9 pins over 320 ps at SS, on scan links
-  and hold buffers into the new flops). Runs 28 and 29 moved each new flop
-  to its leaf buffer (within 3 and 10 um); their detailed routes did not
-  converge (1,122 violations after 64 iterations, 7,650 after three), so the
-  script is run 27's again (`runs/17_bist_diag_eco.rst`). Leaf buffers of
-  the new flops' own, or a spread over each leaf's sinks, is the next step.
-- Setup and hold at the top fell from +32.1 and +12.3 ps to +10.3 and
-  +5.3 ps, for the reasons in `runs/17_bist_diag_eco.rst` (new loads on the
-  configuration write path and on leaf buffers), and the spine's clock
-  spread at its registers rose from 48.9 to 112.0 ps at SS.
-- The ECO adds 786 cells, 368 of them hold buffers, against 251 more cells
-  in the patched RTL's synthesis: the copied cones duplicate logic that
-  they share with kept gates, and the hold repair's 35 ps margin covers the
-  placement estimate.
-- `make signoff` did not run from an empty `build/` for release 1.2; run 27
-  reused run 23's build, with content stamps deciding what ran.
+  and hold buffers into the new flops). The ECO script of commit `d9d8365`
+  answers both (new flops inside their leaves' sink boxes, 14 hold buffers
+  instead of 368); its sign-off is run 34, whose ECO round was still in
+  detailed route (2 violations after 19 iterations) when this was written.
+  Runs 28 to 33 and 35 are the routed trials that led to it
+  (`runs/17_bist_diag_eco.rst`).
+- Setup and hold at the top fell in run 27 from +32.1 and +12.3 ps to +10.3
+  and +5.3 ps (new loads on the configuration write path and on leaf
+  buffers), and the spine's clock spread at its registers rose from 48.9 to
+  112.0 ps at SS. With the script of `d9d8365` the estimated setup before the
+  route equals the start's (+63.2 ps on the same estimate); the routed
+  figures are run 34's to come.
+- The ECO's detailed route is slow: after ten parallel iterations the router
+  works one region at a time (5 to 10 minutes an iteration on one thread in
+  runs 32 and 34).
+- Run 34 is the first `make signoff` of release 1.2 from an empty `build/`;
+  its release 1.1 stages equal run 23's, and its ECO and sign-offs of the
+  top had not finished when this was written.
 - At a release, extra benches do not count, so the load bench that kills
   the three collar and payload mutants is not part of `signoff run
   --release`; the bars pass without it.
