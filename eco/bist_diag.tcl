@@ -506,7 +506,11 @@ foreach name $new_registers {
 # spine reset, for one) is put on the net of that buffer tree nearest to it,
 # not on the register's own net. At run 30's placement two new loads on the
 # spine reset register's own net took 30 ps of estimated setup from the
-# reset paths to the clock gates. Hold buffers are delays, not a tree, and are not followed.
+# reset paths to the clock gates. Hold buffers are delays, not a tree, and
+# are not followed; nor are the ECO's own buffers, whose outputs would
+# otherwise be offered to their own inputs (in run 34 six buffers of the
+# copied cones read their own outputs, and sign-off's equivalence and loop
+# checks failed).
 proc buffer_tree_nets {net} {
     set found [list $net]
     set queue [list $net]
@@ -516,7 +520,7 @@ proc buffer_tree_nets {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![string match BUFx* $master] || [string match hold* [$inst getName]]} continue
+            if {![string match BUFx* $master] || [string match hold* [$inst getName]] || [dict exists $::added_set $inst]} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found [$output getNet]
