@@ -285,4 +285,44 @@ final netlists and DEF files are byte for byte those of run 23, and
 ``dir_bank`` gives SIGNOFF PASS again (27 passed; +20.2 ps setup at SS,
 +8.8 ps hold at FF, 19.944 mW). The ECO's first round then ran as run 32
 had, to the same violation counts, and went on: 46, 46, 4, 4, 2, 2, 2, 2
-violations after iterations 11 to 18.
+and 0 violations after iterations 11 to 19 (1 hour 56 minutes for the
+round). The ECO added 431 cells (113 flops, 304 cone cells, 14 hold
+buffers), removed the 79 old cone gates, let 5,690 fill and decap cells give
+way, routed 612 touched nets and 269 kept nets that crossed new cells, and
+stitched the new flops into spine chains 29 to 33 (347 to 350 flops). The
+second round swapped six new flops' thresholds (three to SLVT, three to RVT).
+
+The flow's figures after both rounds: setup +17.2 ps at SS, hold +4.5 ps at
+FF, and a clock spread at the spine's registers of 50.5 ps at SS (48.9 ps at
+the start, 112.0 ps in run 27). Setup is release 1.1's critical path,
+``credits[3]`` to the request-entry clock gate, 14.9 ps worse:
+
+::
+
+    arrival at SS (ps)    start     ECO
+    clkbuf_1_1_0/Y        317.20  320.72   six of its leaves took 58 new sinks
+    clkbuf_leaf_16/Y      382.19  390.86   eleven new sinks on the launch leaf
+    credits[3]/QN         471.20  485.21   one new load (a copied reply cone)
+    place808/Y            775.00  794.61   new loads of the copied cones
+    clock gate ENA       1131.71 1150.73
+
+Hold is a new path, ``trail_element[0]`` (leaf 9, under
+``clknet_1_0_0_clk_regs``) to ``trail_element[3]`` (leaf 8, under
+``clknet_1_1_0_clk_regs``, about 50 ps later at FF): consecutive trail stages
+took leaves of the two halves of the register tree.
+
+Sign-off found the ECO'd netlist wrong. The step that moves new loads onto a
+kept register's buffer tree had also followed the ECO's own buffers, so six
+buffers of the copied cones were offered their own output as the nearest
+net of the tree and read it. ``dir_slice-eco`` reported six combinational
+loops (``structure``, ``equiv``), 40 registers whose next state differed
+from the synthesized netlist, four unconstrained trail endpoints, and a
+bench that did not build for ``power`` and ``ir``; ``make handoff`` stopped
+at the hand-off SDC check and the flat timing check gave absurd slews
+downstream of the loops. The same run passed ``frozen`` (no start cell
+moved, 79 removed and 113 new sinks as listed), ``clocks`` and
+``electrical`` with nothing left under the two pending rows, ``slack``,
+``routing``, ``lvs`` and ``crossings``. Run 34 was stopped in its own
+checks; ``dir_bank`` had passed again. The tree now follows kept buffers
+only (commit ``2cc8a35``), the pending rows are removed, and run 36 is
+``make signoff`` again on the same build.

@@ -351,12 +351,12 @@ that decided something.
      - ``17_bist_diag_eco.rst``
    * - 34
      - both levels, ECO
-     - ``make signoff`` from an empty build, commit ``d9d8365``; release 1.1 stages as in run 23, ``dir_bank`` PASS; ECO in detailed route
-     -
-     -
-     -
+     - ``make signoff`` from an empty build, commit ``d9d8365``; release 1.1 stages as in run 23, ``dir_bank`` PASS; ECO routed, but six cone buffers read their own outputs (equivalence, loops FAIL); clock slew, slew and frozen pass; stopped in the own checks
+     - +17.2
      - 0
-     - 2 at the 18th iteration
+     - +4.5
+     - 0
+     - 0
      -
      - ``17_bist_diag_eco.rst``
    * - 35
@@ -367,6 +367,16 @@ that decided something.
      - +8.3 (estimate)
      - 0
      - 242 at the sixth iteration
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 36
+     - both levels, ECO
+     - ``make signoff`` again on run 34's build, commit ``2cc8a35`` (new loads follow kept buffers only); under way at this commit
+     -
+     -
+     -
+     -
+     -
      -
      - ``17_bist_diag_eco.rst``
 

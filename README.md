@@ -26,31 +26,29 @@ two ECO rounds that put the new logic into that database
 (`runs/17_bist_diag_eco.rst`).
 
 Run 27 (commit `7cd2f0a`, `make signoff` at eight threads on the build of
-run 23, whose content stamps matched, so release 1.1's stages were not run
-again) gives **SIGNOFF PASS** for `dir_bank` and for release 1.1's
-`dir_slice`, and **SIGNOFF FAIL** for the ECO's configuration
-(`dir_slice-eco`): its clock slew (241 ps at TT at the new trail flops,
-limit 60 ps) and its data slew (9 pins over 320 ps at SS, worst 392 ps on a
-scan link into the new flops) miss, and its `[frozen]` table named fill
-cells that the check does not count (fixed after the run, and the check then
-passed alone). Every own check passed on the ECO'd netlists, the BIST_DIAG
-read-back included. **Release 1.2 is therefore not signed off yet**; the
-misses stand in `signoff/pending` and in Open below. Release 1.1 stays
-signed off (runs 23 and 24).
+run 23, whose content stamps matched) gave **SIGNOFF PASS** for `dir_bank`
+and for release 1.1's `dir_slice`, and **SIGNOFF FAIL** for the ECO's
+configuration (`dir_slice-eco`) on clock slew (241 ps at TT at the new trail
+flops, limit 60 ps) and data slew (9 pins over 320 ps at SS). **Release 1.2
+is not signed off yet.** Release 1.1 stays signed off (runs 23 and 24).
 
-Since then (runs 30 to 35, `runs/17_bist_diag_eco.rst`) the ECO script
-(commit `d9d8365`) puts each new flop inside the sink box of one of the
-eleven register-tree leaves that clock no port register, spreads the new
-cells so that no bin passes 66%, moves new loads of the buffered spine reset
-onto its buffer tree, clears the kept wires that cross new cells, and
-repairs hold with a 15 ps margin (14 hold buffers instead of 368). On
-placement parasitics the new leaves' clock slew is at most 53 ps at SS and
-the estimated setup equals the start's. Run 34 is `make signoff` at that
-commit from an empty `build/` at eight threads: release 1.1's stages came
-out byte for byte as in run 23 (netlists and DEF of both levels), `dir_bank`
-gives SIGNOFF PASS again (27 checks), and the ECO's detailed route was at 2
-violations after its 19th iteration when this was written. The ECO's
-figures below are still run 27's.
+Since then (runs 30 to 36, `runs/17_bist_diag_eco.rst`) the ECO script puts
+each new flop inside the sink box of one of the eleven register-tree leaves
+that clock no port register, spreads the new cells so that no bin passes
+66%, moves new loads of buffered kept registers (the spine reset) onto their
+buffer trees, clears the kept wires that cross new cells, and repairs hold
+with a 15 ps margin (14 hold buffers instead of 368). Run 34 (`make
+signoff` at commit `d9d8365` from an empty `build/`, eight threads) rebuilt
+release 1.1's stages byte for byte as in run 23, gave `dir_bank` SIGNOFF
+PASS again, and routed the ECO clean; its `dir_slice-eco` sign-off passed
+`clocks`, `electrical`, `frozen` and `slack` (nothing left under the two
+pending rows, which are removed), with +17.2 ps setup at SS, +4.5 ps hold at
+FF and a spine clock spread of 50.5 ps (48.9 ps at the start). But six
+buffers of the copied cones had been given their own outputs as inputs by
+the buffer-tree step, so `equiv`, `structure`, `constrained`, `power` and
+`ir` failed, and the run was stopped. Commit `2cc8a35` fixes that step, and
+run 36 is `make signoff` again on the same build; it had not ended when
+this was written. The ECO's column below is still run 27's.
 
 | Target | Limit | Release 1.2 (run 27, commit `7cd2f0a`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|
@@ -102,7 +100,8 @@ Closed:
   a mode and level, scan chain descriptions, BIST results) in
   `build/handoff/`.
 - `dir_bank` and release 1.1's `dir_slice`: SIGNOFF PASS in run 27 as in
-  runs 23 and 24. Own checks on the bank and the ECO'd top in run 27: scan
+  runs 23 and 24, and `dir_bank` again in run 34, rebuilt from an empty
+  `build/`. Own checks on the bank and the ECO'd top in run 27: scan
   flush (36 chains, 326 to 350 flops), four-state reset check, flat timing,
   clock slew report, memory paths, netlist BIST with the `BIST_DIAG`
   read-back, targets. CI (`make ci`) adds the ECO configuration's function
@@ -111,27 +110,24 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off: in run 27 the ECO configuration fails
-  `clocks` (slew 241 ps at TT at the new trail flops, whose leaf buffers lay
-  up to 93 um away) and `electrical` (9 pins over 320 ps at SS, on scan links
-  and hold buffers into the new flops). The ECO script of commit `d9d8365`
-  answers both (new flops inside their leaves' sink boxes, 14 hold buffers
-  instead of 368); its sign-off is run 34, whose ECO round was still in
-  detailed route (2 violations after 19 iterations) when this was written.
-  Runs 28 to 33 and 35 are the routed trials that led to it
-  (`runs/17_bist_diag_eco.rst`).
-- Setup and hold at the top fell in run 27 from +32.1 and +12.3 ps to +10.3
-  and +5.3 ps (new loads on the configuration write path and on leaf
-  buffers), and the spine's clock spread at its registers rose from 48.9 to
-  112.0 ps at SS. With the script of `d9d8365` the estimated setup before the
-  route equals the start's (+63.2 ps on the same estimate); the routed
-  figures are run 34's to come.
+- Release 1.2 is not signed off. Run 27's ECO failed clock slew and slew;
+  run 34's ECO (commit `d9d8365`) passed both, and `frozen`, but its netlist
+  had six combinational loops from the buffer-tree step (fixed in
+  `2cc8a35`). Run 36 (`make signoff` at `2cc8a35`) had not ended when this
+  was written.
+- Setup and hold at the top are below release 1.1's: +17.2 and +4.5 ps in
+  run 34 against +32.1 and +12.3 ps. Setup is release 1.1's critical path,
+  launched 8.7 ps later because its leaf buffer and its first-level buffer
+  took new sinks, and loaded by the copied reply cones; hold is a new trail
+  path between the two halves of the register tree (the record has the
+  paths). Keeping new flops off the critical path's launch leaf, giving
+  consecutive trail stages one half of the tree, and sharing the cones'
+  inputs with kept gates would win some of it back; not tried yet.
 - The ECO's detailed route is slow: after ten parallel iterations the router
-  works one region at a time (5 to 10 minutes an iteration on one thread in
-  runs 32 and 34).
-- Run 34 is the first `make signoff` of release 1.2 from an empty `build/`;
-  its release 1.1 stages equal run 23's, and its ECO and sign-offs of the
-  top had not finished when this was written.
+  works one region at a time (5 to 10 minutes an iteration on one thread),
+  and the first round took 1 hour 56 minutes in run 34.
+- `signoff/pending` is empty; if run 36 fails a check, that check stands
+  unmet until it is mended or listed.
 - At a release, extra benches do not count, so the load bench that kills
   the three collar and payload mutants is not part of `signoff run
   --release`; the bars pass without it.
@@ -140,12 +136,12 @@ Open:
 
 ## Release
 
-The release 1.2 candidate is commit `4bc1080`, whose ECO scripts and flow
-inputs equal those of run 27 (commit `7cd2f0a`) and whose `[frozen]` table
-no longer names fill. It is not signed off (see Open). It holds release 1.1 unchanged, the patches and
-ECO scripts in `eco/`, the ECO's sign-off configuration
-(`signoff/dir_slice_eco.toml`, with a `[frozen]` table against release 1.1's
-routed top and its own goals), the bench and check changes above, and the
+The release 1.2 candidate is commit `2cc8a35`, whose sign-off is run 36
+(not ended when this was written); it is not signed off (see Open). It
+holds release 1.1 unchanged, the patches and ECO scripts in `eco/`, the
+ECO's sign-off configuration (`signoff/dir_slice_eco.toml`, with a
+`[frozen]` table against release 1.1's routed top and its own goals), the
+bench and check changes above, and the
 hand-off of the ECO'd top. Release 1.1 is commit `e1d21e0` (run 23, with
 `--release` in run 24). Release 1.0 (commit `9ba372b`, run 18) missed flat
 timing by 11.8 ps; 1.1 replaced it.
