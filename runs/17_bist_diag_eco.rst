@@ -326,3 +326,38 @@ moved, 79 removed and 113 new sinks as listed), ``clocks`` and
 checks; ``dir_bank`` had passed again. The tree now follows kept buffers
 only (commit ``2cc8a35``), the pending rows are removed, and run 36 is
 ``make signoff`` again on the same build.
+
+Run 36: ``make signoff`` with the buffer-tree step fixed
+-------------------------------------------------------
+
+Commit ``2cc8a35``, eight threads, on run 34's build: release 1.1's stages
+and the ECO's synthesis were current, so the ECO ran again from its first
+round. The buffer-tree step moved 20 new loads (25 in run 34, five of them
+onto the ECO's own buffers). The detailed route went 6,203, 1,092, 867, 300,
+175, 109, 92, 35, 34, 34, 26, 26, 16, 6 and 0 violations (15 iterations,
+1 hour 35 minutes). The ECO added 431 cells and routed 617 touched nets; the
+second round swapped two new flops' thresholds. The flow's figures after
+both rounds: setup +16.4 ps at SS, hold +5.8 ps at FF, clock spread at the
+spine's registers 49.9 ps at SS (48.9 ps at the start). The scan chains are
+those of run 34 (29 to 33 with 347 to 350 flops).
+
+``dir_bank`` gives SIGNOFF PASS again. ``dir_slice-eco`` passes every check
+that failed in run 34 (``equiv``, ``structure``, ``constrained``, ``power``,
+``ir``) and ``electrical``, ``frozen``, ``slack``, ``gatesim``, ``rtl``,
+``mutants`` and the rest that had finished when this was written, but
+``clocks`` fails:
+
+::
+
+    FAIL  clocks       12 of 15 items passed
+            fail slew/func/TT: 68.042 ps (at most 60), u_bist_ctrl.trail_row[24]$_DFF_P_/CLK; 12 of 2724 pins over
+
+``trail_row[24]`` is one of eleven new flops on ``clknet_leaf_12_clk_regs``,
+a BUFx12f at x = 133 um whose kept sinks already spread over 32 um; its
+cones had put it 76.6 um from that leaf's box. Run 34 routed the same
+leaf within the limit. The miss stands in ``signoff/pending``. The next
+ECO gives each leaf new sinks by its slew on the placement estimate rather
+than eleven each, which would leave this leaf fewer.
+
+Own checks on the ECO'd netlists of run 36: scan flush, the four-state reset
+check, flat timing, clock slew report and memory paths pass.

@@ -371,17 +371,17 @@ that decided something.
      - ``17_bist_diag_eco.rst``
    * - 36
      - both levels, ECO
-     - ``make signoff`` again on run 34's build, commit ``2cc8a35`` (new loads follow kept buffers only); under way at this commit
-     -
-     -
-     -
-     -
-     -
+     - ``make signoff`` again on run 34's build, commit ``2cc8a35`` (new loads follow kept buffers only); ``dir_bank`` PASS, ``dir_slice-eco`` fails clock slew (68.0 ps at TT, 12 pins over, the worst a new flop on leaf 12)
+     - +16.4
+     - 0
+     - +5.8
+     - 0
+     - 0
      -
      - ``17_bist_diag_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
 partitions, and the clock tree drawn from each driver to its loads) of run 23.
-``dir_slice_eco_spine.png`` is the spine strip of run 27's ECO'd top, with
+``dir_slice_eco_spine.png`` is the spine strip of run 36's ECO'd top, with
 the ECO's flops in red, its other cells in green and the kept cells in grey.

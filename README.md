@@ -36,19 +36,20 @@ Since then (runs 30 to 36, `runs/17_bist_diag_eco.rst`) the ECO script puts
 each new flop inside the sink box of one of the eleven register-tree leaves
 that clock no port register, spreads the new cells so that no bin passes
 66%, moves new loads of buffered kept registers (the spine reset) onto their
-buffer trees, clears the kept wires that cross new cells, and repairs hold
-with a 15 ps margin (14 hold buffers instead of 368). Run 34 (`make
+kept buffer trees, clears the kept wires that cross new cells, and repairs
+hold with a 15 ps margin (14 hold buffers instead of 368). Run 34 (`make
 signoff` at commit `d9d8365` from an empty `build/`, eight threads) rebuilt
-release 1.1's stages byte for byte as in run 23, gave `dir_bank` SIGNOFF
-PASS again, and routed the ECO clean; its `dir_slice-eco` sign-off passed
-`clocks`, `electrical`, `frozen` and `slack` (nothing left under the two
-pending rows, which are removed), with +17.2 ps setup at SS, +4.5 ps hold at
-FF and a spine clock spread of 50.5 ps (48.9 ps at the start). But six
-buffers of the copied cones had been given their own outputs as inputs by
-the buffer-tree step, so `equiv`, `structure`, `constrained`, `power` and
-`ir` failed, and the run was stopped. Commit `2cc8a35` fixes that step, and
-run 36 is `make signoff` again on the same build; it had not ended when
-this was written. The ECO's column below is still run 27's.
+release 1.1's stages byte for byte as in run 23 and gave `dir_bank` SIGNOFF
+PASS again; its ECO passed clock slew, slew and `frozen`, but six copied
+buffers read their own outputs (`equiv` and loop checks failed). Run 36
+(`make signoff` at commit `2cc8a35`, which fixes that, on run 34's build)
+passes `equiv`, `electrical`, `frozen`, `slack` and every other check that
+had ended when this was written, except `clocks`: 12 clock pins over 60 ps
+at TT, worst 68.0 ps at a new flop on the register-tree leaf at x = 133 um,
+which took eleven new sinks. That miss stands in `signoff/pending`, so
+**release 1.2 is not signed off**. Setup is +16.4 ps at SS and hold +5.8 ps
+at FF (flow figures of run 36), the spine's clock spread 49.9 ps (48.9 ps
+at the start). The ECO's column below is still run 27's.
 
 | Target | Limit | Release 1.2 (run 27, commit `7cd2f0a`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|
@@ -77,7 +78,7 @@ and flops by unit (`make unit-cells`).
 The RTL of release 1.1 is frozen at commit `e73dc03`; release 1.2's changes
 to it are `eco/bist_diag_rtl.patch`.
 
-![Spine of the ECO'd top (run 27): new flops red, other new cells green, kept cells grey](runs/dir_slice_eco_spine.png)
+![Spine of the ECO'd top (run 36): new flops red, other new cells green, kept cells grey](runs/dir_slice_eco_spine.png)
 
 ## What is closed and what is open
 
@@ -110,15 +111,16 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. Run 27's ECO failed clock slew and slew;
-  run 34's ECO (commit `d9d8365`) passed both, and `frozen`, but its netlist
-  had six combinational loops from the buffer-tree step (fixed in
-  `2cc8a35`). Run 36 (`make signoff` at `2cc8a35`) had not ended when this
-  was written.
-- Setup and hold at the top are below release 1.1's: +17.2 and +4.5 ps in
-  run 34 against +32.1 and +12.3 ps. Setup is release 1.1's critical path,
-  launched 8.7 ps later because its leaf buffer and its first-level buffer
-  took new sinks, and loaded by the copied reply cones; hold is a new trail
+- Release 1.2 is not signed off: in run 36 the ECO configuration fails
+  clock slew (68.0 ps at TT against 60 ps, 12 pins, worst a new flop on
+  `clknet_leaf_12_clk_regs`, a BUFx12f whose kept sinks spread over 32 um);
+  run 34, with the same placement rules, passed it. Next: give each leaf
+  new sinks by its slew on the placement estimate rather than eleven each.
+  No `--release` run of release 1.2 yet.
+- Setup and hold at the top are below release 1.1's: +16.4 and +5.8 ps in
+  run 36 (+17.2 and +4.5 ps in run 34) against +32.1 and +12.3 ps. In run
+  34 setup was release 1.1's critical path, launched 8.7 ps later because its leaf buffer and its first-level buffer
+  took new sinks, and loaded by the copied reply cones; hold was a new trail
   path between the two halves of the register tree (the record has the
   paths). Keeping new flops off the critical path's launch leaf, giving
   consecutive trail stages one half of the tree, and sharing the cones'
@@ -126,8 +128,9 @@ Open:
 - The ECO's detailed route is slow: after ten parallel iterations the router
   works one region at a time (5 to 10 minutes an iteration on one thread),
   and the first round took 1 hour 56 minutes in run 34.
-- `signoff/pending` is empty; if run 36 fails a check, that check stands
-  unmet until it is mended or listed.
+- The committed hand-off SDC copies (`handoff/sdc/`) were made from run
+  27's ECO database; they are to be made again (`make handoff-sdc-copy`)
+  from the final one.
 - At a release, extra benches do not count, so the load bench that kills
   the three collar and payload mutants is not part of `signoff run
   --release`; the bars pass without it.
@@ -136,8 +139,8 @@ Open:
 
 ## Release
 
-The release 1.2 candidate is commit `2cc8a35`, whose sign-off is run 36
-(not ended when this was written); it is not signed off (see Open). It
+The release 1.2 candidate is commit `2cc8a35`, whose sign-off (run 36)
+fails clock slew; it is not signed off (see Open). It
 holds release 1.1 unchanged, the patches and ECO scripts in `eco/`, the
 ECO's sign-off configuration (`signoff/dir_slice_eco.toml`, with a
 `[frozen]` table against release 1.1's routed top and its own goals), the
