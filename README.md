@@ -49,22 +49,23 @@ at TT, worst 68.0 ps at a new flop on the register-tree leaf at x = 133 um,
 which took eleven new sinks. That miss stands in `signoff/pending`, so
 **release 1.2 is not signed off**. Setup is +16.4 ps at SS and hold +5.8 ps
 at FF (flow figures of run 36), the spine's clock spread 49.9 ps (48.9 ps
-at the start). The ECO's column below is still run 27's.
+at the start).
 
-| Target | Limit | Release 1.2 (run 27, commit `7cd2f0a`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
+| Target | Limit | Release 1.2 (run 36, commit `2cc8a35`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|
 | Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | bench `workload` |
 | West-to-east latency, every bank | at most 11 cycles | 10 | 10 | bench `latency` |
 | Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench; on the routed netlists all twelve macros pass and `BIST_DIAG` reads the expected record in 10 BIST runs | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
 | Clock, bank, routed | 1.0 GHz | +20.2 ps setup at SS, +8.8 ps hold at FF (the same bank) | +20.2 ps, +8.8 ps | sign-off, PASS |
-| Clock, top, routed | 1.0 GHz | +10.3 ps setup at SS, +5.3 ps hold at FF | +32.1 ps, +12.3 ps | sign-off |
-| Flat timing, both levels | 1.0 GHz | +10.3 ps setup at SS, +5.3 ps hold at FF | +24.1 ps, +8.8 ps | `make flat-timing`, PASS |
-| Port skew, top | at most 50 ps | 18.1 ps SS, 17.7 ps TT, 20.8 ps FF | 14.8, 13.9, 17.4 ps | sign-off |
-| Clock slew at the registers, top | at most 60 ps at TT | **241.0 ps** (97 new flops over) | 39.7 ps | sign-off |
-| Slew at SS, top | at most 320 ps | **392.2 ps** (9 pins over) | 277.1 ps | sign-off |
+| Clock, top, routed | 1.0 GHz | +16.4 ps setup at SS, +5.8 ps hold at FF | +32.1 ps, +12.3 ps | sign-off |
+| Flat timing, both levels | 1.0 GHz | +16.4 ps setup at SS, +5.8 ps hold at FF | +24.1 ps, +8.8 ps | `make flat-timing`, PASS |
+| Port skew, top | at most 50 ps | 15.8 ps SS, 17.5 ps TT, 20.7 ps FF | 14.8, 13.9, 17.4 ps | sign-off |
+| Clock slew at the registers, top | at most 60 ps at TT | **68.0 ps** (12 pins over) | 39.7 ps | sign-off, pending |
+| Clock spread at the spine's registers, SS | | 49.9 ps | 48.9 ps | flow clock report |
+| Slew at SS, top | at most 320 ps | 307.5 ps | 277.1 ps | sign-off |
 | IR drop, top | 1.5% | 0.82% | 0.82% | sign-off |
-| Power, workload run | | 82.6 mW the slice | 82.3 mW | sign-off |
-| ECO: start cells moved, resized, removed | moved 0, resized at most 2 | 0, 2, 79 (old cone gates); 786 cells added, 1,606 nets rerouted | | sign-off `frozen`, goals |
+| Power, workload run | | 82.5 mW the slice | 82.3 mW | sign-off |
+| ECO: start cells moved, resized, removed | moved 0, resized at most 2 | 0, 0, 79 (old cone gates); 431 cells added, 1,517 nets rerouted | | sign-off `frozen`, goals |
 | Scan chains | at most 400 flops, balanced within 10% | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
 | Coverage | 90% of lines and branches | 99.6% and 99.6% (patched RTL) | 99.6% and 99.6% | sign-off |
 | DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
