@@ -341,11 +341,14 @@ both rounds: setup +16.4 ps at SS, hold +5.8 ps at FF, clock spread at the
 spine's registers 49.9 ps at SS (48.9 ps at the start). The scan chains are
 those of run 34 (29 to 33 with 347 to 350 flops).
 
-``dir_bank`` gives SIGNOFF PASS again. ``dir_slice-eco`` passes every check
-that failed in run 34 (``equiv``, ``structure``, ``constrained``, ``power``,
-``ir``) and ``electrical``, ``frozen``, ``slack``, ``gatesim``, ``rtl``,
-``mutants`` and the rest that had finished when this was written, but
-``clocks`` fails:
+``dir_bank`` and release 1.1's ``dir_slice`` give SIGNOFF PASS again (the
+latter 28 checks). ``dir_slice-eco`` gives SIGNOFF FAIL with 28 checks
+passed: every check that failed in run 34 (``equiv``, ``structure``,
+``constrained``, ``power``, ``ir``) passes, as do ``electrical`` (worst
+slew 307.5 ps at SS), ``frozen`` (cells added 431, removed 79, resized 0,
+moved 0, nets rerouted 1,517), ``slack`` (+16.4 ps setup at SS, +5.8 ps hold
+at FF), ``drc``, ``lvs``, ``gatesim``, ``rtl`` and ``mutants``; ``clocks``
+fails:
 
 ::
 
@@ -359,5 +362,12 @@ leaf within the limit. The miss stands in ``signoff/pending``. The next
 ECO gives each leaf new sinks by its slew on the placement estimate rather
 than eleven each, which would leave this leaf fewer.
 
-Own checks on the ECO'd netlists of run 36: scan flush, the four-state reset
-check, flat timing, clock slew report and memory paths pass.
+Own checks on the ECO'd netlists of run 36: scan flush (36 chains of 326 to
+350 flops), the four-state reset check, flat timing (+16.4 ps setup at SS,
++5.8 ps hold at FF), clock slew report, memory paths, netlist BIST with the
+``BIST_DIAG`` read-back and the targets pass. The hand-off SDC check failed
+only because the committed copies were run 27's, whose reference pins
+differ; the copies that run 36's ``make handoff`` wrote and checked are now
+committed, and ``make handoff-sdc-check`` then passed on run 36's build.
+Sign-off figures went to ``runs/signoff.csv``. The whole run took 2 hours 15
+minutes.
