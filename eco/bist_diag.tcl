@@ -28,6 +28,17 @@ report_clock_tree $report_dir/eco_start_clock.txt clk
 set port_registers [port_registers {clk scan_en}]
 puts [format "start: setup %.1f ps at ss, hold %.1f ps at ff" \
     [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+# Each kept register's start slack: the worst setup slack of the paths that
+# it launches and the worst hold slack at its data input, for the choice of
+# leaves below.
+set start_launch_slack [dict create]
+set start_capture_hold [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    dict set start_launch_slack $name [get_property [get_pins $name/QN] slack_max]
+    dict set start_capture_hold $name [get_property [get_pins $name/D] slack_min]
+}
 
 # Guides of the kept routing
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
@@ -249,11 +260,17 @@ for {set round 0} {$round < 8} {incr round} {
 # new register gets its neighbours' clock arrival. Run 27 let the new flops
 # stay where their cones put them and took the leaf of the nearest kept flop,
 # up to 93 um from its buffer: the clock slew at the new flops reached 241 ps
-# at TT. Here the flop goes inside its leaf's sink cloud (the kept sinks' box,
-# grown by $leaf_margin um), so that it adds little wire to the leaf, and each
-# leaf takes at most $leaf_limit new sinks. Runs 28 and 29 packed the flops
-# and their cones round the leaf buffers, and the detailed route did not
-# converge: the cells are therefore spread by free area below.
+# at TT. Run 36 put them inside their leaf's sink cloud, each leaf taking as
+# many: leaf 12, a BUFx12f whose kept sinks spread over 50 um, took its 11 at
+# the far end of the cloud, 26 um from the buffer, and the slew there reached
+# 68.0 ps at TT (limit 60); run 36 also put 11 on the leaf that launches the
+# start's worst setup path, which arrived 8.7 ps later. Here a flop goes
+# within $leaf_reach_x um across and $leaf_reach_y um up or down of its leaf's
+# buffer, where the new wire adds little resistance in front of the kept
+# sinks, and a leaf whose kept registers launch a path with less than
+# $leaf_setup_guard_ps ps of setup slack at the start, or capture one with
+# less than $leaf_hold_guard_ps ps of hold slack, takes none: more load
+# delays its clock.
 set port_leaves [dict create]
 foreach name $port_registers {
     set inst [$block findInst $name]
@@ -263,28 +280,50 @@ foreach name $port_registers {
         dict set port_leaves [$net getName] 1
     }
 }
-set leaf_margin 2.0
+set leaf_reach_x 8.0
+set leaf_reach_y 2.2
+set leaf_setup_guard_ps 45.0
+set leaf_hold_guard_ps 20.0
+proc finite_or {value fallback} {
+    if {[string is double -strict $value] && $value < 1e30 && $value > -1e30} {
+        return $value
+    }
+    return $fallback
+}
 set leaves [dict create]
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [dict exists $port_leaves [$net getName]]} continue
-    set box {}
+    set sinks 0
+    set launch 1e9
+    set hold 1e9
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [iterm_center $iterm] x y
-        if {$box eq {}} {
-            set box [list $x $y $x $y]
-        } else {
-            lassign $box x0 y0 x1 y1
-            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-        }
+        set name [[$iterm getInst] getName]
+        incr sinks
+        set launch [expr {min($launch, [finite_or [dict get $start_launch_slack $name] 1e9])}]
+        set hold [expr {min($hold, [finite_or [dict get $start_capture_hold $name] 1e9])}]
     }
-    if {$box eq {} || ![ungated_tree_net $net clk]} continue
-    set grow [expr {round($leaf_margin * $dbu)}]
-    lassign $box x0 y0 x1 y1
-    set box [list [expr {max($x0 - $grow, $spine_left)}] [expr {max($y0 - $grow, $spine_bottom)}] \
-        [expr {min($x1 + $grow, $spine_right)}] [expr {min($y1 + $grow, $spine_top)}]]
+    if {$sinks == 0 || ![ungated_tree_net $net clk]} continue
+    set verdict open
+    if {$launch < $leaf_setup_guard_ps} {
+        set verdict "closed (launch slack)"
+    } elseif {$hold < $leaf_hold_guard_ps} {
+        set verdict "closed (capture hold slack)"
+    }
+    lassign [iterm_center $driver] x y
+    puts [format "eco: leaf %s, buffer %s at %.1f %.1f um, %d kept sinks, launch setup slack %.1f ps, capture hold slack %.1f ps: %s" \
+        [$net getName] [[[$driver getInst] getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        $sinks $launch $hold $verdict]
+    if {$verdict ne "open"} continue
+    set reach_x [expr {round($leaf_reach_x * $dbu)}]
+    set reach_y [expr {round($leaf_reach_y * $dbu)}]
+    set box [list [expr {max($x - $reach_x, $spine_left)}] [expr {max($y - $reach_y, $spine_bottom)}] \
+        [expr {min($x + $reach_x, $spine_right)}] [expr {min($y + $reach_y, $spine_top)}]]
     dict set leaves [$net getName] [dict create net $net box $box used 0]
+}
+if {[dict size $leaves] == 0} {
+    error "eco: no leaf of the register tree may take the new flops"
 }
 set leaf_limit [expr {int(ceil([llength $new_registers] / double([dict size $leaves])))}]
 puts "eco: [dict size $leaves] leaves of the register tree may take new flops, at most $leaf_limit each"
@@ -697,6 +736,67 @@ foreach inst $added_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Kept clock wiring
+# In run 36, 17 kept clock nets (the register tree's root net and three leaves
+# of port registers among them) crossed new cells on M1 or M2 and were routed
+# again below, which moved their delays. Fill and decap under a kept clock
+# net's M1 or M2 wiring or vias therefore stay where they are, so that no new
+# cell is put there. The leaves that take new flops are routed again anyway.
+proc wire_shapes {wire layers} {
+    set path_itr [odb::dbWirePathItr]
+    set wire_path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set shapes {}
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $wire_path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni $layers} continue
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_spans [dict create]
+set protected_clock_nets 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]])} continue
+    if {[dict exists $leaves [$net getName]] && [dict get $leaves [$net getName] used] > 0} continue
+    incr protected_clock_nets
+    foreach shape [wire_shapes $wire {M1 M2}] {
+        lassign $shape x0 y0 x1 y1
+        for {set row [expr {$y0 / $site_height}]} {$row * $site_height < $y1} {incr row} {
+            dict lappend clock_spans $row [list $x0 $x1]
+        }
+    }
+}
+puts "eco: fill under the M1 and M2 wiring of $protected_clock_nets kept clock nets stays"
+proc under_clock_wiring {inst} {
+    global clock_spans site_height
+    set box [$inst getBBox]
+    for {set row [expr {[$box yMin] / $site_height}]} {$row * $site_height < [$box yMax]} {incr row} {
+        if {![dict exists $clock_spans $row]} continue
+        foreach span [dict get $clock_spans $row] {
+            lassign $span low high
+            if {$high > [$box xMin] && $low < [$box xMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Fill and decap near a new cell give way, a few sites and rows at first
 # and more where the legalizer finds no room.
 proc clear_fill {cells clear_x clear_y} {
@@ -713,7 +813,7 @@ proc clear_fill {cells clear_x clear_y} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
-        if {[dict exists $wanted "[expr {$x / $clear_x}] [expr {$y / $clear_y}]"]} {
+        if {[dict exists $wanted "[expr {$x / $clear_x}] [expr {$y / $clear_y}]"] && ![under_clock_wiring $inst]} {
             odb::dbInst_destroy $inst
             incr removed
         }
@@ -765,7 +865,6 @@ puts "eco: [llength $touched] nets touched and routed again"
 # 1,122 violations that it could not clear. Such kept nets lose their wires
 # too, and are laid again: run 32, which did so, had 759 violations after its
 # third iteration, and run 33, the same ECO without it, 1,200.
-set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cell_rows [dict create]
 foreach inst $added_cells {
     set box [$inst getBBox]
@@ -823,6 +922,8 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [llength $cleared_nets] kept nets crossed new cells on M1 or M2 and are routed again"
+set cleared_clock_nets [lsearch -all -inline -glob $cleared_nets clknet_*]
+puts "eco: [llength $cleared_clock_nets] of them clock nets: $cleared_clock_nets"
 
 
 set fill_cells {}
