@@ -37,7 +37,12 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
     dict set start_launch_slack $name [get_property [get_pins $name/QN] slack_max]
-    dict set start_capture_hold $name [get_property [get_pins $name/D] slack_min]
+    set hold [get_property [get_pins $name/D] slack_min]
+    set scan_hold [get_property [get_pins $name/SI] slack_min]
+    if {[string is double -strict $scan_hold] && (![string is double -strict $hold] || $scan_hold < $hold)} {
+        set hold $scan_hold
+    }
+    dict set start_capture_hold $name $hold
 }
 
 # Guides of the kept routing
@@ -260,17 +265,26 @@ for {set round 0} {$round < 8} {incr round} {
 # new register gets its neighbours' clock arrival. Run 27 let the new flops
 # stay where their cones put them and took the leaf of the nearest kept flop,
 # up to 93 um from its buffer: the clock slew at the new flops reached 241 ps
-# at TT. Run 36 put them inside their leaf's sink cloud, each leaf taking as
-# many: leaf 12, a BUFx12f whose kept sinks spread over 50 um, took its 11 at
-# the far end of the cloud, 26 um from the buffer, and the slew there reached
-# 68.0 ps at TT (limit 60); run 36 also put 11 on the leaf that launches the
-# start's worst setup path, which arrived 8.7 ps later. Here a flop goes
-# within $leaf_reach_x um across and $leaf_reach_y um up or down of its leaf's
-# buffer, where the new wire adds little resistance in front of the kept
-# sinks, and a leaf whose kept registers launch a path with less than
-# $leaf_setup_guard_ps ps of setup slack at the start, or capture one with
-# less than $leaf_hold_guard_ps ps of hold slack, takes none: more load
-# delays its clock.
+# at TT. Run 36 put them inside their leaf's sink cloud: leaf 12, a BUFx12f
+# whose kept sinks reach 28 um from it, took 11 at the far end of the cloud,
+# and the slew there reached 68.0 ps at TT (limit 60); run 36 also put 11 on
+# the leaf that launches the start's worst setup path, which then arrived
+# 8.7 ps later. Run 38 put the flops within 8 um across of their buffers:
+# leaf 12's slew still reached 60.6 ps at its farthest kept sink (31.8 ps at
+# the start), as the rerouted leaf carried 13 new sinks on its way there,
+# and leaf 14 (kept sinks 22 um away) went from 34.3 to 52.3 ps, while the
+# compact leaves of the BIST controller's stretch stayed under 44 ps with 13
+# each. Run 38 also gave the leaves 4 to 13 new flops, and a kept scan path
+# from leaf 9 (4 new) to leaf 8 (13 new) lost 9 ps of hold.
+# So a leaf takes new flops only if its kept sinks lie within
+# $leaf_span_limit um of its buffer and its kept registers launch no path with
+# less than $leaf_setup_guard_ps ps of setup slack at the start (more load
+# delays its clock), and the open leaves take as many new flops each, give or
+# take one, so that their clocks move alike. The hold slack that each leaf's
+# kept registers capture with at the start (data or scan input) is printed:
+# every leaf has scan paths at 14 to 20 ps, so it closes none. A flop goes
+# within $leaf_reach_x um across and $leaf_reach_y um up or down of its
+# leaf's buffer.
 set port_leaves [dict create]
 foreach name $port_registers {
     set inst [$block findInst $name]
@@ -282,8 +296,8 @@ foreach name $port_registers {
 }
 set leaf_reach_x 8.0
 set leaf_reach_y 2.2
+set leaf_span_limit 20.0
 set leaf_setup_guard_ps 45.0
-set leaf_hold_guard_ps 20.0
 proc finite_or {value fallback} {
     if {[string is double -strict $value] && $value < 1e30 && $value > -1e30} {
         return $value
@@ -294,27 +308,31 @@ set leaves [dict create]
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [dict exists $port_leaves [$net getName]]} continue
+    lassign [iterm_center $driver] x y
     set sinks 0
     set launch 1e9
     set hold 1e9
+    set span 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
         set name [[$iterm getInst] getName]
         incr sinks
         set launch [expr {min($launch, [finite_or [dict get $start_launch_slack $name] 1e9])}]
         set hold [expr {min($hold, [finite_or [dict get $start_capture_hold $name] 1e9])}]
+        lassign [iterm_center $iterm] sink_x sink_y
+        set span [expr {max($span, abs($sink_x - $x) + abs($sink_y - $y))}]
     }
     if {$sinks == 0 || ![ungated_tree_net $net clk]} continue
+    set span [expr {$span / double($dbu)}]
     set verdict open
-    if {$launch < $leaf_setup_guard_ps} {
+    if {$span > $leaf_span_limit} {
+        set verdict "closed (kept sinks too far)"
+    } elseif {$launch < $leaf_setup_guard_ps} {
         set verdict "closed (launch slack)"
-    } elseif {$hold < $leaf_hold_guard_ps} {
-        set verdict "closed (capture hold slack)"
     }
-    lassign [iterm_center $driver] x y
-    puts [format "eco: leaf %s, buffer %s at %.1f %.1f um, %d kept sinks, launch setup slack %.1f ps, capture hold slack %.1f ps: %s" \
+    puts [format "eco: leaf %s, buffer %s at %.1f %.1f um, %d kept sinks within %.1f um, launch setup slack %.1f ps, capture hold slack %.1f ps: %s" \
         [$net getName] [[[$driver getInst] getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        $sinks $launch $hold $verdict]
+        $sinks $span $launch $hold $verdict]
     if {$verdict ne "open"} continue
     set reach_x [expr {round($leaf_reach_x * $dbu)}]
     set reach_y [expr {round($leaf_reach_y * $dbu)}]
@@ -325,8 +343,11 @@ foreach net [$block getNets] {
 if {[dict size $leaves] == 0} {
     error "eco: no leaf of the register tree may take the new flops"
 }
-set leaf_limit [expr {int(ceil([llength $new_registers] / double([dict size $leaves])))}]
-puts "eco: [dict size $leaves] leaves of the register tree may take new flops, at most $leaf_limit each"
+# Each open leaf takes the even share; the remainder goes one a leaf to the
+# flops left over once every leaf holds its share.
+set leaf_share [expr {[llength $new_registers] / [dict size $leaves]}]
+set leaf_limit $leaf_share
+puts "eco: [dict size $leaves] leaves of the register tree may take new flops, $leaf_share or [expr {$leaf_share + 1}] each"
 proc box_distance {box x y} {
     lassign $box x0 y0 x1 y1
     return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
@@ -343,8 +364,14 @@ foreach name $new_registers {
 }
 set clock_moves {}
 set flop_boxes [dict create]
+set placed_count 0
 foreach wish [lsort -real -index 3 $wishes] {
     lassign $wish name x y
+    if {$placed_count == $leaf_share * [dict size $leaves]} {
+        # Every leaf holds its share: the rest take one more each.
+        set leaf_limit [expr {$leaf_share + 1}]
+    }
+    incr placed_count
     set best ""
     set best_distance 1e18
     dict for {leaf entry} $leaves {
