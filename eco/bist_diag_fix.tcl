@@ -54,26 +54,35 @@ proc on_eco_net {iterm} {
     }
     return 0
 }
-set endpoints {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    foreach pin_name {D SI} {
-        set iterm [$inst findITerm $pin_name]
-        if {![dict exists $added [plain [$inst getName]]] && ![on_eco_net $iterm]} continue
-        set pin [get_pins "[$inst getName]/$pin_name"]
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $hold_margin_ps} {
-            lappend endpoints [list $pin $slack]
+# A swap can leave another endpoint of the same flops under the margin (in
+# run 40, trail_row[22]/D at 3.5 ps after its scan input was mended), so the
+# endpoints are gathered again after each pass, three passes at most.
+proc hold_endpoints {} {
+    global block added hold_margin_ps
+    set endpoints {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        foreach pin_name {D SI} {
+            set iterm [$inst findITerm $pin_name]
+            if {![dict exists $added [plain [$inst getName]]] && ![on_eco_net $iterm]} continue
+            set pin [get_pins "[$inst getName]/$pin_name"]
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $hold_margin_ps} {
+                lappend endpoints [list $pin $slack]
+            }
         }
     }
+    return $endpoints
 }
-puts "eco fix: [llength $endpoints] endpoints on the ECO's nets under $hold_margin_ps ps"
 
 # Threshold swaps
 # The capturing flop of the ECO goes to SLVT, whose hold requirement is
 # lower. Where that is not enough and the launching flop is an LVT flop that
 # drives the ECO's net, it goes to RVT, which launches later, provided the
-# worst setup slack does not fall.
+# worst setup slack does not fall. A kept capturing flop stays as it is, and
+# only the ECO's own cells that launch into it may change: in run 40 a scan
+# link from a new flop on leaf 1 into a kept flop on leaf 8, whose clock
+# comes 48 ps later at FF, had 0.5 ps of hold slack after this round.
 proc flavour_of {inst flavour} {
     regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_$flavour name
     return $name
@@ -82,50 +91,66 @@ proc setup_ps {} {
     return [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 }
 set swaps {}
-foreach entry $endpoints {
-    lassign $entry pin slack
-    set name [string map {[ \\[ ] \\]} [sta::get_full_name [$pin instance]]]
-    set inst [$block findInst $name]
-    if {![dict exists $added [plain $name]]} {
-        puts "eco fix: [sta::get_full_name $pin] at [format %.1f $slack] ps is on a kept flop, left alone"
-        continue
-    }
-    replace_cell [get_cells $name] [flavour_of $inst SL]
-    lappend swaps "$name [flavour_of $inst SL]"
-    set slack_now [get_property $pin slack_min]
-    if {$slack_now >= $hold_margin_ps} continue
-    # Back along the path: the ECO's buffers and inverters, then the
-    # launching flop, each to RVT while that helps and setup does not fall
-    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL" && [get_property $pin slack_min] < $hold_margin_ps} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set launch [$driver getInst]
-        set master [[$launch getMaster] getName]
-        set single [regexp {^(BUF|HB|INV)} $master]
-        if {!$single && ![string match SDFH* $master]} break
-        if {[regexp {_(L|SL)$} $master] && ($single ? [dict exists $added [plain [$launch getName]]] : 1)} {
-            set setup_before [setup_ps]
-            set slack_before [get_property $pin slack_min]
-            replace_cell [get_cells [$launch getName]] [flavour_of $launch R]
-            puts [format "eco fix: %s to RVT: hold %.1f ps (%.1f before), setup %.1f ps (%.1f before)" \
-                [$launch getName] [get_property $pin slack_min] $slack_before [setup_ps] $setup_before]
-            if {[setup_ps] < $setup_before || [get_property $pin slack_min] <= $slack_before} {
-                replace_cell [get_cells [$launch getName]] $master
-            } else {
-                lappend swaps "[$launch getName] [flavour_of $launch R]"
-            }
+set mended {}
+set seen [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set endpoints {}
+    foreach entry [hold_endpoints] {
+        set key [sta::get_full_name [lindex $entry 0]]
+        if {![dict exists $seen $key]} {
+            dict set seen $key 1
+            lappend endpoints $entry
         }
-        if {!$single} break
-        set net NULL
-        foreach iterm [$launch getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
+    }
+    puts "eco fix: pass $pass, [llength $endpoints] endpoints on the ECO's nets under $hold_margin_ps ps"
+    if {[llength $endpoints] == 0} break
+    lappend mended {*}$endpoints
+    foreach entry $endpoints {
+        lassign $entry pin slack
+        set name [string map {[ \\[ ] \\]} [sta::get_full_name [$pin instance]]]
+        set inst [$block findInst $name]
+        set kept_endpoint [expr {![dict exists $added [plain $name]]}]
+        if {$kept_endpoint} {
+            puts "eco fix: [sta::get_full_name $pin] at [format %.1f $slack] ps is on a kept flop, which stays; the ECO's cells that launch into it may change"
+        } else {
+            replace_cell [get_cells $name] [flavour_of $inst SL]
+            lappend swaps "$name [flavour_of $inst SL]"
+            set slack_now [get_property $pin slack_min]
+            if {$slack_now >= $hold_margin_ps} continue
+        }
+        # Back along the path: the ECO's buffers and inverters, then the
+        # launching flop, each to RVT while that helps and setup does not fall
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL" && [get_property $pin slack_min] < $hold_margin_ps} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set launch [$driver getInst]
+            set master [[$launch getMaster] getName]
+            set single [regexp {^(BUF|HB|INV)} $master]
+            if {!$single && ![string match SDFH* $master]} break
+            if {[regexp {_(L|SL)$} $master] && (($single || $kept_endpoint) ? [dict exists $added [plain [$launch getName]]] : 1)} {
+                set setup_before [setup_ps]
+                set slack_before [get_property $pin slack_min]
+                replace_cell [get_cells [$launch getName]] [flavour_of $launch R]
+                puts [format "eco fix: %s to RVT: hold %.1f ps (%.1f before), setup %.1f ps (%.1f before)" \
+                    [$launch getName] [get_property $pin slack_min] $slack_before [setup_ps] $setup_before]
+                if {[setup_ps] < $setup_before || [get_property $pin slack_min] <= $slack_before} {
+                    replace_cell [get_cells [$launch getName]] $master
+                } else {
+                    lappend swaps "[$launch getName] [flavour_of $launch R]"
+                }
+            }
+            if {!$single} break
+            set net NULL
+            foreach iterm [$launch getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
             }
         }
     }
 }
-foreach entry $endpoints {
+foreach entry $mended {
     lassign $entry pin slack
     puts [format "eco fix: %s %.1f ps, now %.1f ps" [sta::get_full_name $pin] $slack [get_property $pin slack_min]]
 }

@@ -371,3 +371,71 @@ differ; the copies that run 36's ``make handoff`` wrote and checked are now
 committed, and ``make handoff-sdc-check`` then passed on run 36's build.
 Sign-off figures went to ``runs/signoff.csv``. The whole run took 2 hours 15
 minutes.
+
+Runs 37 to 39: the new flops beside their leaf buffers
+-------------------------------------------------------
+
+Run 36's slew miss was a matter of where the load sat, not how much: the
+eleven new flops on leaf 12 sat at x = 102 to 116 um, 16 to 30 um west of
+the buffer (x = 132.5 um) at the far end of the kept sinks, and every pin
+there rose (the kept ``credit_pulse[3]`` at x = 104 um from 31.8 ps in the
+start to 67.7 ps). Run 36 also gave eleven flops to leaf 16, which launches
+the start's worst setup path, and 17 kept clock nets (the register tree's
+root net ``clknet_0_clk_regs`` and three port-register leaves among them)
+were routed again because new cells sat under their M1 or M2 wiring. The
+clock slews here are sign-off's TT parasitics of each run, read leaf by
+leaf; the placement estimate had put leaf 12 at 50.2 ps at SS in run 36, so
+it cannot rank leaves by a few picoseconds.
+
+Run 37 (commit ``03cc88d``, a placement trial of the first round) puts each
+flop within 8 um across and 2.2 um up or down of its leaf's buffer, closes
+leaves whose kept registers launch a path with under 45 ps of setup slack
+at the start (leaf 16, 32.1 ps) or capture one with under 20 ps of hold
+slack at the data input (leaf 11, 19.5 ps), and keeps fill and decap under
+the M1 and M2 wiring of 354 kept clock nets, so that no new cell goes there.
+The flops landed 1 to 16 um from their buffers, nine leaves took 9 to 13
+each, no kept clock net was routed again, and 234 kept signal nets were
+(269 in run 36).
+
+Run 38 was ``make signoff`` at that commit on run 36's build. The first
+round routed clean in 17 iterations (5,029, 984, 675, 325, 211, 83, 45, 38,
+37, 37, 12, 10, 10, 2, 2, 2 and 0 violations; 1 hour 22 minutes), and the
+flow's figures after both rounds were +20.0 ps setup at SS and +3.5 ps hold
+at FF. ``dir_slice-eco`` passed every check that had reported when the run
+was stopped (equiv, structure, frozen, electrical, slack, power, ir, lvs,
+routing, bench, coverage, gatesim and the rest) but clocks, by 0.6 ps:
+
+::
+
+    fail slew/func/TT: 60.63 ps (at most 60), u_req_steer.credit_pulse[3]$_SDFF_PN0_/CLK; 3 of 2724 pins over
+
+    clock slew at TT, worst pin (ps)   start  run 36  run 38  new flops (run 38)
+    clknet_leaf_12_clk_regs            31.8    68.0    60.6    13
+    clknet_leaf_14_clk_regs            34.3    48.0    52.3     9
+    clknet_leaf_8_clk_regs             27.9    46.0    43.0    13
+    clknet_leaf_16_clk_regs            31.4    50.3    31.8     0
+    other leaves with new flops       <= 24   <= 42.7  <= 37.5  4 to 13
+
+Leaf 12's kept sinks reach 28 um across (32.5 um Manhattan) from its
+buffer and leaf 14's 22 um; the leaf is routed again as a whole with its
+new sinks, and the route to its far end now carried 13 new sinks and took
+more M2 and M3 (leaf 12: 36.5 um of M2 and 34.3 um of M3, against 25.1 and
+17.5 um in the start). The compact leaves of the BIST controller's
+stretch stayed under 44 ps. Hold at FF was a kept scan path,
+``u_cfg_decoder.scratch[6]`` (leaf 9, 4 new flops) to ``scratch[5]/SI``
+(leaf 8, 13 new flops): the two leaves' clocks moved by 5.4 and 9.9 ps at
+FF, as the leaves had taken unequal shares. Run 38 was stopped once
+``clocks`` had reported; its other own checks had passed up to the memory
+paths.
+
+Run 39 (a placement trial) adds a span rule and even shares: a leaf takes
+new flops only if its kept sinks lie within 20 um (Manhattan) of its
+buffer, which closes leaves 12, 14 and 16 (32.5, 24.6 and 25.1 um); and the
+open leaves take 14 or 15 flops each. Counting the scan input as well as
+the data input, every leaf captures a kept path with 13.8 to 19.6 ps of
+hold slack at the start, so a hold guard would close every leaf or none;
+none is closed by it, and the even shares keep the leaves' clocks moving
+alike. The eight leaves 1, 2, 6 to 11 (x = 51 to 86 um) take 14 or 15
+flops, 1 to 9 um from their buffers; the placement estimate gives at most
+47.8 ps of clock slew at SS on them, 170 kept nets are routed again, and
+the hold estimate after repair is +8.3 ps.

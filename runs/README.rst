@@ -379,6 +379,36 @@ that decided something.
      - 0
      -
      - ``17_bist_diag_eco.rst``
+   * - 37
+     - slice ECO
+     - placement trial: new flops within 8 um of their leaf buffers, leaves that launch a path under 45 ps of setup slack or capture one under 20 ps of hold slack closed, fill under kept clock wiring kept (commit ``03cc88d``)
+     - +63.2 (estimate)
+     -
+     - +7.4 (estimate)
+     -
+     -
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 38
+     - both levels, ECO
+     - ``make signoff`` at ``03cc88d`` on run 36's build; ECO routed in 17 iterations; ``dir_slice-eco`` fails clock slew by 0.6 ps (60.6 ps at TT at a kept sink of leaf 12); stopped after ``clocks`` reported
+     - +20.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 39
+     - slice ECO
+     - placement trial: only leaves whose kept sinks lie within 20 um of the buffer, 14 or 15 new flops each
+     - +63.2 (estimate)
+     -
+     - +8.3 (estimate)
+     -
+     -
+     -
+     - ``17_bist_diag_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
