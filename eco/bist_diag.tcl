@@ -274,13 +274,12 @@ for {set round 0} {$round < 8} {incr round} {
 # the start), as the rerouted leaf carried 13 new sinks on its way there,
 # and leaf 14 (kept sinks 22 um away) went from 34.3 to 52.3 ps, while the
 # compact leaves of the BIST controller's stretch stayed under 44 ps with 13
-# each. Run 38 also gave the leaves 4 to 13 new flops, and a kept scan path
-# from leaf 9 (4 new) to leaf 8 (13 new) lost 9 ps of hold.
+# each.
 # So a leaf takes new flops only if its kept sinks lie within
 # $leaf_span_limit um of its buffer and its kept registers launch no path with
 # less than $leaf_setup_guard_ps ps of setup slack at the start (more load
 # delays its clock), and the open leaves take as many new flops each, give or
-# take one, so that their clocks move alike. The hold slack that each leaf's
+# take one. The hold slack that each leaf's
 # kept registers capture with at the start (data or scan input) is printed:
 # every leaf has scan paths at 14 to 20 ps, so it closes none. A flop goes
 # within $leaf_reach_x um across and $leaf_reach_y um up or down of its

@@ -38,8 +38,9 @@ if {[dict size $added] == 0} {
 }
 
 # Hold endpoints on the ECO's nets under the margin
-# Kept endpoints on kept nets are left alone: the tightest stood at +5.9 ps
-# after the first round, so the margin stays under it.
+# Kept endpoints on kept nets are left alone, and the margin stays under the
+# tightest of them (+5.9 ps after the first round in run 27, +5.2 ps in run
+# 40).
 set hold_margin_ps 5.0
 proc on_eco_net {iterm} {
     global added
