@@ -10,7 +10,7 @@ Lesser-DIR interface specification and the budgets in Lesser-DIR port
 budgets.
 
 Every measured figure below names the run that produced it, numbered as in
-the Runs table. Release 1.2's top (run 36) is release 1.1's (run 23) with
+the Runs table. Release 1.2's top (run 41) is release 1.1's (run 23) with
 the ECO of the BIST failure record, and the bank is the same in both, so the
 bank's figures of run 23 stand for release 1.2 as well.
 
@@ -206,11 +206,11 @@ to an ingress entry's clock gate), hold with 12.3 ps at FF, and every port
 path meets its budget (worst output setup 122.4 ps at SS, ``scan_out[15]``;
 worst output hold 48.9 ps at FF, ``rsp_flit[64]``).
 
-Release 1.2's top (run 36) meets setup with 16.4 ps to spare at SS on the
-same path and hold with 5.8 ps at FF, on a path between two new trail
-flops; flat timing with the bank netlists gives the same figures. Its port
-registers lie at most 15.8 ps (SS), 17.5 ps (TT) and 20.7 ps (FF) from the
-mean arrival.
+Release 1.2's top (run 41) meets setup with 24.3 ps to spare at SS on the
+same path and hold with 5.2 ps at FF, on a kept scan path of the spine;
+flat timing with the bank netlists gives +24.1 ps setup at SS (inside a
+bank) and +5.2 ps hold at FF. Its port registers lie at most 16.6 ps
+(SS), 15.0 ps (TT) and 18.3 ps (FF) from the mean arrival.
 
 Reset
 -----
@@ -282,17 +282,17 @@ per flop.
      - ``u_bank3``
      - 343
      - yes
-   * - 28, 34, 35
+   * - 32, 34, 35
      - spine
      - 326 or 327
      - for the chains of 327
-   * - 29 to 33
+   * - 28 to 31, 33
      - spine
      - 347 to 350
      - for the chains of odd length
 
-The chain lengths are those of run 36: the release 1.2 ECO put its 113 new
-flops into chains 29 to 33 (21 to 23 each), and release 1.1 had 326 or 327
+The chain lengths are those of run 41: the release 1.2 ECO put its 113 new
+flops into chains 28 to 31 and 33 (21 to 23 each), and release 1.1 had 326 or 327
 flops in every spine chain (run 23). The stitch sets the spine
 chains by placement, and the chain description that it writes gives each
 chain's length, order and parity. It is handed off as
@@ -304,7 +304,7 @@ may take 10% of the period (1 ns). Its routes to ``scan_in`` and from
 ``scan_out`` may each take 30% (3 ns). During shift every macro's chip enable
 is held off, so scan leaves the directory contents alone. Outside shift
 ``scan_out`` shows the last flop of its chain and is undefined. The scan
-flush through all 36 chains passed on the final netlists of run 36.
+flush through all 36 chains passed on the final netlists of run 41.
 
 Memory BIST
 -----------
@@ -381,20 +381,20 @@ Views
    * - layout
      - ``dir_slice.gds``
      -
-     - the bank layout is merged in (run 36, the bank's as in run 23)
+     - the bank layout is merged in (run 41, the bank's as in run 23)
    * - abstract
      - ``dir_slice.lef``
      -
-     - written by the flow's hand-off step (run 36)
+     - written by the flow's hand-off step (run 41)
    * - timing
      - ``dir_slice_slow.lib``, ``dir_slice_fast.lib``,
        ``dir_slice_typical.lib``
      - SS, FF, TT
-     - written by the flow's hand-off step (run 36), one corner a session
+     - written by the flow's hand-off step (run 41), one corner a session
    * - netlist
      - ``dir_slice.v`` with ``dir_bank.v``
      -
-     - final netlists (the ECO'd top of run 36 and the bank, as in run 23), the
+     - final netlists (the ECO'd top of run 41 and the bank, as in run 23), the
        banks as instances of ``dir_bank``
    * - parasitics
      - ``dir_slice_ss.spef``, ``dir_slice_ff.spef``, ``dir_slice_tt.spef``,
@@ -459,9 +459,10 @@ timing that runs through a macro is an estimate at every corner.
 Open items
 ----------
 
-- Release 1.2 is not signed off: in run 36 its top misses the clock slew
-  limit at 12 register clock pins (68.0 ps at TT against 60 ps, on one leaf
-  of the spine's register tree); every other check passes.
+- Release 1.2 gives SIGNOFF PASS at both levels and in its ECO
+  configuration in run 41. Its top's margins are below release 1.1's
+  (setup +24.3 ps at SS against +32.1 ps, hold +5.2 ps at FF against
+  +12.3 ps).
 - Both levels give SIGNOFF PASS in run 23, from one ``make signoff`` on an
   empty ``build/``, and flat timing with the bank netlists passes (setup
   +24.1 ps at SS, hold +8.8 ps at FF). The top's setup margin is 32.1 ps at

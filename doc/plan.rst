@@ -551,13 +551,17 @@ ECO script copies the new registers, as scan flops, and the fan-in cones of
 every register that is new or whose new cone reads a new register (18 bits
 of the configuration reply register) into release 1.1's routed database. It
 removes the old cones' gates that nothing reads any more, and hangs each new
-flop on one of the eleven leaves of the ungated register tree that clock no
-port register (at most eleven new sinks a leaf), inside the box of that
-leaf's kept sinks, so that it adds little wire to the leaf and keeps its
-neighbours' clock arrival. The other new cells follow their connections;
-every new cell then takes the nearest free room in the spine that leaves no
-bin of four rows by forty sites more than 66% full, and is legalized with
-every kept cell locked, while fill and decap give way. A new load on a kept
+flop on a leaf of the ungated register tree that clocks no port register,
+whose kept sinks lie within 20 um of its buffer and whose kept registers
+launch no path with less than 45 ps of setup slack at the start: the eight
+leaves of the BIST controller's stretch. They take 14 or 15 new flops each,
+so that their clocks move alike, and each flop goes within 8 um across and
+2.2 um up or down of its leaf's buffer, where its wire adds little in front
+of the kept sinks. The other new cells follow their connections; every new
+cell then takes the nearest free room in the spine that leaves no bin of
+four rows by forty sites more than 66% full, and is legalized with every
+kept cell locked, while fill and decap give way, except under the M1 and
+M2 wiring of kept clock nets, which keep their routing. A new load on a kept
 register's buffered output (the spine reset) takes the nearest net of its
 buffer tree, the new flops take nearby scan enable leaves (six at most a
 leaf), and they are stitched into the five spine scan chains nearest to them
@@ -565,4 +569,6 @@ leaf), and they are stitched into the five spine scan chains nearest to them
 and slew are repaired before the route on the new and touched nets only,
 and only those nets, with the kept nets whose M1 or M2 wiring crosses a new
 cell, are routed again. A second round mends what hold the first leaves on
-the ECO's nets by threshold swaps in place, which keep every wire.
+the ECO's nets by threshold swaps in place, which keep every wire: a new
+capturing flop goes to SLVT, and a new launching flop or buffer to RVT,
+while a kept capturing flop stays as it is.

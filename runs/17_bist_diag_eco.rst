@@ -414,7 +414,7 @@ routing, bench, coverage, gatesim and the rest) but clocks, by 0.6 ps:
     clknet_leaf_14_clk_regs            34.3    48.0    52.3     9
     clknet_leaf_8_clk_regs             27.9    46.0    43.0    13
     clknet_leaf_16_clk_regs            31.4    50.3    31.8     0
-    other leaves with new flops       <= 24   <= 42.7  <= 37.5  4 to 13
+    other leaves with new flops       <= 24   <= 42.7  <= 37.5  13
 
 Leaf 12's kept sinks reach 28 um across (32.5 um Manhattan) from its
 buffer and leaf 14's 22 um; the leaf is routed again as a whole with its
@@ -422,9 +422,14 @@ new sinks, and the route to its far end now carried 13 new sinks and took
 more M2 and M3 (leaf 12: 36.5 um of M2 and 34.3 um of M3, against 25.1 and
 17.5 um in the start). The compact leaves of the BIST controller's
 stretch stayed under 44 ps. Hold at FF was a kept scan path,
-``u_cfg_decoder.scratch[6]`` (leaf 9, 4 new flops) to ``scratch[5]/SI``
-(leaf 8, 13 new flops): the two leaves' clocks moved by 5.4 and 9.9 ps at
-FF, as the leaves had taken unequal shares. Run 38 was stopped once
+``u_cfg_decoder.scratch[6]`` (leaf 9) to ``scratch[5]/SI`` (leaf 8), 13
+new flops on each: the two leaves' clocks moved by 5.4 and 9.9 ps at FF.
+Leaf 8 hangs under ``clknet_1_1_0_clk_regs``, the later half of the
+register tree, and leaf 9 under ``clknet_1_0_0_clk_regs``. (The leaf-by-leaf
+reading first counted the new flops by a name filter that missed most of
+them and gave leaf 9 four; the ECO's record gives 13 on every open leaf
+but leaf 14, which took 9. The commit message of ``70bc16c`` and a comment
+in ``eco/bist_diag.tcl`` until ``93188f9`` repeat that misreading.) Run 38 was stopped once
 ``clocks`` had reported; its other own checks had passed up to the memory
 paths.
 
@@ -434,8 +439,141 @@ buffer, which closes leaves 12, 14 and 16 (32.5, 24.6 and 25.1 um); and the
 open leaves take 14 or 15 flops each. Counting the scan input as well as
 the data input, every leaf captures a kept path with 13.8 to 19.6 ps of
 hold slack at the start, so a hold guard would close every leaf or none;
-none is closed by it, and the even shares keep the leaves' clocks moving
-alike. The eight leaves 1, 2, 6 to 11 (x = 51 to 86 um) take 14 or 15
+none is closed by it. The even shares change little against run 38's,
+which were already 13 a leaf but for one. The eight leaves 1, 2, 6 to 11 (x = 51 to 86 um) take 14 or 15
 flops, 1 to 9 um from their buffers; the placement estimate gives at most
 47.8 ps of clock slew at SS on them, 170 kept nets are routed again, and
 the hold estimate after repair is +8.3 ps.
+
+Run 40: ``make signoff`` with even shares on compact leaves
+-----------------------------------------------------------
+
+Commit ``70bc16c``, eight threads, on run 38's build (release 1.1's stages
+and the ECO's synthesis current). The first round placed the 435 new cells
+(417 copied, 18 from its hold and slew repair) at x = 44 to 156 um, took
+3,929 fill and decap cells out, and routed 611 touched nets and 170 kept
+nets that crossed new cells, none of them a clock net. The detailed route
+went 3,935, 606, 397, 81, 14, 10, 7, 7 and 0 violations: nine iterations,
+and the whole first round took 36 minutes (1 hour 22 minutes in run 38,
+1 hour 35 minutes in run 36). The chains took 21 to 23 new flops each (28
+to 31 and 33; 347 to 350 flops).
+
+Clock slew at TT now stays under 49 ps on every leaf (sign-off's TT
+parasitics, read leaf by leaf):
+
+::
+
+    leaf (new flops)      start  run 40        leaf (new flops)   start  run 40
+    leaf_1  (14)          23.7    33.8         leaf_9  (14)       23.3    34.8
+    leaf_2  (15)          26.7    38.2         leaf_10 (14)       22.6    37.3
+    leaf_6  (14)          23.0    34.3         leaf_11 (14)       24.0    37.5
+    leaf_7  (14)          22.1    33.7         leaf_12  (0)       31.8    32.1
+    leaf_8  (14)          27.9    48.9         others   (0)      <= 39.7  <= 39.8
+
+and sign-off's ``clocks`` passed every item; it failed only because the
+pending row now had nothing under it ("remove the row"). The kept sinks'
+clock arrival at FF moved by 0.9 to 2.1 ps on the five open leaves under
+``clknet_1_0_0_clk_regs`` and by 6.0 to 8.3 ps on the three under
+``clknet_1_1_0_clk_regs`` (leaves 7, 8 and 11, whose buffers already drive
+the longest wires); the port-register leaves moved by -3.1 to +1.3 ps.
+
+The flow's figures after both rounds were +24.3 ps setup at SS and +0.5 ps
+hold at FF. The hold path was a scan link that the ECO made, from the new
+``trail_element[1]`` on leaf 1 into the kept ``bist_fail[5]/SI`` on leaf
+8, whose clock comes 48 ps later at FF. The hold round left it alone
+because its endpoint is a kept flop. The round now leaves a kept capturing
+flop as it is and may swap the ECO's own launching flop to RVT, and it
+gathers the endpoints again after each pass (a swap had left
+``trail_row[22]/D`` at 3.5 ps). On run 40's first-round database that gives
++5.2 ps of hold at FF, on a kept scan path (``scratch[6]`` on leaf 9 to
+``scratch[5]/SI`` on leaf 8), and setup stays +24.3 ps. Run 40 was stopped
+after sign-off's ``clocks`` had reported, with ``frozen``, ``equiv``,
+``electrical``, ``slack``, ``lvs``, ``routing``, ``ir``, ``gatesim`` and
+the rest passed; its own checks had passed up to the clock slew report.
+Run 41 is ``make signoff`` again from the second round.
+
+Run 41: ``make signoff``, release 1.2 signed off
+-------------------------------------------------
+
+Commit ``6b5a273``, eight threads, on run 40's build: the first round was
+current (its inputs had not changed), so the ECO ran again from its second
+round. That round swapped six new flops to RVT (``trail_element[1]``, which
+launches into the kept ``bist_fail[5]``, among them) in two passes; no kept
+cell changed. The flow's figures after both rounds: setup +24.3 ps at SS,
+hold +5.2 ps at FF.
+
+``dir_bank`` and release 1.1's ``dir_slice`` give SIGNOFF PASS again (29
+checks). ``dir_slice-eco`` gives **SIGNOFF PASS** with 30 checks passed
+and none pending (antenna, rebuilt, faults and record not applicable):
+
+::
+
+    figure (dir_slice-eco)   run 41        run 36
+    setup slack, SS          +24.3 ps      +16.4 ps
+    hold slack, FF           +5.2 ps       +5.8 ps
+    clock slew, TT           48.9 ps       68.0 ps (limit 60)
+    port skew SS/TT/FF       16.6/15.0/18.3 ps   15.8/17.5/20.7 ps
+    worst slew, SS           304.9 ps      307.5 ps (limit 320)
+    wire length              106,476 um    108,150 um
+    cells added/removed      435 / 79      431 / 79
+    cells resized/moved      0 / 0         0 / 0
+    nets rerouted            1,168         1,517
+    power, IR drop           82.5 mW, 0.82%   82.5 mW, 0.82%
+
+The worst data slew, 304.9 ps at SS, is at ``trail_row[36]/SI``, a scan
+link between two new flops. The own checks pass on the ECO'd netlists:
+scan flush (36 chains of 326 to 350 flops), the four-state reset check,
+flat timing (+24.1 ps setup at SS inside a bank, +5.2 ps hold at FF on
+the top's path), the clock slew report, memory paths, netlist BIST with the
+``BIST_DIAG`` read-back, and the targets. The hand-off SDC check failed on
+the committed copies (those of run 36, whose reference pins differ) and
+passed once they were made again from run 41's database
+(``make handoff-sdc-copy``, ``make handoff-sdc-check``). The whole run took
+about 45 minutes.
+
+Setup and hold against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is release 1.1's critical path, 7.8 ps shorter of slack (the
+flow's timing of the start and of run 41, SS):
+
+::
+
+    arrival at SS (ps)                 start     run 41
+    clkbuf_1_1_0_clk_regs/Y            317.20    319.11   net 33.6 -> 34.8 fF
+    clkbuf_leaf_16_clk_regs/Y          382.19    384.80   no new sink
+    u_rsp_arbiter.credits[3]/QN        471.20    477.34   one new load, 4.3 -> 5.0 fF
+    place808/Y                         775.00    785.33   net 10.1 -> 11.0 fF
+    ingress entry 7 clock gate ENA    1131.71   1143.02
+    clock at the gate                 1244.29   1247.38
+    slack                               32.13     24.33
+
+The new load on ``credits[3]`` is a gate of a copied reply cone; the other
+nets on the path have no new pin, and their capacitance grew by the
+coupling to the new wires routed beside them. Hold is a kept scan path,
+``u_cfg_decoder.scratch[6]`` (leaf 9) to ``scratch[5]/SI`` (leaf 8): the
+kept sinks' clock moved 8.3 ps later at FF on leaf 8 and 1.2 ps on leaf 9
+(run 40's table above), so the path lost about 7 ps. Leaves 7, 8 and 11,
+under ``clknet_1_1_0_clk_regs``, moved 6.0 to 8.3 ps with 14 new flops
+each while the five leaves under ``clknet_1_0_0_clk_regs`` moved 0.9 to
+2.1 ps. Giving the new flops only to the leaves of that half would move
+the late half no further; that was not tried.
+
+Run 43: the release bars
+------------------------
+
+``signoff run --release`` on run 41's results. The first attempt ran the
+three configurations side by side; ``dir_bank`` passed, but ``dir_slice``
+failed ``levels`` ("no run of its own has judged this GDS") and ``record``
+(power 2.5 mW against 82.3 mW), because ``dir_bank``'s own run had emptied
+its folder, which the top's level and power checks read; the ECO's run was
+stopped. Run again after ``dir_bank`` had finished, ``dir_slice`` gives
+SIGNOFF PASS with 30 checks and ``dir_slice-eco`` SIGNOFF PASS with 31
+(``record`` and ``levels`` among them), ``dir_bank`` SIGNOFF PASS with 29.
+At the release bars the extra benches do not count, and the mutant check
+notes one survivor, the bank's payload enable (``bank_egress.v`` line 31,
+the reset inverted in its logic), which the load bench kills outside the
+bars (``doc/checks.rst``, Surviving mutants); the check passes.
+
+Run 42, ``make signoff`` from an empty ``build/`` in a fresh clone at
+``6b5a273`` at eight threads, started beside run 43.

@@ -409,9 +409,49 @@ that decided something.
      -
      -
      - ``17_bist_diag_eco.rst``
+   * - 40
+     - both levels, ECO
+     - ``make signoff`` at ``70bc16c`` on run 38's build: ECO routed in nine iterations (36 minutes), clock slew at most 48.9 ps at TT; hold left at +0.5 ps on a new scan link into a kept flop; stopped after ``clocks`` reported (passed but for the pending row)
+     - +24.3
+     - 0
+     - +0.5
+     - 0
+     - 0
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 41
+     - both levels, ECO
+     - ``make signoff`` at ``6b5a273`` on run 40's build, from the ECO's second round: ``dir_bank``, ``dir_slice`` and ``dir_slice-eco`` SIGNOFF PASS; all own checks pass once the hand-off SDC copies were remade
+     - +24.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,761.4
+     - ``17_bist_diag_eco.rst``
+   * - 42
+     - both levels, ECO
+     - ``make signoff`` from an empty ``build/`` in a fresh clone at ``6b5a273``, eight threads; see the record for how it ended
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``17_bist_diag_eco.rst``
+   * - 43
+     - both levels, ECO
+     - ``signoff run --release`` on run 41's results: ``dir_bank``, ``dir_slice`` and ``dir_slice-eco`` SIGNOFF PASS (the top's two after the bank's had finished)
+     - +24.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,761.4
+     - ``17_bist_diag_eco.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
 partitions, and the clock tree drawn from each driver to its loads) of run 23.
-``dir_slice_eco_spine.png`` is the spine strip of run 36's ECO'd top, with
+``dir_slice_eco_spine.png`` is the spine strip of run 41's ECO'd top, with
 the ECO's flops in red, its other cells in green and the kept cells in grey.

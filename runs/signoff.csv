@@ -33,16 +33,16 @@ dir_slice,wire_length_um,99113.2
 dir_slice-eco,bench_bist_cycles,10514
 dir_slice-eco,bench_latency_cycles,10
 dir_slice-eco,bench_requests_per_kcycle,1000
-dir_slice-eco,cell_area_um2,1761.07
+dir_slice-eco,cell_area_um2,1761.37
 dir_slice-eco,core_area_um2,55987.2
 dir_slice-eco,die_area_um2,57018.3
 dir_slice-eco,excepted_endpoints,6
 dir_slice-eco,exceptions,5
-dir_slice-eco,hold_slack_ns,0.005798
+dir_slice-eco,hold_slack_ns,0.005202
 dir_slice-eco,max_delays_ns,0.5
 dir_slice-eco,period_ns,1
-dir_slice-eco,power_mw,82.5133
-dir_slice-eco,setup_slack_ns,0.016357
+dir_slice-eco,power_mw,82.5033
+dir_slice-eco,setup_slack_ns,0.024325
 dir_slice-eco,synth_cells,6152
 dir_slice-eco,timed_endpoints,20481
-dir_slice-eco,wire_length_um,108150
+dir_slice-eco,wire_length_um,106476

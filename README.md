@@ -25,47 +25,44 @@ every flow script of release 1.1 are unchanged, so `make` rebuilds release
 two ECO rounds that put the new logic into that database
 (`runs/17_bist_diag_eco.rst`).
 
-Run 27 (commit `7cd2f0a`, `make signoff` at eight threads on the build of
-run 23, whose content stamps matched) gave **SIGNOFF PASS** for `dir_bank`
-and for release 1.1's `dir_slice`, and **SIGNOFF FAIL** for the ECO's
-configuration (`dir_slice-eco`) on clock slew (241 ps at TT at the new trail
-flops, limit 60 ps) and data slew (9 pins over 320 ps at SS). **Release 1.2
-is not signed off yet.** Release 1.1 stays signed off (runs 23 and 24).
+Run 41 (commit `6b5a273`, `make signoff` at eight threads) gives
+**SIGNOFF PASS** for `dir_bank`, for release 1.1's `dir_slice` and for the
+ECO's own configuration `dir_slice-eco`, whose `[frozen]` table judges the
+ECO'd top against release 1.1's routed database: **release 1.2 is signed
+off**, with nothing pending, and `signoff run --release` of the three
+configurations passes on its results (run 43). Run 41 used
+the build of run 34 (`make signoff` from an empty `build/`, whose release
+1.1 stages came out byte for byte as run 23's), on which the ECO ran again
+in runs 36 to 41. Release 1.1 stays signed off (runs 23 and 24).
 
-Since then (runs 30 to 36, `runs/17_bist_diag_eco.rst`) the ECO script puts
-each new flop inside the sink box of one of the eleven register-tree leaves
-that clock no port register, spreads the new cells so that no bin passes
-66%, moves new loads of buffered kept registers (the spine reset) onto their
-kept buffer trees, clears the kept wires that cross new cells, and repairs
-hold with a 15 ps margin (14 hold buffers instead of 368). Run 34 (`make
-signoff` at commit `d9d8365` from an empty `build/`, eight threads) rebuilt
-release 1.1's stages byte for byte as in run 23 and gave `dir_bank` SIGNOFF
-PASS again; its ECO passed clock slew, slew and `frozen`, but six copied
-buffers read their own outputs (`equiv` and loop checks failed). Run 36
-(`make signoff` at commit `2cc8a35`, which fixes that, on run 34's build)
-passes `equiv`, `electrical`, `frozen`, `slack` and every other check (28)
-except `clocks`: 12 clock pins over 60 ps
-at TT, worst 68.0 ps at a new flop on the register-tree leaf at x = 133 um,
-which took eleven new sinks. That miss stands in `signoff/pending`, so
-**release 1.2 is not signed off**. Setup is +16.4 ps at SS and hold +5.8 ps
-at FF (flow figures of run 36), the spine's clock spread 49.9 ps (48.9 ps
-at the start).
+The ECO copies 113 new flops and their cones (435 cells) into release 1.1's
+routed top, moves and resizes no kept cell and removes 79 gates of old
+cones. Each new flop hangs on one of the eight compact leaves of the
+spine's register tree (kept sinks within 20 um of the buffer, no path
+launched under 45 ps of setup slack), 14 or 15 a leaf, within 8 um of the
+leaf buffer; fill under kept clock wiring stays, so no kept clock net is
+routed again. Runs 36 and 38 missed clock slew (68.0 and 60.6 ps at TT)
+with flops at the far end of, or on, the long leaves; run 41 has 48.9 ps.
+Setup is +24.3 ps at SS and hold +5.2 ps at FF, below release 1.1's +32.1
+and +12.3 ps; the record shows why (coupling and one new load on release
+1.1's critical path, and the late half of the register tree moving 6 to
+8 ps with its new sinks).
 
-| Target | Limit | Release 1.2 (run 36, commit `2cc8a35`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
+| Target | Limit | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|
 | Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | bench `workload` |
 | West-to-east latency, every bank | at most 11 cycles | 10 | 10 | bench `latency` |
 | Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench; on the routed netlists all twelve macros pass and `BIST_DIAG` reads the expected record in 10 BIST runs | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
 | Clock, bank, routed | 1.0 GHz | +20.2 ps setup at SS, +8.8 ps hold at FF (the same bank) | +20.2 ps, +8.8 ps | sign-off, PASS |
-| Clock, top, routed | 1.0 GHz | +16.4 ps setup at SS, +5.8 ps hold at FF | +32.1 ps, +12.3 ps | sign-off |
-| Flat timing, both levels | 1.0 GHz | +16.4 ps setup at SS, +5.8 ps hold at FF | +24.1 ps, +8.8 ps | `make flat-timing`, PASS |
-| Port skew, top | at most 50 ps | 15.8 ps SS, 17.5 ps TT, 20.7 ps FF | 14.8, 13.9, 17.4 ps | sign-off |
-| Clock slew at the registers, top | at most 60 ps at TT | **68.0 ps** (12 pins over) | 39.7 ps | sign-off, pending |
-| Clock spread at the spine's registers, SS | | 49.9 ps | 48.9 ps | flow clock report |
-| Slew at SS, top | at most 320 ps | 307.5 ps | 277.1 ps | sign-off |
+| Clock, top, routed | 1.0 GHz | +24.3 ps setup at SS, +5.2 ps hold at FF | +32.1 ps, +12.3 ps | sign-off, PASS |
+| Flat timing, both levels | 1.0 GHz | +24.1 ps setup at SS (in a bank), +5.2 ps hold at FF | +24.1 ps, +8.8 ps | `make flat-timing`, PASS |
+| Port skew, top | at most 50 ps | 16.6 ps SS, 15.0 ps TT, 18.3 ps FF | 14.8, 13.9, 17.4 ps | sign-off |
+| Clock slew at the registers, top | at most 60 ps at TT | 48.9 ps | 39.7 ps | sign-off |
+| Clock spread at the spine's registers, SS | | 50.3 ps | 48.9 ps | flow clock report |
+| Slew at SS, top | at most 320 ps | 304.9 ps | 277.1 ps | sign-off |
 | IR drop, top | 1.5% | 0.82% | 0.82% | sign-off |
 | Power, workload run | | 82.5 mW the slice | 82.3 mW | sign-off |
-| ECO: start cells moved, resized, removed | moved 0, resized at most 2 | 0, 0, 79 (old cone gates); 431 cells added, 1,517 nets rerouted | | sign-off `frozen`, goals |
+| ECO: start cells moved, resized, removed | moved 0, resized at most 2 | 0, 0, 79 (old cone gates); 435 cells added, 1,168 nets rerouted | | sign-off `frozen`, goals |
 | Scan chains | at most 400 flops, balanced within 10% | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
 | Coverage | 90% of lines and branches | 99.6% and 99.6% (patched RTL) | 99.6% and 99.6% | sign-off |
 | DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
@@ -79,7 +76,7 @@ and flops by unit (`make unit-cells`).
 The RTL of release 1.1 is frozen at commit `e73dc03`; release 1.2's changes
 to it are `eco/bist_diag_rtl.patch`.
 
-![Spine of the ECO'd top (run 36): new flops red, other new cells green, kept cells grey](runs/dir_slice_eco_spine.png)
+![Spine of the ECO'd top (run 41): new flops red, other new cells green, kept cells grey](runs/dir_slice_eco_spine.png)
 
 ## What is closed and what is open
 
@@ -101,37 +98,35 @@ Closed:
   (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, one self-contained SDC
   a mode and level, scan chain descriptions, BIST results) in
   `build/handoff/`.
-- `dir_bank` and release 1.1's `dir_slice`: SIGNOFF PASS in run 27 as in
-  runs 23 and 24, and `dir_bank` again in run 34, rebuilt from an empty
-  `build/`. Own checks on the bank and the ECO'd top in run 27: scan
-  flush (36 chains, 326 to 350 flops), four-state reset check, flat timing,
-  clock slew report, memory paths, netlist BIST with the `BIST_DIAG`
-  read-back, targets. CI (`make ci`) adds the ECO configuration's function
-  checks, the power-up seeds and the plain-OpenSTA read of the hand-off SDC
-  files.
+- Release 1.2: `dir_bank`, release 1.1's `dir_slice` and the ECO's
+  `dir_slice-eco` give SIGNOFF PASS in run 41 (commit `6b5a273`), with
+  nothing pending. Own checks on the bank and the ECO'd top in run 41:
+  scan flush (36 chains, 326 to 350 flops), four-state reset check, flat
+  timing, clock slew report, memory paths, netlist BIST with the
+  `BIST_DIAG` read-back, targets, and the hand-off SDC check on the copies
+  in `handoff/sdc/`, remade from run 41's database. CI (`make ci`) adds
+  the ECO configuration's function checks, the power-up seeds and the
+  plain-OpenSTA read of the hand-off SDC files.
+- Release 1.1: SIGNOFF PASS at both levels in runs 23, 27 and 41, with
+  `--release` in run 24; run 34 rebuilt its stages from an empty `build/`
+  byte for byte as run 23's.
 
 Open:
 
-- Release 1.2 is not signed off: in run 36 the ECO configuration fails
-  clock slew (68.0 ps at TT against 60 ps, 12 pins, worst a new flop on
-  `clknet_leaf_12_clk_regs`, a BUFx12f whose kept sinks spread over 32 um);
-  run 34, with the same placement rules, passed it. Next: give each leaf
-  new sinks by its slew on the placement estimate rather than eleven each.
-  No `--release` run of release 1.2 yet.
-- Setup and hold at the top are below release 1.1's: +16.4 and +5.8 ps in
-  run 36 (+17.2 and +4.5 ps in run 34) against +32.1 and +12.3 ps. In run
-  34 setup was release 1.1's critical path, launched 8.7 ps later because its leaf buffer and its first-level buffer
-  took new sinks, and loaded by the copied reply cones; hold was a new trail
-  path between the two halves of the register tree (the record has the
-  paths). Keeping new flops off the critical path's launch leaf, giving
-  consecutive trail stages one half of the tree, and sharing the cones'
-  inputs with kept gates would win some of it back; not tried yet.
-- The ECO's detailed route is slow: after ten parallel iterations the router
-  works one region at a time (5 to 10 minutes an iteration on one thread),
-  and the first round took 1 hour 56 minutes in run 34.
-- The committed hand-off SDC copies (`handoff/sdc/`) were made from run
-  27's ECO database; they are to be made again (`make handoff-sdc-copy`)
-  from the final one.
+- Run 41 redid the ECO on the build of run 34 (from an empty `build/`).
+  Run 42, one `make signoff` from an empty `build/` at commit `6b5a273`
+  with release 1.1 and the ECO together, was still running at this
+  commit; the record says how it ended.
+- Setup and hold at the top are below release 1.1's: +24.3 and +5.2 ps in
+  run 41 against +32.1 and +12.3 ps. Setup is release 1.1's critical path,
+  7.8 ps tighter through one new load on `credits[3]` and the coupling of
+  new wires beside it; hold is a kept scan path into leaf 8, whose clock
+  moved 8.3 ps later with its 14 new sinks (the record has both paths).
+  Putting the new flops only on the early half of the register tree, and
+  routing the copied reply cones away from the critical path, were not
+  tried.
+- The worst data slew of the ECO'd top, 304.9 ps at SS against 320 ps, is
+  a scan link between two new flops (`trail_row[36]/SI`).
 - At a release, extra benches do not count, so the load bench that kills
   the three collar and payload mutants is not part of `signoff run
   --release`; the bars pass without it.
@@ -140,15 +135,17 @@ Open:
 
 ## Release
 
-The release 1.2 candidate is commit `2cc8a35`, whose sign-off (run 36)
-fails clock slew; it is not signed off (see Open). It
-holds release 1.1 unchanged, the patches and ECO scripts in `eco/`, the
-ECO's sign-off configuration (`signoff/dir_slice_eco.toml`, with a
-`[frozen]` table against release 1.1's routed top and its own goals), the
-bench and check changes above, and the
-hand-off of the ECO'd top. Release 1.1 is commit `e1d21e0` (run 23, with
-`--release` in run 24). Release 1.0 (commit `9ba372b`, run 18) missed flat
-timing by 11.8 ps; 1.1 replaced it.
+Release 1.2 is commit `6b5a273` (run 41: SIGNOFF PASS at `dir_bank`,
+`dir_slice` and `dir_slice-eco`; `signoff run --release` of the three in
+run 43), with records and the hand-off SDC copies in the commits after
+it and the comments of the two ECO scripts corrected in `93188f9` (no
+code changed). It holds release 1.1 unchanged, the patches and ECO scripts
+in `eco/`, the ECO's sign-off configuration (`signoff/dir_slice_eco.toml`,
+with a `[frozen]` table against release 1.1's routed top and its own
+goals), the bench and check changes above, and the hand-off of the ECO'd
+top. Release 1.1 is commit `e1d21e0` (run 23, with `--release` in run 24).
+Release 1.0 (commit `9ba372b`, run 18) missed flat timing by 11.8 ps; 1.1
+replaced it.
 
 ## Tools
 
