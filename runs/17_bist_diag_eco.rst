@@ -575,5 +575,21 @@ notes one survivor, the bank's payload enable (``bank_egress.v`` line 31,
 the reset inverted in its logic), which the load bench kills outside the
 bars (``doc/checks.rst``, Surviving mutants); the check passes.
 
-Run 42, ``make signoff`` from an empty ``build/`` in a fresh clone at
-``6b5a273`` at eight threads, started beside run 43.
+Run 42: ``make signoff`` from an empty build
+--------------------------------------------
+
+A fresh clone at ``6b5a273`` with an empty ``build/``, eight threads, run
+beside run 43 and a CI run (2 hours 45 minutes). Release 1.1's netlists and
+DEF of both levels came out byte for byte as run 23's (and run 34's); the
+ECO's first round repeated run 40's route (3,935, 606, 397, 81, 14, 10, 7, 7
+and 0 violations), and the ECO'd top's DEF, netlist, scan chains and
+extracted views are byte for byte run 41's (the SPEF of the first round
+differs only in its date line). ``dir_bank``, ``dir_slice`` and
+``dir_slice-eco`` give SIGNOFF PASS with run 41's figures (``lock`` not
+applicable in a clone outside the project's folder: there is no lock
+beside it to compare). The own checks pass but for the hand-off SDC check:
+that commit holds run 36's copies, whose reference pins differ. With the
+copies committed in ``b034b01`` (made from run 41's database) checked out
+in the clone, ``make handoff-sdc-check`` passes on run 42's build. The
+ECO scripts' comments were corrected after ``6b5a273`` (``93188f9``), so a
+``make`` at a later commit runs the ECO again; its code is the same.

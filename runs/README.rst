@@ -431,13 +431,13 @@ that decided something.
      - ``17_bist_diag_eco.rst``
    * - 42
      - both levels, ECO
-     - ``make signoff`` from an empty ``build/`` in a fresh clone at ``6b5a273``, eight threads; see the record for how it ended
-     -
-     -
-     -
-     -
-     -
-     -
+     - ``make signoff`` from an empty ``build/`` in a fresh clone at ``6b5a273``, eight threads: release 1.1 byte for byte as run 23, the ECO'd top as run 41; SIGNOFF PASS at all three; hand-off SDC check passes with the copies of ``b034b01``
+     - +24.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,761.4
      - ``17_bist_diag_eco.rst``
    * - 43
      - both levels, ECO

@@ -25,12 +25,13 @@ every flow script of release 1.1 are unchanged, so `make` rebuilds release
 two ECO rounds that put the new logic into that database
 (`runs/17_bist_diag_eco.rst`).
 
-Run 41 (commit `6b5a273`, `make signoff` at eight threads) gives
+Run 41 (commit `6b5a273`, `make signoff` at eight threads), and run 42, the
+same from an empty `build/`, give
 **SIGNOFF PASS** for `dir_bank`, for release 1.1's `dir_slice` and for the
 ECO's own configuration `dir_slice-eco`, whose `[frozen]` table judges the
 ECO'd top against release 1.1's routed database: **release 1.2 is signed
 off**, with nothing pending, and `signoff run --release` of the three
-configurations passes on its results (run 43). Run 41 used
+configurations passes on run 41's results (run 43). Run 41 used
 the build of run 34 (`make signoff` from an empty `build/`, whose release
 1.1 stages came out byte for byte as run 23's), on which the ECO ran again
 in runs 36 to 41. Release 1.1 stays signed off (runs 23 and 24).
@@ -107,16 +108,19 @@ Closed:
   in `handoff/sdc/`, remade from run 41's database. CI (`make ci`) adds
   the ECO configuration's function checks, the power-up seeds and the
   plain-OpenSTA read of the hand-off SDC files.
+- Run 42: one `make signoff` from an empty `build/` in a fresh clone at
+  commit `6b5a273`, eight threads, 2 hours 45 minutes, rebuilt release
+  1.1's layouts byte for byte as run 23's, applied the ECO with the same
+  layout as run 41, and gave SIGNOFF PASS at `dir_bank`, `dir_slice` and
+  `dir_slice-eco` with the same figures. Its own checks passed but for the
+  hand-off SDC check, which compared that commit's copies (run 36's); with
+  the copies committed after it the check passes on run 42's build.
 - Release 1.1: SIGNOFF PASS at both levels in runs 23, 27 and 41, with
   `--release` in run 24; run 34 rebuilt its stages from an empty `build/`
   byte for byte as run 23's.
 
 Open:
 
-- Run 41 redid the ECO on the build of run 34 (from an empty `build/`).
-  Run 42, one `make signoff` from an empty `build/` at commit `6b5a273`
-  with release 1.1 and the ECO together, was still running at this
-  commit; the record says how it ended.
 - Setup and hold at the top are below release 1.1's: +24.3 and +5.2 ps in
   run 41 against +32.1 and +12.3 ps. Setup is release 1.1's critical path,
   7.8 ps tighter through one new load on `credits[3]` and the coupling of
