@@ -180,28 +180,26 @@ $(SLICE_VIEW_DIR)/dir_slice_%.lib: $(BACKEND_SLICE)/6_final.odb constraints/dir_
 	$(OPENROAD) flow/dir_slice/finish.tcl $(call logged,$(BACKEND_SLICE)/logs/6_view_$*.log)
 
 # Hand-off: layout, abstract, timing, netlist, parasitics and constraints of both levels
-# The top is release 1.2's, the ECO of release 1.1's routed top (mk/eco.mk).
 
 HANDOFF_FILES = \
 	$(BACKEND_BANK)/6_final.gds $(BACKEND_BANK)/6_final.v $(SLICE_BANK_VIEWS) \
 	$(foreach corner,ss ff tt,$(BANK_VIEW_DIR)/dir_bank_$(corner).spef) $(BANK_VIEW_DIR)/dir_bank.sdc \
-	$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(ECO_VIEWS) \
-	$(foreach corner,ss ff tt,$(ECO_VIEW_DIR)/dir_slice_$(corner).spef) $(ECO_VIEW_DIR)/dir_slice.sdc
+	$(BACKEND_SLICE)/6_final.gds $(BACKEND_SLICE)/6_final.v $(SLICE_VIEWS) \
+	$(foreach corner,ss ff tt,$(SLICE_VIEW_DIR)/dir_slice_$(corner).spef) $(SLICE_VIEW_DIR)/dir_slice.sdc
 
-handoff: bank-final bank-views slice-final slice-views eco eco-views
+handoff: bank-final bank-views slice-final slice-views
 	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@mkdir -p $(HANDOFF)/dir_bank $(HANDOFF)/dir_slice
 	cp $(BACKEND_BANK)/6_final.gds $(HANDOFF)/dir_bank/dir_bank.gds
 	cp $(BACKEND_BANK)/6_final.v $(HANDOFF)/dir_bank/dir_bank.v
 	cp $(BACKEND_BANK)/scan_chains.txt $(HANDOFF)/dir_bank/dir_bank_scan_chains.txt
 	cp $(SLICE_BANK_VIEWS) $(BANK_VIEW_DIR)/dir_bank.sdc $(BANK_VIEW_DIR)/dir_bank_*.spef $(HANDOFF)/dir_bank/
-	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/dir_slice/dir_slice.gds
-	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/dir_slice/dir_slice.v
-	cp $(ECO_BUILD)/scan_chains.txt $(HANDOFF)/dir_slice/dir_slice_scan_chains.txt
-	cp $(ECO_VIEWS) $(ECO_VIEW_DIR)/dir_slice.sdc $(ECO_VIEW_DIR)/dir_slice_*.spef $(HANDOFF)/dir_slice/
+	cp $(BACKEND_SLICE)/6_final.gds $(HANDOFF)/dir_slice/dir_slice.gds
+	cp $(BACKEND_SLICE)/6_final.v $(HANDOFF)/dir_slice/dir_slice.v
+	cp $(BACKEND_SLICE)/scan_chains.txt $(HANDOFF)/dir_slice/dir_slice_scan_chains.txt
+	cp $(SLICE_VIEWS) $(SLICE_VIEW_DIR)/dir_slice.sdc $(SLICE_VIEW_DIR)/dir_slice_*.spef $(HANDOFF)/dir_slice/
 	$(MAKE) --no-print-directory handoff-sdc-bank
-	$(MAKE) --no-print-directory handoff-sdc-slice SDC_SLICE_DB=$(ECO_BUILD)/6_final.odb SDC_SLICE_NETLIST=$(ECO_BUILD)/6_final.v \
-	  SDC_SLICE_SPEF=$(ECO_VIEW_DIR)/dir_slice_CORNER.spef SDC_SLICE_CONFIG=signoff/dir_slice_eco.toml
+	$(MAKE) --no-print-directory handoff-sdc-slice
 	@for lib in $(HANDOFF)/dir_bank/*.lib $(HANDOFF)/dir_slice/*.lib; do \
 	  { echo "$$LIBERTY_NOTE"; cat $$lib; } > $$lib.new && mv $$lib.new $$lib; done
 	@ls -l $(HANDOFF)/dir_bank $(HANDOFF)/dir_slice

@@ -1,9 +1,9 @@
 # Self-contained hand-off SDC per mode and level, from the routed databases
 # Inputs from the flow are named by absolute path, as in the checks, so that
 # these rules never start a flow stage. For another database of the same
-# level, give its files on the command line, for example the ECO's top:
-#   make handoff-sdc-slice SDC_SLICE_DB=build/eco/6_final.odb SDC_SLICE_NETLIST=build/eco/6_final.v \
-#     SDC_SLICE_SPEF=build/eco/views/dir_slice_CORNER.spef SDC_SLICE_CONFIG=signoff/dir_slice_eco.toml
+# level, give its files on the command line, for example:
+#   make handoff-sdc-slice SDC_SLICE_DB=OTHER/6_final.odb SDC_SLICE_NETLIST=OTHER/6_final.v \
+#     SDC_SLICE_SPEF=OTHER/views/dir_slice_CORNER.spef
 
 SDC_OUT ?= build/handoff
 SDC_WORK ?= build/handoff_sdc
@@ -19,10 +19,10 @@ SDC_BANK_NETLIST ?= build/dir_bank/6_final.v
 SDC_BANK_SPEF ?= build/dir_bank/views/dir_bank_CORNER.spef
 SDC_BANK_CONFIG ?= signoff/dir_bank.toml
 
-SDC_SLICE_DB ?= build/eco/6_final.odb
-SDC_SLICE_NETLIST ?= build/eco/6_final.v
-SDC_SLICE_SPEF ?= build/eco/views/dir_slice_CORNER.spef
-SDC_SLICE_CONFIG ?= signoff/dir_slice_eco.toml
+SDC_SLICE_DB ?= build/dir_slice/6_final.odb
+SDC_SLICE_NETLIST ?= build/dir_slice/6_final.v
+SDC_SLICE_SPEF ?= build/dir_slice/views/dir_slice_CORNER.spef
+SDC_SLICE_CONFIG ?= signoff/dir_slice.toml
 SDC_SLICE_LIBS ?= ss build/dir_bank/views/dir_bank_slow.lib ff build/dir_bank/views/dir_bank_fast.lib \
 	tt build/dir_bank/views/dir_bank_typical.lib
 
@@ -67,5 +67,5 @@ handoff-sdc-check:
 	  -corners "$(SDC_CORNERS)" -out $(SDC_COMMITTED) -work $(SDC_WORK)/committed_dir_slice -threads $(SDC_THREADS) -check
 
 # CI: the committed copies in plain OpenSTA on the synthesized netlists
-handoff-sdc-read: $(CURDIR)/build/dir_bank/1_synth.v $(CURDIR)/build/eco/1_synth.v
+handoff-sdc-read: $(CURDIR)/build/dir_bank/1_synth.v $(CURDIR)/build/dir_slice/1_synth.v
 	HANDOFF_SDC_TEST_DIR=$(SDC_WORK)/read tclsh tests/handoff_sdc/read_test.tcl

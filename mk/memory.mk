@@ -18,13 +18,13 @@ memory-paths:
 BIST_WORK ?= $(CHECKS_BUILD)/bist_netlist
 BIST_OUT ?= $(HANDOFF)/bist
 BIST_SEED ?= 1
-BIST_DIAG ?= 0
+BIST_DIAG ?= 1
 BIST_SPREAD := u_bank0.u_sram_p0:200:17:1,u_bank1.u_sram_s:63:255:0,u_bank2.u_sram_p1:0:0:1,u_bank3.u_sram_s:5:100:1
 
-# Release 1.2 reads BIST_DIAG after each run, so BIST_DIAG=1 adds fault sets
-# whose first failing compares lie in a north and a south bank, at either
-# stuck value. The second set holds three stuck-at-1 cells in row 37, where
-# macro 4 must win, and a stuck-at-0 cell in macro 0 that fails later.
+# BIST_DIAG is read after each run, and its fault sets put the first failing
+# compare in a north and a south bank, at either stuck value. The second set
+# holds three stuck-at-1 cells in row 37, where macro 4 must win, and a
+# stuck-at-0 cell in macro 0 that fails later.
 BIST_TIE := u_bank0.u_sram_p0:3:0:0,u_bank1.u_sram_p1:37:5:1,u_bank2.u_sram_s:37:200:1,u_bank3.u_sram_p1:37:90:1
 BIST_SOUTH := u_bank3.u_sram_s:63:255:0
 BIST_NORTH := u_bank0.u_sram_p0:255:127:0

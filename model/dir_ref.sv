@@ -26,7 +26,7 @@ package dir_ref_pkg;
   localparam logic [3:0] REASON_OPCODE = 4'd1;
   localparam logic [3:0] REASON_PARITY = 4'd2;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C44_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C44_0102;
 
   // BIST schedule counted from the entry of the starting write. No compare can fail before the w0 element has
   // written every row, so BIST_FAIL reads 0 until then.
@@ -34,11 +34,19 @@ package dir_ref_pkg;
   localparam int BIST_SWEEP_END = 10496;
   localparam int BIST_DONE_LATEST = 10520;
 
+  // A failing read takes place 0 to 16 cycles after its place in the march schedule, counted from the starting
+  // write, and its result reaches BIST_DIAG within the 256 cycles of the sweep. We allow 48 cycles more for a
+  // drain, so a read of BIST_DIAG that enters 320 cycles after the scheduled read must show the record. One that
+  // enters 8 cycles before it must still show 0.
+  localparam int BIST_DIAG_SETTLED = 320;
+  localparam int BIST_DIAG_EARLY = 8;
+
   // How a response is checked
   localparam int CHECK_EXACT = 0;
   localparam int CHECK_BIST_STATUS = 1;
   localparam int CHECK_BIST_CYCLES = 2;
   localparam int CHECK_BIST_FAIL = 3;
+  localparam int CHECK_BIST_DIAG = 4;
 
   // Outcomes, counted for coverage and the migration share
   localparam int OUT_MISS = 0;
@@ -98,8 +106,23 @@ package dir_ref_pkg;
   logic bist_cycles_known = 1'b0;
   logic [15:0] bist_cycles = 16'd0;
 
-  // Macros with a stuck cell in this run, as BIST_FAIL bits; a reset does not repair them
+  // Macros that fail in this run, as BIST_FAIL bits; a reset does not repair them
   logic [11:0] bist_faults = 12'd0;
+
+  // Stuck cells in the macros: macro 3b+m, row, bit and value, and the macro's read number from which the cell is
+  // stuck, counted from the last reset as the macro models count them. A fixed cell (from +sram_fault) stays.
+  localparam int STUCK_CELLS = 32;
+  int cell_count = 0;
+  int cell_macro [STUCK_CELLS];
+  int cell_row [STUCK_CELLS];
+  int cell_column [STUCK_CELLS];
+  logic cell_value [STUCK_CELLS];
+  int cell_from [STUCK_CELLS];
+  logic cell_fixed [STUCK_CELLS];
+
+  // BIST_DIAG of the last accepted start, and the cycles from the march's start to the failing read
+  logic [31:0] bist_diag = 32'd0;
+  int bist_diag_offset = 0;
 
   // Macro accesses expected since the last reset, macro 3b+m of bank b as in BIST_FAIL.
   // Rows are summed, so that an access to a wrong row shows too.
@@ -110,6 +133,9 @@ package dir_ref_pkg;
   int expected_writes [MACROS];
   int expected_read_rows [MACROS];
   int expected_write_rows [MACROS];
+
+  // Reads of each macro before the march of the last accepted start
+  int bist_base_reads [MACROS];
 
   // Requests that the stimulus must never send, with the reason
   int misuse_count = 0;
@@ -126,7 +152,7 @@ package dir_ref_pkg;
     bist_faults = macros;
   endfunction
 
-  // BIST_STATUS once done: pass only when no macro has a stuck cell
+  // BIST_STATUS once done: pass only when no macro failed
   function automatic logic [31:0] bist_done_status();
     return bist_faults == 12'd0 ? 32'd6 : 32'd2;
   endfunction
@@ -134,6 +160,108 @@ package dir_ref_pkg;
   // Macro accesses
   function automatic int macro_rows(input int macro);
     return macro % 3 == 2 ? SHARED_SETS : PRIVATE_SETS;
+  endfunction
+
+  // March C- over backgrounds 0 to 3. Elements 1, 3 and 5 read the background and 2 and 4 its inverse, 3 and 4
+  // with descending rows. Bit i of row a holds 0, i[0] ^ a[0], i[0] or a[0].
+  function automatic logic march_expected(input int background, input int element, input int row, input int column);
+    logic data;
+    case (background)
+      0: data = 1'b0;
+      1: data = 1'(column ^ row);
+      2: data = 1'(column);
+      default: data = 1'(row);
+    endcase
+    return data ^ (element == 2 || element == 4);
+  endfunction
+
+  function automatic int march_step(input int element, input int row, input int rows);
+    return element == 3 || element == 4 ? rows - 1 - row : row;
+  endfunction
+
+  // Index of a march read among the reads of one macro; macro S is read only at rows 0 to 63
+  function automatic int march_read_index(input int macro, input int background, input int element, input int row);
+    int rows;
+    rows = macro_rows(macro);
+    return (5 * background + element - 1) * rows + march_step(element, row, rows);
+  endfunction
+
+  // Cycles from the march's first write to a read: w0 takes 256 cycles, r/w elements 512 and the final r0 256
+  function automatic int march_read_cycle(input int background, input int element, input int row);
+    int step;
+    step = march_step(element, row, PRIVATE_SETS);
+    if (element == 5)
+      return 2560 * background + 2304 + step;
+    return 2560 * background + 256 + 512 * (element - 1) + 2 * step;
+  endfunction
+
+  function automatic logic cell_fails(input int entry, input int background, input int element, input int row);
+    int macro;
+    macro = cell_macro[entry];
+    if (cell_row[entry] != row || row >= macro_rows(macro))
+      return 1'b0;
+    if (bist_base_reads[macro] + march_read_index(macro, background, element, row) < cell_from[entry])
+      return 1'b0;
+    return cell_value[entry] != march_expected(background, element, row, cell_column[entry]);
+  endfunction
+
+  // BIST_FAIL and BIST_DIAG of the run that has started, compare by compare in march order
+  function automatic void bist_predict();
+    int row;
+    int lowest;
+    bist_faults = 12'd0;
+    bist_diag = 32'd0;
+    bist_diag_offset = 0;
+    for (int background = 0; background < 4; background++)
+      for (int element = 1; element <= 5; element++)
+        for (int step = 0; step < PRIVATE_SETS; step++) begin
+          row = march_step(element, step, PRIVATE_SETS);
+          lowest = MACROS;
+          for (int entry = 0; entry < cell_count; entry++)
+            if (cell_fails(entry, background, element, row)) begin
+              bist_faults[cell_macro[entry]] = 1'b1;
+              if (cell_macro[entry] < lowest)
+                lowest = cell_macro[entry];
+            end
+          if (lowest < MACROS && !bist_diag[31]) begin
+            bist_diag = {1'b1, 11'd0, 4'(lowest), 2'd0, 2'(background), 1'b0, 3'(element), 8'(row)};
+            bist_diag_offset = march_read_cycle(background, element, row);
+          end
+        end
+  endfunction
+
+  // Cells armed while BIST runs must come before the march's first read, and bist_predict after them
+  function automatic void model_arm_stuck(input int macro, input int row, input int column, input logic value,
+                                          input int from, input logic fixed);
+    if (cell_count == STUCK_CELLS) begin
+      misuse("too many stuck cells");
+      return;
+    end
+    cell_macro[cell_count] = macro;
+    cell_row[cell_count] = row;
+    cell_column[cell_count] = column;
+    cell_value[cell_count] = value;
+    cell_from[cell_count] = from;
+    cell_fixed[cell_count] = fixed;
+    cell_count = cell_count + 1;
+  endfunction
+
+  function automatic void model_clear_stuck();
+    int kept;
+    kept = 0;
+    for (int entry = 0; entry < cell_count; entry++)
+      if (cell_fixed[entry]) begin
+        cell_macro[kept] = cell_macro[entry];
+        cell_row[kept] = cell_row[entry];
+        cell_column[kept] = cell_column[entry];
+        cell_value[kept] = cell_value[entry];
+        cell_from[kept] = cell_from[entry];
+        cell_fixed[kept] = 1'b1;
+        kept = kept + 1;
+      end
+    cell_count = kept;
+    if (bist_running)
+      bist_predict();
   endfunction
 
   function automatic void expect_access(input int macro, input bit write, input int count, input int rows);
@@ -209,6 +337,8 @@ package dir_ref_pkg;
     bist_start_cycle = 0;
     bist_cycles_known = 1'b0;
     bist_cycles = 16'd0;
+    bist_diag = 32'd0;
+    bist_diag_offset = 0;
     for (int m = 0; m < MACROS; m++) begin
       expected_reads[m] = 0;
       expected_writes[m] = 0;
@@ -575,6 +705,9 @@ package dir_ref_pkg;
             bist_start_cycle = cycle;
             bist_cycles_known = 1'b0;
             clear_directory();
+            for (int m = 0; m < MACROS; m++)
+              bist_base_reads[m] = expected_reads[m];
+            bist_predict();
           end else if (cycle >= bist_start_cycle + BIST_SWEEP_END) begin
             misuse("BIST start write while BIST may have ended");
           end
@@ -616,6 +749,15 @@ package dir_ref_pkg;
         if (write)
           scratch = data;
         value = scratch;
+      end
+      4'd8: begin
+        value = bist_diag;
+        if (bist_running && bist_diag[31]) begin
+          if (cycle + BIST_DIAG_EARLY <= bist_start_cycle + bist_diag_offset)
+            value = 32'd0;
+          else if (cycle < bist_start_cycle + bist_diag_offset + BIST_DIAG_SETTLED)
+            check = CHECK_BIST_DIAG;
+        end
       end
       default: value = 32'd0;
     endcase

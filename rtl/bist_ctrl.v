@@ -3,6 +3,8 @@
 // credits go out. A start write drains the banks, clears their fail flags and
 // runs March C- over four backgrounds, one operation a cycle, followed by the
 // same sweep. The operations go to every bank at once on registered pins.
+// The march position of each read travels along a six-stage trail, so that
+// the first fail flag to rise in a run is recorded with the read that set it.
 module bist_ctrl (
     input  wire        clk,
     input  wire        rst_n,
@@ -16,6 +18,13 @@ module bist_ctrl (
     output wire        pass,
     output reg  [11:0] fail,
     output reg  [15:0] cycles,
+
+    // first failing compare
+    output wire        diag_valid,
+    output reg  [3:0]  diag_macro,
+    output reg  [1:0]  diag_background,
+    output reg  [2:0]  diag_element,
+    output reg  [7:0]  diag_row,
 
     // bank BIST pins
     output reg         bist_sel,
@@ -203,5 +212,80 @@ module bist_ctrl (
             bist_clear <= (state == STATE_CLEAR);
         end
     end
+
+    // Failing-read trail
+    // A read leaves here at edge t and its compare sets the bank's fail flag
+    // at t+4 (pins, bank pins, macro, read data, flag). The flags come late
+    // in the cycle from the banks, so they are registered here at t+5 and
+    // meet the sixth stage. The last read's flag arrives during the sweep,
+    // when the position registers already hold other values.
+    wire read_now = marching && !op_write;
+
+    reg [5:0]  trail_read;
+    reg [11:0] trail_background;
+    reg [17:0] trail_element;
+    reg [47:0] trail_row;
+    reg [11:0] fail_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            trail_read <= 6'd0;
+        else
+            trail_read <= {trail_read[4:0], read_now};
+    end
+
+    always @(posedge clk) begin
+        trail_background <= {trail_background[9:0], background};
+        trail_element <= {trail_element[14:0], element};
+        trail_row <= {trail_row[39:0], address};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            fail_seen <= 12'd0;
+        else
+            fail_seen <= bank_fail;
+    end
+
+    // Lowest failing macro
+    reg [3:0] lowest_fail;
+    integer   macro;
+
+    always @* begin
+        lowest_fail = 4'd0;
+        for (macro = 11; macro >= 0; macro = macro - 1) begin
+            if (fail_seen[macro])
+                lowest_fail = macro[3:0];
+        end
+    end
+
+    // Failure record
+    // The flags are cleared before the first read of a run reaches the end of
+    // the trail, so a flag seen with a trailing read and no record yet was set
+    // by that read. Flags left from the previous run are never taken.
+    // The record is cleared in the clear state and hidden from the drain on,
+    // which reads exactly as a clear by the accepted start. A clear at the
+    // start itself would hang the record on the configuration write path.
+    reg  record_valid;
+    wire record_fail = trail_read[5] && (fail_seen != 12'd0) && !record_valid;
+    wire record_hidden = (state == STATE_DRAIN) || (state == STATE_CLEAR);
+
+    always @(posedge clk) begin
+        if (!rst_n || (state == STATE_CLEAR))
+            record_valid <= 1'b0;
+        else if (record_fail)
+            record_valid <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (record_fail) begin
+            diag_macro <= lowest_fail;
+            diag_background <= trail_background[11:10];
+            diag_element <= trail_element[17:15];
+            diag_row <= trail_row[47:40];
+        end
+    end
+
+    assign diag_valid = record_valid && !record_hidden;
 
 endmodule

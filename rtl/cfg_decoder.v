@@ -19,6 +19,11 @@ module cfg_decoder (
     input  wire        bist_pass,
     input  wire [11:0] bist_fail,
     input  wire [15:0] bist_cycles,
+    input  wire        diag_valid,
+    input  wire [3:0]  diag_macro,
+    input  wire [1:0]  diag_background,
+    input  wire [2:0]  diag_element,
+    input  wire [7:0]  diag_row,
 
     // parity
     output reg  [3:0]  parity_inject,
@@ -33,8 +38,9 @@ module cfg_decoder (
     localparam [3:0] INDEX_PARITY_INJECT = 4'd5;
     localparam [3:0] INDEX_PARITY_STATUS = 4'd6;
     localparam [3:0] INDEX_SCRATCH = 4'd7;
+    localparam [3:0] INDEX_BIST_DIAG = 4'd8;
 
-    localparam [31:0] ID_VALUE = 32'h4C44_0100;
+    localparam [31:0] ID_VALUE = 32'h4C44_0102;
 
     assign bist_start = write_enable && (write_index == INDEX_BIST_CTRL) && write_data[0];
 
@@ -99,6 +105,7 @@ module cfg_decoder (
             INDEX_PARITY_INJECT: read_data = {28'd0, parity_inject};
             INDEX_PARITY_STATUS: read_data = {16'd0, error_count, 4'd0, error_banks};
             INDEX_SCRATCH: read_data = scratch;
+            INDEX_BIST_DIAG: read_data = diag_valid ? {1'b1, 11'd0, diag_macro, 2'd0, diag_background, 1'b0, diag_element, diag_row} : 32'd0;
             default: read_data = 32'd0;
         endcase
     end

@@ -107,6 +107,11 @@ module dir_slice (
     wire        bist_pass;
     wire [11:0] bist_fail;
     wire [15:0] bist_cycles;
+    wire        diag_valid;
+    wire [3:0]  diag_macro;
+    wire [1:0]  diag_background;
+    wire [2:0]  diag_element;
+    wire [7:0]  diag_row;
     wire [3:0]  parity_error;
 
     cfg_decoder u_cfg_decoder (
@@ -123,6 +128,11 @@ module dir_slice (
         .bist_pass(bist_pass),
         .bist_fail(bist_fail),
         .bist_cycles(bist_cycles),
+        .diag_valid(diag_valid),
+        .diag_macro(diag_macro),
+        .diag_background(diag_background),
+        .diag_element(diag_element),
+        .diag_row(diag_row),
         .parity_inject(parity_inject),
         .parity_error(parity_error)
     );
@@ -149,6 +159,11 @@ module dir_slice (
         .pass(bist_pass),
         .fail(bist_fail),
         .cycles(bist_cycles),
+        .diag_valid(diag_valid),
+        .diag_macro(diag_macro),
+        .diag_background(diag_background),
+        .diag_element(diag_element),
+        .diag_row(diag_row),
         .bist_sel(bist_sel),
         .bist_ce(bist_ce),
         .bist_we(bist_we),

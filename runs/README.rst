@@ -453,5 +453,5 @@ that decided something.
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
 partitions, and the clock tree drawn from each driver to its loads) of run 23.
-``dir_slice_eco_spine.png`` is the spine strip of run 41's ECO'd top, with
-the ECO's flops in red, its other cells in green and the kept cells in grey.
+The picture of run 41's ECO'd top spine, with its generator, is at commit
+``e3518f8``; the ECO stage left the tip with release 1.3.

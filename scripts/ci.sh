@@ -43,8 +43,6 @@ step_fails() {
 
 # Function of both levels on the RTL
 step function-slice signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
-step eco-source make eco-source
-step function-eco signoff run signoff/dir_slice_eco.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_eco
 step function-bank signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_bank
 
 # Bench from random power-up states
@@ -60,9 +58,6 @@ step early-bank signoff run signoff/dir_bank.toml --early build/dir_bank/3_gp.od
 # Top on its synthesized netlist
 step slice-synth make slice-synth NUM_THREADS="$threads"
 step early-slice signoff run signoff/dir_slice.toml --early build/dir_slice/1_synth.v -j "$threads" --out build/signoff/ci_early_slice
-
-# Patched RTL of release 1.2, synthesized as the top
-step eco-synth make eco-synth NUM_THREADS="$threads"
 
 # Hand-off SDC files in plain OpenSTA on the synthesized netlists, and damaged copies refused
 step handoff-sdc-read make handoff-sdc-read

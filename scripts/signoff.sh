@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Full build of both levels to GDS, the release 1.2 ECO of the top, the
-# sign-off command at each level and the project's own checks on the final
-# netlists
+# Full build of both levels to GDS, the sign-off command at each level and
+# the project's own checks on the final netlists
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -62,28 +61,24 @@ background signoff-bank signoff run signoff/dir_bank.toml --record -j "$jobs"
 step build make handoff NUM_THREADS="$threads"
 collect signoff-bank
 
-# Release 1.1's top and the release 1.2 ECO of it, beside the own checks
+# The top's sign-off beside the own checks
 background signoff-slice signoff run signoff/dir_slice.toml --record -j "$jobs"
-background signoff-eco signoff run signoff/dir_slice_eco.toml --record -j "$jobs"
 
-# Own checks on the final netlists and parasitics of the bank and the ECO'd top
-final="BANK_NETLIST=$PWD/build/dir_bank/6_final.v SLICE_NETLIST=$PWD/build/eco/6_final.v"
-spef="BANK_SPEF=$PWD/build/dir_bank/views/dir_bank_CORNER.spef SLICE_SPEF=$PWD/build/eco/views/dir_slice_CORNER.spef"
-eco_sources="SLICE_CHAINS=$PWD/build/eco/scan_chains.txt SLICE_SYNTH=$PWD/build/eco/1_synth.v"
-eco_rtl="CHECKS_RTL=$(ls build/eco/src/rtl/*.v | tr '\n' ' ')"
+# Own checks on the final netlists and parasitics of both levels
+final="BANK_NETLIST=$PWD/build/dir_bank/6_final.v SLICE_NETLIST=$PWD/build/dir_slice/6_final.v"
+spef="BANK_SPEF=$PWD/build/dir_bank/views/dir_bank_CORNER.spef SLICE_SPEF=$PWD/build/dir_slice/views/dir_slice_CORNER.spef"
 step scan-flush-bank make scan-flush-bank $final
-step scan-flush-slice make scan-flush-slice $final $eco_sources
+step scan-flush-slice make scan-flush-slice $final
 step reset-xcheck-bank make reset-xcheck-bank $final
-step reset-xcheck-slice make reset-xcheck-slice $final $eco_sources "$eco_rtl"
+step reset-xcheck-slice make reset-xcheck-slice $final
 step flat-timing make flat-timing $final $spef CHECKS_CLOCKS=propagated CHECKS_PARASITICS=extracted
 step clock-slew make clock-slew $final $spef
 step memory-paths make memory-paths $final $spef
-step bist-netlist make bist-netlist $final BIST_DIAG=1
+step bist-netlist make bist-netlist $final
 step targets-bank make check-targets-bank-final
-step targets-slice make check-targets-eco-final
+step targets-slice make check-targets-slice-final
 step handoff-sdc make handoff-sdc-check
 collect signoff-slice
-collect signoff-eco
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

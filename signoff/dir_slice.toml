@@ -100,5 +100,5 @@ plusargs = [
   "+test=parity +seed=9 +gate_loads",
   "+test=opcodes +seed=10 +gate_loads",
   "+test=reset +seed=11 +gate_loads",
-  "+test=mixed +seed=12 +sram_fault=u_bank0.u_sram_p0:200:17:1,u_bank0.u_sram_p1:131:126:0,u_bank0.u_sram_s:63:255:0,u_bank3.u_sram_p1:128:64:1 +gate_loads"
+  "+test=mixed +seed=12 +sram_fault=u_bank0.u_sram_p0:200:17:1,u_bank0.u_sram_p1:131:126:0,u_bank0.u_sram_s:63:255:0,u_bank3.u_sram_p1:128:64:1,u_bank2.u_sram_p1:77:3:1:5650 +gate_loads"
 ]

@@ -36,6 +36,7 @@ module dir_slice_tb;
   localparam logic [3:0] REG_PARITY_INJECT = 4'd5;
   localparam logic [3:0] REG_PARITY_STATUS = 4'd6;
   localparam logic [3:0] REG_SCRATCH = 4'd7;
+  localparam logic [3:0] REG_BIST_DIAG = 4'd8;
 
   // Ports
   logic clk = 1'b0;
@@ -73,6 +74,7 @@ module dir_slice_tb;
   int cycle = 0;
   int errors = 0;
   bit finishing = 1'b0;
+  int watchdog_cycles = WATCHDOG_CYCLES;
 
   // Reset and the ports' judgement
   logic rst_level = 1'b0;
@@ -660,6 +662,7 @@ module dir_slice_tb;
           fail({"BIST_FAIL reply ", describe(rsp_flit), $sformatf(" during BIST, only bits of %03h expected",
                                                                   bist_faults)});
       end
+      CHECK_BIST_DIAG: check_diag_reply(tag);
       CHECK_BIST_CYCLES: begin
         if (rsp_flit[71:32] !== expected[tag][71:32] || value[31:16] !== 16'd0)
           fail({"BIST_CYCLES reply ", describe(rsp_flit)});
@@ -802,7 +805,7 @@ module dir_slice_tb;
       if (access_settled() && !access_failed)
         check_macro_access();
       ha_pulse_prev = ha_pulse_now;
-      if (cycle > WATCHDOG_CYCLES)
+      if (cycle > watchdog_cycles)
         fatal("watchdog: the run did not end");
     end
   end
@@ -1194,6 +1197,7 @@ module dir_slice_tb;
     gen_mode = GEN_RANDOM;
     tick(300);
     gen_mode = GEN_OFF;
+    bist_diag_runs();
   endtask
 
   // BIST over macros with stuck cells, twice. No coherence request may reach the directory afterwards,
@@ -1223,9 +1227,11 @@ module dir_slice_tb;
         wait_until(start + 500 * i);
         tag = cfg_read(REG_BIST_FAIL);
         tag = cfg_read(REG_BIST_STATUS);
+        tag = cfg_read(REG_BIST_DIAG);
       end
       await_bist(start);
 
+      tag = cfg_read(REG_BIST_DIAG);
       tag = cfg_read(REG_BIST_FAIL);
       tag = cfg_read(REG_BIST_STATUS);
       tag = cfg_read(REG_BIST_CYCLES);
@@ -1945,5 +1951,7 @@ module dir_slice_tb;
       fatal({"unknown test ", test_name});
     finish_run();
   end
+
+  `include "bist_diag.svh"
 
 endmodule

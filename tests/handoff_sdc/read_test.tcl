@@ -54,7 +54,7 @@ proc write_text {path text} {
 # Every level and mode
 # The hand-off top is release 1.2's, so its files read against the patched
 # RTL's synthesis.
-set netlists [dict create dir_bank build/dir_bank/1_synth.v dir_slice build/eco/1_synth.v]
+set netlists [dict create dir_bank build/dir_bank/1_synth.v dir_slice build/dir_slice/1_synth.v]
 foreach level {dir_bank dir_slice} {
     set netlist [dict get $netlists $level]
     if {![file exists $netlist]} {

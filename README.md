@@ -16,38 +16,13 @@ built in.
 
 ## Status
 
-Release 1.2 adds `BIST_DIAG`, a configuration register that records where
-the first failing compare of a memory BIST run took place (macro, data
-background, March C- element, row), and raises `ID` to 0x4C44_0102. It is
-made as an ECO of release 1.1's routed top: the banks, the frozen RTL and
-every flow script of release 1.1 are unchanged, so `make` rebuilds release
-1.1's database, and `eco/` holds the RTL, bench and model patches and the
-two ECO rounds that put the new logic into that database
-(`runs/17_bist_diag_eco.rst`).
-
-Run 41 (commit `6b5a273`, `make signoff` at eight threads), and run 42, the
-same from an empty `build/`, give
-**SIGNOFF PASS** for `dir_bank`, for release 1.1's `dir_slice` and for the
-ECO's own configuration `dir_slice-eco`, whose `[frozen]` table judges the
-ECO'd top against release 1.1's routed database: **release 1.2 is signed
-off**, with nothing pending, and `signoff run --release` of the three
-configurations passes on run 41's results (run 43). Run 41 used
-the build of run 34 (`make signoff` from an empty `build/`, whose release
-1.1 stages came out byte for byte as run 23's), on which the ECO ran again
-in runs 36 to 41. Release 1.1 stays signed off (runs 23 and 24).
-
-The ECO copies 113 new flops and their cones (435 cells) into release 1.1's
-routed top, moves and resizes no kept cell and removes 79 gates of old
-cones. Each new flop hangs on one of the eight compact leaves of the
-spine's register tree (kept sinks within 20 um of the buffer, no path
-launched under 45 ps of setup slack), 14 or 15 a leaf, within 8 um of the
-leaf buffer; fill under kept clock wiring stays, so no kept clock net is
-routed again. Runs 36 and 38 missed clock slew (68.0 and 60.6 ps at TT)
-with flops at the far end of, or on, the long leaves; run 41 has 48.9 ps.
-Setup is +24.3 ps at SS and hold +5.2 ps at FF, below release 1.1's +32.1
-and +12.3 ps; the record shows why (coupling and one new load on release
-1.1's critical path, and the late half of the register tree moving 6 to
-8 ps with its new sinks).
+Release 1.3 is a respin of both levels from RTL for less area and power,
+with release 1.2's function. `rtl/`, `tb/` and `model/` are release 1.1's
+frozen files with release 1.2's patches applied, exactly, so the
+`BIST_DIAG` record is synthesized with the rest of the spine and `ID`
+stays 0x4C44_0102. The ECO stage of release 1.2 and its configuration
+`dir_slice-eco` have left the tip. No layout of release 1.3 exists at
+this commit: the figures below are release 1.2's and 1.1's.
 
 | Target | Limit | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|
@@ -74,10 +49,9 @@ with the in-flight table at its largest accepted size, 12 entries, and no
 logic is added to reach the estimate. `doc/plan.rst` has the table of cells
 and flops by unit (`make unit-cells`).
 
-The RTL of release 1.1 is frozen at commit `e73dc03`; release 1.2's changes
-to it are `eco/bist_diag_rtl.patch`.
-
-![Spine of the ECO'd top (run 41): new flops red, other new cells green, kept cells grey](runs/dir_slice_eco_spine.png)
+The RTL of release 1.1 was frozen at commit `e73dc03`. Release 1.2 changed
+it by a patch applied in its ECO stage; from release 1.3 the patched files
+are the RTL.
 
 ## What is closed and what is open
 
@@ -94,8 +68,8 @@ Closed:
   (`doc/checks.rst`, Surviving mutants). The bench's assertions wait for
   reset to reach the spine, and `make bench-seeds` runs it from 16 random
   power-up states, 102 among them.
-- Both levels of release 1.1 through the make-driven flow to GDS, and the
-  release 1.2 ECO on the routed top (`make eco`), with hand-off views
+- Both levels of release 1.1 through the make-driven flow to GDS, and, at
+  commit `6b5a273`, the release 1.2 ECO on the routed top, with hand-off views
   (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, one self-contained SDC
   a mode and level, scan chain descriptions, BIST results) in
   `build/handoff/`.
@@ -106,8 +80,7 @@ Closed:
   timing, clock slew report, memory paths, netlist BIST with the
   `BIST_DIAG` read-back, targets, and the hand-off SDC check on the copies
   in `handoff/sdc/`, remade from run 41's database. CI (`make ci`) adds
-  the ECO configuration's function checks, the power-up seeds and the
-  plain-OpenSTA read of the hand-off SDC files.
+  the power-up seeds and the plain-OpenSTA read of the hand-off SDC files.
 - Run 42: one `make signoff` from an empty `build/` in a fresh clone at
   commit `6b5a273`, eight threads, 2 hours 45 minutes, rebuilt release
   1.1's layouts byte for byte as run 23's, applied the ECO with the same
@@ -121,19 +94,20 @@ Closed:
 
 Open:
 
-- Setup and hold at the top are below release 1.1's: +24.3 and +5.2 ps in
-  run 41 against +32.1 and +12.3 ps. Setup is release 1.1's critical path,
-  7.8 ps tighter through one new load on `credits[3]` and the coupling of
-  new wires beside it; hold is a kept scan path into leaf 8, whose clock
-  moved 8.3 ps later with its 14 new sinks (the record has both paths).
-  Putting the new flops only on the early half of the register tree, and
-  routing the copied reply cones away from the critical path, were not
-  tried.
-- The worst data slew of the ECO'd top, 304.9 ps at SS against 320 ps, is
-  a scan link between two new flops (`trail_row[36]/SI`).
+- Release 1.3 (the respin): no layout of it exists at this commit. Its
+  goals (bank power at most 19.80 mW, slice 81.9 mW, cell area at most
+  1,830 um2 a bank and 1,680 um2 at the top, at most 900 and 700 hold
+  cells, setup at least +20 ps and hold at least 0 at every level and flat,
+  clock-path slew under the SDC limit at SS, TT and FF) are not yet met or
+  measured.
+- Release 1.2's top is below release 1.1's in setup and hold (+24.3 and
+  +5.2 ps in run 41 against +32.1 and +12.3 ps), and its worst data slew,
+  304.9 ps at SS against 320 ps, is a scan link between two ECO flops.
+  Release 1.3 replaces that layout.
 - At a release, extra benches do not count, so the load bench that kills
   the three collar and payload mutants is not part of `signoff run
-  --release`; the bars pass without it.
+  --release`; the bars pass without it. The bank's payload enable mutant
+  survives at the bars, and the testbench is locked for release 1.3.
 - Top detailed routing works with 15% of each layer kept back in global
   routing; the spine channel's horizontal tracks are the tightest resource.
 
@@ -141,15 +115,14 @@ Open:
 
 Release 1.2 is commit `6b5a273` (run 41: SIGNOFF PASS at `dir_bank`,
 `dir_slice` and `dir_slice-eco`; `signoff run --release` of the three in
-run 43), with records and the hand-off SDC copies in the commits after
-it and the comments of the two ECO scripts corrected in `93188f9` (no
-code changed). It holds release 1.1 unchanged, the patches and ECO scripts
-in `eco/`, the ECO's sign-off configuration (`signoff/dir_slice_eco.toml`,
-with a `[frozen]` table against release 1.1's routed top and its own
-goals), the bench and check changes above, and the hand-off of the ECO'd
-top. Release 1.1 is commit `e1d21e0` (run 23, with `--release` in run 24).
-Release 1.0 (commit `9ba372b`, run 18) missed flat timing by 11.8 ps; 1.1
-replaced it.
+run 43), with records and the hand-off SDC copies in the commits after it.
+At that commit `make signoff` rebuilds release 1.1 and applies the ECO of
+the routed top (`make eco`, patches and scripts in `eco/`). Release 1.1 is
+commit `e1d21e0` (run 23, with `--release` in run 24), rebuilt there by
+`make signoff`. At both commits `signoff lock` now reports the bench files
+as changed, because the locked testbench is release 1.2's (the release 1.1
+files with the bench patch of `eco/` applied). Release 1.0 (commit
+`9ba372b`, run 18) missed flat timing by 11.8 ps; 1.1 replaced it.
 
 ## Tools
 
@@ -166,8 +139,7 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make model` | the Murphi models of the protocol and the bank pipeline |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` |
 | `make unit-cells` | cells and flops by unit from a hierarchical synthesis |
-| `make eco` | release 1.2's ECO of the routed top (after the top is built) |
-| `make signoff` | a clean build, the ECO, the sign-off command at both levels and in the ECO's configuration, and the own checks |
+| `make signoff` | a clean build, the sign-off command at both levels, and the own checks |
 | `make bench-seeds` | the bench under 16 random power-up states |
 | `make handoff-sdc` | the self-contained SDC of each mode and level |
 | `make bank-place`, `make slice-place` | each level through placement |
