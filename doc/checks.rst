@@ -1,13 +1,14 @@
 Lesser-DIR project checks
 =========================
 
-The sign-off command judges most of the slice, but six questions are left to
+The sign-off command judges most of the slice, but seven questions are left to
 the project. We check that every scan chain shifts as the stitch describes it,
 that no control output is unknown after a minimum reset from power-up, that the
 slice meets timing flat across both levels, and that the clock tree stays under
-the SDC's clock-path slew limit where one is set. For the macros, we check the
+the SDC's clock-path slew limit at every corner. For the macros, we check the
 setup slack at their pins in functional and BIST operation, and that the
 memory BIST of the routed netlist passes clean macros and finds stuck cells.
+Last, the layout must meet the plan's floorplan, scan and clock tree targets.
 Each question has a short script and a make target.
 
 .. list-table::
@@ -35,7 +36,8 @@ Each question has a short script and a make target.
    * - ``clock-slew``
      - ``scripts/clock_slew.tcl``
      - OpenSTA
-     - a clock tree is built and no pin of it is over the clock-path limit
+     - a clock tree is built, every mode's SDC sets a clock-path limit, and no
+       pin of the tree is over it at ss, tt or ff
    * - ``memory-paths``
      - ``scripts/memory_paths.tcl``
      - OpenSTA
@@ -45,6 +47,12 @@ Each question has a short script and a make target.
      - Verilator
      - BIST passes every macro of the clean netlist and flags exactly the
        macros that hold a stuck cell
+   * - ``check-targets-bank``, ``-slice``, ``-bank-cts``, ``-slice-cts``,
+       ``-bank-final``, ``-slice-final``
+     - ``scripts/check_targets.tcl``
+     - OpenROAD
+     - the floorplan, scan and clock tree targets hold on the placed, clock
+       tree or final database (below)
 
 Every script ends with one line that starts with its name and says PASS or
 FAIL, and it exits non-zero on a miss. A check that cannot run also fails: a
@@ -225,18 +233,52 @@ This check times each level in the same way as the flat timing, the bank alone
 with its own modes and the slice flat with the top's. While the SDC is read,
 ``set_max_transition`` is wrapped so that every ``-clock_path`` limit can be
 read back. We then take the slew at every cell pin that OpenSTA counts to the
-clock network, at ss and at ff: tree buffers and inverters, clock gates,
-muxes, and the clock pins of registers and macros. The check fails where a pin
-is over the tightest limit, and it fails when no buffer or inverter drives a
-clock net, which is the case on a placed database. When no SDC sets a
-clock-path limit, the check passes and says so, with the worst slew in the
-table.
+clock network, at ss, tt and ff in every mode: tree buffers and inverters,
+clock gates, muxes, and the clock pins of registers and macros. The check
+fails where a pin is over its mode's limit, when a mode's SDC sets no
+clock-path limit, and when no buffer or inverter drives a clock net, which is
+the case on a placed database. Every corner reads the SPEF of its own name,
+and a missing one fails before any session starts.
 
-``tests/cases/clock_slew_tight.sdc`` sets a 60 ps limit. Added to each bank
-mode on a bank with a quick tree built in ``build/checks``, it gives::
+On run 41's final bank and top, whose SDCs set no limit, it fails for the
+missing limit; with copies of the SDCs that set 90 ps it passes (worst 85.6 ps
+at ss, 58.2 and 65.8 ps at tt in the bank and the top).
+``tests/cases/clock_slew_tight.sdc`` sets a 60 ps limit, and added with
+``CLOCK_SLEW_SDC`` it fails 12 of the 18 sessions, at ss in both levels and at
+tt and ff on one clock gate pin of the top.
 
-    dir_bank  func   ss           60    122.9    3468     138  clkbuf_6_26_0_u_update.stage_clk/A
-    clock slew: FAIL, 6 sessions over the limit: ...
+Targets
+-------
+
+The target check reads one database of a level with the flow's settings and
+holds it to the plan's floorplan and scan targets: utilization at global
+placement, the outline, macro orientation and keep-outs, channels, pin
+sides, routing layers, the SLVT share and the scan chains (every flop on a
+chain, at most 400 flops, the slice's chains within 10%). CI runs it on the
+bank's global placement, and ``make signoff`` on both levels' placed and
+final databases.
+
+Each chain is traced from its ``scan_in`` port through the netlist, across
+buffers, inverters and hold cells, and compared flop by flop with the chain
+description of the same database, with its length and inversion parity; at
+the top, each bank chain's partition pin as well. The placed database is
+compared with ``scan_chains_stitch.txt`` and the later ones with
+``scan_chains.txt``, which the clock tree step rewrites in leaf order. The
+first difference of each chain is reported. ``check-targets-bank-chain-damaged``
+swaps two flops of one chain in a copy of the description
+(``tests/faults/swap_chain_flops.tcl``) and must fail; CI runs it::
+
+    FAIL chain_order ... chain 0, 343 flops described and 343 traced:
+         position 10 expected p1_row[23]$_DFF_P_, found p1_row[17]$_DFF_P_
+
+On the clock tree and final databases the check also follows every clock
+net through buffers, inverters and clock gates and fails on a run of more
+than two buffers or inverters in series without a branch. Run 41's bank
+fails with a run of ten (its delay chain), and a copy with those buffers
+bypassed (``tests/cases/clock_runs_bypass.tcl``) passes. On the final
+database it counts the cells that hold repair inserted (named ``hold`` and a
+number, or HB delay cells) against 900 in the bank and 700 at the top; run
+41's databases fail with 2,177 and 2,254. Spare cells are counted beside it.
 
 Memory paths
 ------------

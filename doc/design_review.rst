@@ -195,6 +195,84 @@ part in it. Rows D1 to D5 are its findings.
      - the load bench (``[[extra_bench]]``) at both levels and in the ECO
        configuration; the three survivors of run 23 are caught
 
+Release 1.3 plan
+----------------
+
+The respin plan (the implementation plan, Release 1.3) was read by one
+reviewer with the requirements, the plan and the project's flow, checks and
+run records. The plan took each fix before its first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - If the stitch moved after the tree, the placed database that CI
+       checks has no chains; if the tree step stitched again, CI checks
+       chains that the layout throws away. On the final layout only chain
+       length and parity were checked, so a chain stitched B, A, C but
+       described A, B, C passes and is handed off with A's bit loading
+       into B.
+     - high
+     - The location stitch stays at global placement for membership,
+       lengths and ends. After the tree the flops are reordered inside each
+       chain and the description is written again in the same step. The
+       target check traces each chain from the netlist and compares it flop
+       by flop with the description.
+     - target check on the placed and final databases of both levels in
+       ``make signoff``; ``check-targets-bank-chain-damaged`` (two flops
+       swapped) must fail, in CI
+   * - E2
+     - Spare scan flops with a keep attribute stop the tree builder
+       (ODB-0370). Tying the spare's clock instead lets the tree build, but
+       the flop never captures scan-in and the flush fails.
+     - medium
+     - A spare flop has only D tied; its clock is on the register tree
+       before the tree is built, its scan enable on ``scan_en``, and it sits
+       on a chain, without a keep attribute. Only spare gates and ties are
+       kept.
+     - the scan flush on the final netlists, with the spare flops on the
+       chains, and the clock tree stage, which takes them as sinks
+   * - E3
+     - The macros take 16.98 mW of the bank's 19.944 mW. The delay chain and
+       the removed hold cells save about 0.13 mW, so the bank lands near
+       19.83 mW against a goal of 19.70 mW, and the slice misses 81.4 mW.
+     - medium
+     - Goals from a per-change estimate on release 1.1's instance power: the
+       bank at most 19.80 mW, the slice at most 81.9 mW.
+     - the plan's estimate table, and the measured power by class in the
+       release 1.3 run record
+   * - E4
+     - ASAP7 is extracted once for every corner, so only the driver's part
+       of a slew scales with the corner. With the register-pin ratio of
+       1.45 the SS limit would be about 87 ps, yet a leaf with a 30 ps
+       driver part and 70 ps of wire reads 83 ps at SS and 76 ps at TT. The
+       clock slew script read SS and FF only.
+     - medium
+     - The SS limit is derived from the lowest SS-to-TT ratio measured pin
+       by pin on run 41's routed trees (1.045, so 62 ps), and the script
+       reads TT too.
+     - ``make clock-slew`` at ss, tt and ff on the final layouts, which
+       fails without a limit in every mode
+   * - E5
+     - The plan kept the flat-loss margin for boundary paths, while a path
+       into a bank is launched by a spine register and repeaters that the
+       block's input delay of 0 does not count. A bank scan link repaired
+       only to what routing takes back could end at +0.5 ps in the block
+       and -3.5 to -5.5 ps flat.
+     - medium
+     - Block and flat hold compared endpoint by endpoint on release 1.1's
+       databases. Internal endpoints read the same flat and keep what
+       routing takes back; two bank inputs read 6.3 ps worse flat, so the
+       paths from the bank's inputs keep 7 ps more.
+     - the plan's comparison table; ``make flat-timing`` at ff on the final
+       netlists
+
 Checked and found to close
 --------------------------
 

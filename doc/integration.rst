@@ -367,6 +367,26 @@ The closing sweep leaves every line untracked, so BIST belongs before the
 cores cache any line of the slice. BIST operation is timed in the ``mbist``
 mode.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only change, about 1% of their
+cells in six clusters each: in a bank two in each logic column between the
+macros and two in the strip toward the spine, at the top four along the
+horizontal channel and two in the vertical one. A bank has 64 spare gates
+(NAND2, NOR2, INV, BUF, AOI22, OAI22, XOR2 and XNOR2, RVT, x1 or x2), 24
+SDFHx1 scan flops and 12 tie cells; the top 38 gates, 10 flops and 12 ties.
+A spare gate's inputs are tied to its cluster's TIELO or TIEHI and its output
+is open; the gates, ties and tie nets are marked dont_touch in the database.
+A spare flop has D tied low, its clock on the register tree and its scan
+enable on ``scan_en``, and it sits on a scan chain, so its QN drives the next
+flop's SI. To use a spare, take its inputs off the tie net and route the
+change; to use a spare flop, also take it out of its chain and join its
+neighbours, and write the chain description again. The hand-off lists every
+spare with its master, cluster and position in
+``build/handoff/dir_bank/dir_bank_spares.txt`` and
+``build/handoff/dir_slice/dir_slice_spares.txt``.
+
 Views
 -----
 

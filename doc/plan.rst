@@ -544,9 +544,12 @@ first read bit is the existing ``bist_cmp`` register, which synthesis
 shares), the 12 registered flags and the 18 record bits. Synthesis of the
 patched RTL gives 5,701 logic and flop cells against 5,450.
 
-Release 1.1 is signed off and its layout is kept, so the change is made as an
-ECO of the routed top (``eco/``). The patches in ``eco/`` are applied to a
-copy of the RTL, bench and model, which is synthesized as the top is. The
+Release 1.1 was signed off and its layout was kept, so release 1.2 made the
+change as an ECO of the routed top (commit ``6b5a273``, folder ``eco/``).
+From release 1.3 on, the patched files are the RTL, bench and model, and the
+record is synthesized with the rest of the spine. At release 1.2 the
+patches were applied to a copy of the RTL, bench and model, which was
+synthesized as the top is. The
 ECO script copies the new registers, as scan flops, and the fan-in cones of
 every register that is new or whose new cone reads a new register (18 bits
 of the configuration reply register) into release 1.1's routed database. It
@@ -572,3 +575,351 @@ cell, are routed again. A second round mends what hold the first leaves on
 the ECO's nets by threshold swaps in place, which keep every wire: a new
 capturing flop goes to SLVT, and a new launching flop or buffer to RVT,
 while a kept capturing flop stays as it is.
+
+Release 1.3: respin for area and power
+--------------------------------------
+
+Release 1.3 rebuilds both levels from the RTL with release 1.2's function,
+so ``ID`` stays 0x4C44_0102. The outlines, floorplan, pins, partitions,
+modes and port budgets stay as they are. What changes is what the layout
+spends outside the function. Run 41's databases (release 1.1's bank, release
+1.1's top and the ECO'd top) were measured endpoint by endpoint, pin by pin
+and cell by cell for this plan, with the scripts in ``scripts/measure/``:
+
+- Hold cells: 2,177 a bank (206 um2, 0.046 mW) and 2,254 at the top. In
+  the bank 1,258 of them end only on scan-in pins and 493 only on SRAM
+  inputs; at the top 2,156 end on scan-in pins. The chains were stitched by
+  location before the tree existed, so most scan links joined two leaves.
+- Clock: the tree builder balanced the free-running registers against the
+  17 clock gates with 22 BUFx12f in three runs of six to ten buffers in
+  series (0.162 mW, a fifth of the bank's tree). The top had a run of seven
+  and a branch of eight BUFx4 to the reset synchronizer.
+- No SDC set a clock-path transition limit. The bank's SRAM clock buffers
+  read 85.6 ps at SS.
+- There were no spare cells.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder treats each clock gate as a sink with a subtree of its
+own, builds a separate tree for the free-running registers, and balances
+the two with delay buffers. We move the free-running registers behind one
+buffer of their own (``buffer_free_running``), which the builder then takes
+for one more branch beside the clock gates, and turn its latency balancing
+off (``-no_insertion_delay``). Gated and free-running registers then sit the
+same number of levels below the root: root, upper tree, gate or branch
+buffer, subtree. Run 44 tried this against the stock tree on release 1.1's
+placed bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank tree (run 44, placement estimate)
+     - Release 1.1
+     - Release 1.3
+   * - Delay buffers, longest run in series
+     - 22, 10
+     - 0, 2
+   * - Mean insertion at SS
+     - 262 ps
+     - 210 ps
+   * - Spread at SS
+     - 49 ps
+     - 80 ps
+   * - Setup before repair
+     - -96 ps
+     - -37 ps
+
+No clock path may run through more than two buffers in series without a
+branch, and the target check counts the runs on the clock tree and final
+databases of both levels. At the top the chain that delays the spine's tree
+to the banks' registers holds two buffers at most, and the registers by the
+reset pin hang on the nearest free-running leaf through two buffers at most.
+Port registers that sit early get two pad buffers at most. The bank's
+insertion target is restated as 250 ps at SS, 40 ps over the trial's mean,
+and the top balances to the routed bank's measured latency as before.
+
+The SRAM clock pins still hang on the free-running tree, each through a
+buffer beside the pin. A feeder buffer beside the driver of the tree net
+that is tapped drives the long wire to it (about 60 um, since the macros
+stand at the far edge), so that neither the tree net nor the pin sees that
+wire. The macros are clocked 40 ps ahead of the registers' mean. Their write
+data, launched by ``write_data`` in ``dir_update`` behind its stage gate,
+then needs less hold repair: the SRAM inputs took 493 hold cells in release
+1.1. The functional paths into the macros had 77.4 ps of setup at SS on the
+shared tier's address, so 40 ps leaves them about 37 ps, and ``make
+memory-paths`` reports them on the final layout.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+Every mode's SDC at both levels sets ``set_max_transition -clock_path``.
+ASAP7 is extracted once for all corners, so only the driving cell's part of
+a pin's slew grows from TT to SS, and a wire-dominated pin grows least. On
+run 41's routed trees the SS-to-TT ratio, pin by pin over 10,569 clock pins,
+is at least 1.045 (a buffer input at the end of a long top-level net); over
+register clock pins alone it is at least 1.115, and the median is 1.37.
+Sign-off holds register clock pins to 60 ps at TT, so the limit is
+60 x 1.045 = 62.7 ps, taken as 62 ps at SS, for every pin of the tree. A
+tree that meets 62 ps at SS then meets 60 ps at TT at every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 41, routed, func
+     - Worst at SS
+     - Worst at TT
+     - Lowest SS/TT
+     - Pins over 62 ps at SS
+   * - Bank
+     - 85.6 ps (SRAM clock buffer)
+     - 58.2 ps
+     - 1.084
+     - 7
+   * - Top
+     - 69.6 ps (clock gate)
+     - 65.8 ps
+     - 1.045
+     - 5
+
+The tree is built to the limit at SS. After the tree, every clock net whose
+loads read more than 50 ps on the placement estimate (12 ps under the
+limit, since run 36's leaf 12 read 50.2 ps there and 68.0 ps routed at TT)
+gets a larger driver, and where the largest is not enough its loads over
+the limit move behind a new buffer of their own. The top repeats this on a
+global route at 57 ps, and the routed ECO stage of both levels sizes clock
+buffers at 60 ps on extracted parasitics. ``scripts/clock_slew.tcl`` reads
+every pin of the tree at SS, TT and FF in each mode on the final layout and
+fails where a pin is over its mode's limit, or where a mode's SDC sets no
+limit.
+
+Scan order
+~~~~~~~~~~
+
+The stitch after global placement stays. It fixes each chain's flops, its
+length and its two end flops on the pin side, and writes its description to
+``scan_chains_stitch.txt`` as well as ``scan_chains.txt``. Once the tree is
+built, ``flow/scan/reorder.tcl`` puts the flops between the ends of each
+chain in leaf order: the flops of one leaf follow each other by nearest
+neighbour, and the chain moves to the leaf whose crossing costs least, where
+a crossing costs its skew at FF, twice if the capturing leaf is the later
+one, plus 0.5 ps for each micron of wire. A synchronizer's second stage
+stays behind its first. The step rewrites ``scan_chains.txt`` from the
+stitch's copy. On release 1.1's bank, 233 links cross leaves against 1,234
+before, and the hold cells on scan-in pins fell from 1,025 to 179 at the
+clock tree stage (run 44).
+
+The target check traces each chain from the netlist and compares it flop by
+flop with the description, with its length and inversion parity: the placed
+database against the stitch's copy, the clock tree and final databases
+against the rewritten file, at both levels. It is seen to fail on a
+description with two flops swapped. The chain limits stay: at most 400
+flops, balanced within 10% over the slice.
+
+Hold margins by endpoint class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 repaired every path to one margin (15 ps after the tree, 18 ps
+on global route), for a flat loss of 4 to 6 ps inside a bank that run 8
+had seen. We compared block and flat hold slack endpoint by endpoint at FF
+on run 41's databases, and what routing took back between the clock tree
+estimate and the extracted layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank endpoints, func, FF
+     - Count
+     - Flat minus block, worst over four banks
+     - Routed minus clock tree estimate, 5th percentile
+   * - Scan-in pins
+     - 2,401
+     - 0.0 ps
+     - -3.0 ps
+   * - SRAM inputs
+     - 540
+     - 0.0 ps
+     - -10.7 ps
+   * - Register inputs, launched in the bank
+     - 2,346
+     - 0.0 ps
+     - -6.0 ps
+   * - Paths from the bank's inputs
+     - 72
+     - -6.3 ps (median +16.6 ps)
+     - -5.4 ps
+   * - Output ports
+     - 83
+     - -17.6 ps (29.2 ps left flat)
+     - -16.3 ps
+
+Inside a bank, flat timing reads what the bank alone reads, to within
+1.4 ps and never worse, so the flat loss that run 8 saw does not show on
+run 41's databases. The paths from a bank's inputs are launched by spine registers, and most gain
+flat (median +16.6 ps), but two inputs of ``u_bank1`` read 6.3 ps worse.
+The bank's margins are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Internal endpoints
+     - Paths from the inputs
+   * - After the tree, placement estimate
+     - 11 ps (95% of what routing took back)
+     - 18 ps
+   * - Global route estimate
+     - 8 ps (7.5 ps lost from global route to extraction)
+     - 15 ps
+   * - Routed ECO, extracted
+     - 3 ps
+     - 10 ps
+
+The inputs' class is repaired with the inputs' minimum delay moved by the
+difference while the repair runs (``repair_hold_by_class``). At the top the
+spine's own endpoints read the same flat, the paths launched by a bank read
+up to 24.8 ps worse flat but keep 29.2 ps, and the bank input pins keep
+24.6 ps flat, so the top keeps its 8 ps after the tree and on global route,
+and 3 ps in its routed ECO. Flat timing at FF is the check.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries about 1% of its cells as spares for the next metal-only
+change, placed after global placement in six clusters (``flow/common/
+spares.tcl``): in a bank two in each logic column and two in the strip
+toward the spine, at the top four along the horizontal channel and two in
+the vertical one. Each cluster has one TIELO and one TIEHI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Bank
+     - Top
+   * - NAND2x1, NOR2x1
+     - 12, 12
+     - 8, 8
+   * - INVx1, INVx2, BUFx2
+     - 8, 4, 10
+     - 6, 0, 6
+   * - AOI22x1, OAI22x1
+     - 6, 6
+     - 4, 4
+   * - XOR2x1, XNOR2x1
+     - 4, 2
+     - 2, 0
+   * - SDFHx1 scan flops
+     - 24
+     - 10
+   * - Tie cells
+     - 12
+     - 12
+   * - All
+     - 100
+     - 60
+
+Every input of a spare gate is tied, its output is open, and the gate, its
+tie cells and their nets are kept from optimization. A spare flop has only D
+tied. Its clock pin is on the register clock net before the tree is built,
+its scan enable is on ``scan_en``, the stitch puts it on a chain, and it
+carries no keep attribute, which would stop the tree builder. The final
+stage writes the list with positions, which goes into the hand-off.
+
+Estimates
+~~~~~~~~~
+
+The bank's power in the workload run is 19.944 mW, of which the three
+macros take 16.985 mW (their Liberty power plus the specification's 3.0,
+3.0 and 2.5 mW), which the respin cannot change. The rest, 2.958 mW, splits
+by class as follows on release 1.1's instance power at TT, and the changes
+are estimated from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, release 1.1, TT, workload
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Release 1.3 estimate
+   * - Logic
+     - 6,606
+     - 673.9
+     - 0.339
+     - unchanged
+   * - Flops
+     - 2,401
+     - 875.8
+     - 1.385
+     - +24 spare flops, about +0.014 mW and +8.8 um2
+   * - Clock buffers and gates
+     - 285
+     - 61.4
+     - 0.857
+     - the three runs in series go, -0.16 mW and -5.8 um2
+   * - Hold cells
+     - 2,177
+     - 206.1
+     - 0.046
+     - at most 900, -0.027 mW and -121 um2
+   * - Repair buffers
+     - 1,085
+     - 108.8
+     - 0.331
+     - unchanged
+   * - Spare gates and ties
+     - 0
+     - 0
+     - 0
+     - 76 cells, +6.3 um2, no switching
+
+That gives about 19.77 mW against the goal of 19.80 mW and about 1,814 um2
+against 1,830 um2. Both goals depend on the tree: the delay chains are most
+of the power saving, and the hold cells most of the area. Should the bank
+miss its power goal, the next change is a clock gate where the power report
+shows a wide register idle in the workload. The slice's power is the top's
+plus four banks', so each 0.01 mW of a bank is 0.04 mW of the slice: with
+the bank's -0.17 mW and the top's runs in series (0.08 mW) the slice comes
+to about 81.7 mW against 81.9 mW. The top's area of release 1.2, 1,761.4
+um2, loses most of its 2,272 hold cells (about 0.094 um2 each) and gains
+about 8 um2 of spares, against a goal of 1,680 um2. These are estimates from
+release 1.1's netlists; the measured figures are in the run record.
+
+Goals
+~~~~~
+
+Beside every locked limit and goal, release 1.3 has goals of its own: the
+sign-off command's figures in ``signoff/dir_bank.toml`` and
+``signoff/dir_slice.toml``, and counts in the target check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (top: 1.2)
+     - Release 1.3 goal
+   * - Bank ``power_mw`` (TT, workload run)
+     - 19.944
+     - at most 19.80
+   * - Slice ``power_mw``
+     - 82.5
+     - at most 81.9
+   * - Bank ``cell_area_um2``, spares included
+     - 1,925.8
+     - at most 1,830
+   * - Top ``cell_area_um2``, spares included
+     - 1,761.4
+     - at most 1,680
+   * - Hold cells in the final netlist, bank and top
+     - 2,177 and 2,272
+     - at most 900 and 700
+   * - Setup at SS, every level and flat
+     - +20.2, +24.3, +24.1 ps
+     - at least +20 ps
+   * - Hold at FF, every level and flat
+     - +8.8, +5.2, +5.2 ps
+     - at least 0
+   * - Clock-path slew, every tree pin, SS, TT and FF
+     - not limited
+     - under the SDC's 62 ps

@@ -56,7 +56,7 @@ bank-final: $(BACKEND_BANK)/6_final.gds $(BACKEND_BANK)/reports/6_final_modes.tx
 bank-views: $(SLICE_BANK_VIEWS)
 
 $(BACKEND_BANK)/4_cts.stamp: $(BACKEND_BANK)/3_place.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/cts.tcl \
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/cts.tcl flow/scan/reorder.tcl \
 	  $(BANK_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_BANK)/4_cts.odb: $(BACKEND_BANK)/4_cts.stamp
@@ -83,7 +83,7 @@ $(BACKEND_BANK)/5_eco.odb: $(BACKEND_BANK)/5_eco.stamp
 	$(OPENROAD) flow/common/eco.tcl $(call logged,$(BACKEND_BANK)/logs/5_eco.log)
 
 $(BACKEND_BANK)/6_final.stamp: $(BACKEND_BANK)/5_eco.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/finish.tcl scripts/tree_picture.py \
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/finish.tcl flow/common/spares.tcl scripts/tree_picture.py \
 	  $(BANK_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_BANK)/6_final.odb: $(BACKEND_BANK)/6_final.stamp
@@ -117,7 +117,7 @@ slice-final: $(BACKEND_SLICE)/6_final.gds $(BACKEND_SLICE)/reports/6_final_modes
 
 $(BACKEND_SLICE)/4_cts.stamp: $(BACKEND_SLICE)/3_place.odb $(SLICE_BANK_VIEWS) FORCE
 	$(call content_stamp,$@,$< $(SLICE_BANK_VIEWS) $(BACKEND_COMMON) flow/dir_slice/setup.tcl \
-	  flow/dir_slice/cts.tcl $(SLICE_SDC_FILES),$(NUM_THREADS))
+	  flow/dir_slice/cts.tcl flow/scan/reorder.tcl $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/4_cts.odb: $(BACKEND_SLICE)/4_cts.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BACKEND_SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BACKEND_BANK) \
@@ -151,7 +151,7 @@ $(BACKEND_SLICE)/5_eco.odb: $(BACKEND_SLICE)/5_eco.stamp
 	FLOW_LEVEL=dir_slice $(OPENROAD) flow/common/eco.tcl $(call logged,$(BACKEND_SLICE)/logs/5_eco.log)
 
 $(BACKEND_SLICE)/6_final.stamp: $(BACKEND_SLICE)/5_eco.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl scripts/tree_picture.py \
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl flow/common/spares.tcl scripts/tree_picture.py \
 	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/6_final.odb: $(BACKEND_SLICE)/6_final.stamp
@@ -193,10 +193,12 @@ handoff: bank-final bank-views slice-final slice-views
 	cp $(BACKEND_BANK)/6_final.gds $(HANDOFF)/dir_bank/dir_bank.gds
 	cp $(BACKEND_BANK)/6_final.v $(HANDOFF)/dir_bank/dir_bank.v
 	cp $(BACKEND_BANK)/scan_chains.txt $(HANDOFF)/dir_bank/dir_bank_scan_chains.txt
+	cp $(BACKEND_BANK)/spares.txt $(HANDOFF)/dir_bank/dir_bank_spares.txt
 	cp $(SLICE_BANK_VIEWS) $(BANK_VIEW_DIR)/dir_bank.sdc $(BANK_VIEW_DIR)/dir_bank_*.spef $(HANDOFF)/dir_bank/
 	cp $(BACKEND_SLICE)/6_final.gds $(HANDOFF)/dir_slice/dir_slice.gds
 	cp $(BACKEND_SLICE)/6_final.v $(HANDOFF)/dir_slice/dir_slice.v
 	cp $(BACKEND_SLICE)/scan_chains.txt $(HANDOFF)/dir_slice/dir_slice_scan_chains.txt
+	cp $(BACKEND_SLICE)/spares.txt $(HANDOFF)/dir_slice/dir_slice_spares.txt
 	cp $(SLICE_VIEWS) $(SLICE_VIEW_DIR)/dir_slice.sdc $(SLICE_VIEW_DIR)/dir_slice_*.spef $(HANDOFF)/dir_slice/
 	$(MAKE) --no-print-directory handoff-sdc-bank
 	$(MAKE) --no-print-directory handoff-sdc-slice

@@ -118,6 +118,14 @@ flat-timing: $(call CHECKS_EXPORTS,$(BANK_NETLIST) $(SLICE_NETLIST) $(BANK_SPEF)
 	  -top_netlist $(SLICE_NETLIST) -bank_netlist $(BANK_NETLIST) -top_spef $(SLICE_SPEF) -bank_spef $(BANK_SPEF) \
 	  -clocks $(CHECKS_CLOCKS) -parasitics "$(CHECKS_PARASITICS)"
 
+# Clock slew
+# CLOCK_SLEW_SDC is read after the SDC files of every mode, for example a
+# tighter limit to see the check fail.
+CLOCK_SLEW_BANK_CONFIG ?= signoff/dir_bank.toml
+CLOCK_SLEW_TOP_CONFIG ?= signoff/dir_slice.toml
+CLOCK_SLEW_SDC ?=
+
 clock-slew: $(call CHECKS_EXPORTS,$(BANK_NETLIST) $(SLICE_NETLIST) $(BANK_SPEF) $(SLICE_SPEF))
 	tclsh scripts/clock_slew.tcl -work $(CHECKS_BUILD)/clock_slew \
-	  -top_netlist $(SLICE_NETLIST) -bank_netlist $(BANK_NETLIST) -top_spef $(SLICE_SPEF) -bank_spef $(BANK_SPEF)
+	  -top_netlist $(SLICE_NETLIST) -bank_netlist $(BANK_NETLIST) -top_spef $(SLICE_SPEF) -bank_spef $(BANK_SPEF) \
+	  -bank_config $(CLOCK_SLEW_BANK_CONFIG) -top_config $(CLOCK_SLEW_TOP_CONFIG) -extra_sdc "$(CLOCK_SLEW_SDC)"

@@ -19,7 +19,7 @@ BANK_SDC := constraints/dir_bank/flow.sdc
 SLICE_SDC := constraints/dir_slice/flow.sdc
 BANK_SDC_FILES = $(sort $(wildcard constraints/dir_bank/*.sdc))
 SLICE_SDC_FILES = $(sort $(wildcard constraints/dir_slice/*.sdc))
-SCAN_FILES = $(sort $(wildcard flow/scan/*.tcl))
+SCAN_FILES := flow/scan/swap.tcl flow/scan/stitch.tcl
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
@@ -67,7 +67,7 @@ $(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/2_floorplan.stamp
 	$(OPENROAD) flow/dir_bank/floorplan.tcl $(call logged,$(BANK_BUILD)/logs/2_floorplan.log)
 
 $(BANK_BUILD)/3_gp.stamp: $(BANK_BUILD)/2_floorplan.odb FORCE
-	$(call content_stamp,$@,$< $(FLOW_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/global_place.tcl \
+	$(call content_stamp,$@,$< $(FLOW_COMMON) flow/dir_bank/setup.tcl flow/dir_bank/global_place.tcl flow/common/spares.tcl \
 	  $(BANK_SDC_FILES) $(SCAN_FILES),$(NUM_THREADS))
 
 $(BANK_BUILD)/3_gp.odb: $(BANK_BUILD)/3_gp.stamp
@@ -134,7 +134,7 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.stamp
 
 $(SLICE_BUILD)/3_gp.stamp: $(SLICE_BUILD)/2_floorplan.odb $(BANK_VIEWS) FORCE
 	$(call content_stamp,$@,$< $(BANK_VIEWS) $(FLOW_COMMON) flow/dir_slice/setup.tcl \
-	  flow/dir_slice/global_place.tcl $(SLICE_SDC_FILES) $(SCAN_FILES),$(NUM_THREADS))
+	  flow/dir_slice/global_place.tcl flow/common/spares.tcl $(SLICE_SDC_FILES) $(SCAN_FILES),$(NUM_THREADS))
 
 $(SLICE_BUILD)/3_gp.odb: $(SLICE_BUILD)/3_gp.stamp
 	FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_BANK_BUILD=$(BANK_BUILD) \

@@ -449,6 +449,16 @@ that decided something.
      - 0
      - 1,761.4
      - ``17_bist_diag_eco.rst``
+   * - 44
+     - bank
+     - clock tree trials a to e on release 1.1's placed bank (run 41's build), placement estimate: a stock tree, b with leaf-ordered chains, c without latency balancing, d free-running registers behind a buffer of their own, e both; e kept (no delay buffers, 533 hold cells against 1,628)
+     - +0.2 (e, after repair)
+     - 0
+     - +13.9 (e)
+     -
+     -
+     -
+     - ``18_respin.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or

@@ -1,10 +1,11 @@
-# Floorplan and scan targets of a placed level (env CHECK_LEVEL, CHECK_DB, CHECK_SETTINGS, and CHECK_BANK_DB for dir_slice)
+# Floorplan, scan and clock tree targets of a level (env CHECK_LEVEL, CHECK_DB, CHECK_SETTINGS, CHECK_CHAINS,
+# CHECK_STAGE, CHECK_HOLD_CELLS_MAX at the final stage, and CHECK_BANK_DB for dir_slice)
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 
 # Inputs
 # Anything missing is an error, so the run fails instead of passing quietly.
-foreach name {CHECK_LEVEL CHECK_DB CHECK_SETTINGS} {
+foreach name {CHECK_LEVEL CHECK_DB CHECK_SETTINGS CHECK_CHAINS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "check_targets: $name is not set"
     }
@@ -13,10 +14,23 @@ set level $::env(CHECK_LEVEL)
 if {$level ni {dir_bank dir_slice}} {
     error "check_targets: no targets for level $level"
 }
-foreach path [list $::env(CHECK_DB) $::env(CHECK_SETTINGS)] {
+foreach path [list $::env(CHECK_DB) $::env(CHECK_SETTINGS) $::env(CHECK_CHAINS)] {
     if {![file readable $path]} {
         error "check_targets: cannot read $path"
     }
+}
+set stage place
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {place cts final}} {
+    error "check_targets: CHECK_STAGE $stage is not place, cts or final"
+}
+if {$stage eq "final"} {
+    if {![info exists ::env(CHECK_HOLD_CELLS_MAX)] || ![string is digit -strict $::env(CHECK_HOLD_CELLS_MAX)]} {
+        error "check_targets: the final stage needs CHECK_HOLD_CELLS_MAX, the most hold repair cells allowed"
+    }
+    set hold_cells_max $::env(CHECK_HOLD_CELLS_MAX)
 }
 set limits_file $project_root/signoff/$level.limits.toml
 if {![file readable $limits_file]} {
@@ -79,8 +93,8 @@ if {[llength $cells] == 0} {
 # Each partition starts at 53% of its core, counting standard cells, taps and
 # macros (implementation plan, Floorplan). Timing repair adds buffers later, so
 # the bound holds for the floorplan and global placement databases.
-if {$level eq "dir_bank" && [info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
-    puts "NOTE utilization    not judged on the final database, where fill and repair cells count; CI holds it at global placement"
+if {$level eq "dir_bank" && $stage ne "place"} {
+    puts "NOTE utilization    not judged on the $stage database, where repair cells count; CI holds it at global placement"
 } elseif {$level eq "dir_bank"} {
     set used 0.0
     foreach inst [concat $cells $macros] {
@@ -322,7 +336,7 @@ report slvt_share [expr {$logic > 0 && $share <= 28.0}] [format "%d of %d cells,
 # of the slice are within 10% of each other (implementation plan, Test).
 proc single_arc {inst} {
     set master [$inst getMaster]
-    if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+    if {![regexp {^(BUF|CKINV|HB|INV)} [$master getName]]} {
         return 0
     }
     set signals 0
@@ -343,16 +357,18 @@ proc output_net {inst} {
     return NULL
 }
 
-# Scan successors of a net, through buffers: SI pins of scan flops and scan-out ports.
+# Scan successors of a net, through buffers and inverters: SI pins of scan
+# flops and scan-out ports, each with the inverters passed on the way.
 proc scan_successors {net} {
     set found {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets entry]
+        lassign $entry net inverters
         if {$net eq "NULL"} continue
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list port [$bterm getName] $inverters]
             }
         }
         foreach iterm [$net getITerms] {
@@ -360,41 +376,46 @@ proc scan_successors {net} {
             set pin [[$iterm getMTerm] getName]
             if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
             if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-                lappend found [list flop [$inst getName]]
+                lappend found [list flop [$inst getName] $inverters]
             } elseif {[single_arc $inst]} {
-                lappend nets [output_net $inst]
+                set inverting [regexp {^(CK)?INV} [[$inst getMaster] getName]]
+                lappend nets [list [output_net $inst] [expr {$inverters + $inverting}]]
             }
         }
     }
     return $found
 }
 
-# {bit flops end} for one chain, with end the scan-out port reached or an error text.
+# {bit flops end inversions} for one chain, with end the scan-out port reached
+# or an error text. Every SDFH flop inverts, since it has only QN.
 proc trace_chain {chip_block bit} {
     set port [$chip_block findBTerm "scan_in\[$bit\]"]
     if {$port eq "NULL"} {
-        return [list $bit {} "no port scan_in\[$bit\]"]
+        return [list $bit {} "no port scan_in\[$bit\]" 0]
     }
     set net [$port getNet]
     set flops {}
+    set inversions 0
     set seen [dict create]
     while {1} {
         set next [scan_successors $net]
         if {[llength $next] != 1} {
-            return [list $bit $flops "[llength $next] scan successors after [expr {[llength $flops] ? [lindex $flops end] : "the port"}]"]
+            return [list $bit $flops "[llength $next] scan successors after [expr {[llength $flops] ? [lindex $flops end] : "the port"}]" $inversions]
         }
-        lassign [lindex $next 0] kind name
+        lassign [lindex $next 0] kind name inverters
+        incr inversions $inverters
         if {$kind eq "port"} {
             if {$name ne "scan_out\[$bit\]"} {
-                return [list $bit $flops "ends on $name"]
+                return [list $bit $flops "ends on $name" $inversions]
             }
-            return [list $bit $flops ok]
+            return [list $bit $flops ok $inversions]
         }
         if {[dict exists $seen $name]} {
-            return [list $bit $flops "loops at $name"]
+            return [list $bit $flops "loops at $name" $inversions]
         }
         dict set seen $name 1
         lappend flops $name
+        incr inversions
         set net [[[$chip_block findInst $name] findITerm QN] getNet]
     }
 }
@@ -436,6 +457,123 @@ set problems [chain_problems $block $chains]
 set lengths [lmap chain $chains {llength [lindex $chain 1]}]
 report chains [expr {[llength $problems] == 0}] \
     "[llength $chains] chains of [join $lengths /] flops[expr {[llength $problems] ? ", [llength $problems] problems: [join [lrange $problems 0 4] {; }]" : ", every flop on one"}]"
+
+# Chain order
+# The chain file of the same database must give every chain flop by flop and
+# with the traced inversion parity, and at the top the partition pin of every
+# bank chain. A line that does not parse stops the check.
+proc read_chain_file {path} {
+    set counts [dict create]
+    set inversions [dict create]
+    set flops [dict create]
+    set partitions [dict create]
+    set channel [open $path]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^chain (\d+) (\d+) (\d+)$} $line -> bit count inverted] && ![dict exists $counts $bit]} {
+            dict set counts $bit $count
+            dict set inversions $bit $inverted
+            dict set flops $bit {}
+        } elseif {[regexp {^flop (\d+) (\d+) (\S+)$} $line -> bit position name] && [dict exists $flops $bit]
+                  && $position == [llength [dict get $flops $bit]]} {
+            dict lappend flops $bit $name
+        } elseif {[regexp {^partition (\d+) (\S+) (\S+)$} $line -> bit inst pin] && ![dict exists $partitions $bit]} {
+            dict set partitions $bit "$inst $pin"
+        } else {
+            close $channel
+            error "check_targets: $path line $number not understood: $line"
+        }
+    }
+    close $channel
+    return [list $counts $inversions $flops $partitions]
+}
+
+# Partition pin that scan_in[bit] of the top reaches through port buffers
+proc partition_pin {chip_block bit} {
+    set net [[$chip_block findBTerm "scan_in\[$bit\]"] getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return "[llength $loads] loads"
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return "[$inst getName] [[[lindex $loads 0] getMTerm] getName]"
+        }
+        if {![single_arc $inst]} {
+            return "[$inst getName], a [[$inst getMaster] getName]"
+        }
+        set net [output_net $inst]
+    }
+    return "an open net"
+}
+
+lassign [read_chain_file $::env(CHECK_CHAINS)] described_counts described_inversions described_flops described_partitions
+set order_misses {}
+foreach chain $chains {
+    lassign $chain bit flops end inversions
+    if {![dict exists $described_counts $bit]} {
+        lappend order_misses "chain $bit is not in the chain file"
+        continue
+    }
+    set count [dict get $described_counts $bit]
+    set expected [dict get $described_flops $bit]
+    if {[llength $expected] != $count} {
+        lappend order_misses "chain $bit: the file gives $count flops and lists [llength $expected]"
+        continue
+    }
+    set found [lmap flop $flops {string map {\\ {}} $flop}]
+    set compared [expr {max($count, [llength $found])}]
+    set position 0
+    while {$position < $compared && [lindex $expected $position] eq [lindex $found $position]} {
+        incr position
+    }
+    if {$position < $compared} {
+        set expected_name [expr {$position < $count ? [lindex $expected $position] : "scan_out\[$bit\]"}]
+        set found_name [expr {$position < [llength $found] ? [lindex $found $position] : ($end eq "ok" ? "scan_out\[$bit\]" : "no flop, $end")}]
+        lappend order_misses "chain $bit, $count flops described and [llength $found] traced: position $position expected $expected_name, found $found_name"
+    } elseif {($inversions - [dict get $described_inversions $bit]) % 2 != 0} {
+        lappend order_misses "chain $bit: [dict get $described_inversions $bit] inversions described and $inversions traced, so the polarity differs"
+    }
+}
+set traced_bits [lmap chain $chains {lindex $chain 0}]
+foreach bit [dict keys $described_counts] {
+    if {$bit ni $traced_bits} {
+        lappend order_misses "chain $bit of the file is not a chain of $level"
+    }
+}
+set partition_bits {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] && $bit ni $own_bits} {
+        lappend partition_bits $bit
+    }
+}
+foreach bit [lsort -integer $partition_bits] {
+    set found [string map {\\ {}} [partition_pin $block $bit]]
+    if {![dict exists $described_partitions $bit]} {
+        lappend order_misses "partition $bit is not in the chain file, traced to $found"
+    } elseif {$found ne [dict get $described_partitions $bit]} {
+        lappend order_misses "partition $bit: expected [dict get $described_partitions $bit], found $found"
+    }
+}
+foreach bit [dict keys $described_partitions] {
+    if {$bit ni $partition_bits} {
+        lappend order_misses "partition $bit of the file has no scan_in port at $level"
+    }
+}
+report chain_order [expr {[llength $order_misses] == 0}] \
+    "[llength $chains] chains[expr {[llength $partition_bits] ? " and [llength $partition_bits] partition pins" : ""}] against $::env(CHECK_CHAINS)[expr {[llength $order_misses] ? ", [llength $order_misses] differ" : ", all as described"}]"
+foreach miss $order_misses {
+    puts "     $miss"
+}
 
 # The banks' chains come from the bank's own database.
 set slice_lengths $lengths
@@ -483,6 +621,120 @@ if {$level eq "dir_slice"} {
     }
     report sync_stage [expr {[llength $first_stages] > 0 && [llength $ending] == 0}] \
         "[llength $first_stages] first stages behind rst_n, [llength $ending] chains end on one"
+}
+
+# Clock delay chains
+# From the clock tree on, no clock net passes more than two buffers or
+# inverters in series without a branch. A cell continues the run when it
+# drives exactly one load and that load is again a buffer or an inverter. The
+# clock nets are those that the tree marks, followed through buffers,
+# inverters and clock gates.
+proc run_successor {inst} {
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return NULL
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![single_arc [lindex $loads 0]]} {
+        return NULL
+    }
+    return [lindex $loads 0]
+}
+
+if {$stage ne "place"} {
+    set clock_nets [dict create]
+    set repeaters [dict create]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
+        dict set clock_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[single_arc $inst]} {
+                dict set repeaters [$inst getName] $inst
+                lappend nets [output_net $inst]
+            } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    if {[dict size $clock_nets] == 0} {
+        error "check_targets: $::env(CHECK_DB) has no clock net, so its clock tree cannot be checked"
+    }
+
+    set continued [dict create]
+    dict for {name inst} $repeaters {
+        set next [run_successor $inst]
+        if {$next ne "NULL"} {
+            dict set continued [$next getName] 1
+        }
+    }
+    set long_runs {}
+    set longest_run {}
+    dict for {name inst} $repeaters {
+        if {[dict exists $continued $name]} continue
+        set run [list $inst]
+        while {[llength $run] <= [dict size $repeaters] && [set next [run_successor [lindex $run end]]] ne "NULL"} {
+            lappend run $next
+        }
+        if {[llength $run] > [llength $longest_run]} {
+            set longest_run $run
+        }
+        if {[llength $run] > 2} {
+            lappend long_runs "[llength $run] from [[lindex $run 0] getName]"
+        }
+    }
+    report clock_runs [expr {[llength $longest_run] > 0 && [llength $long_runs] == 0}] \
+        "[dict size $clock_nets] clock nets with [dict size $repeaters] buffers and inverters, longest run [llength $longest_run] (at most 2)[expr {[llength $long_runs] ? ", runs over 2: [join $long_runs {, }]" : ""}]"
+    if {[llength $longest_run] > 0} {
+        puts "     longest run: [join [lmap inst $longest_run {format "%s %s" [$inst getName] [[$inst getMaster] getName]}] {, }]"
+    } else {
+        puts "     no buffer or inverter on a clock net, so no clock tree is built"
+    }
+}
+
+# Hold repair cells
+# repair_timing names the buffers that it adds for hold holdN, and the flow
+# frees the HB delay cells for hold repair alone, so either marks a hold cell.
+# Spare cells are counted but not judged.
+proc by_master {counts} {
+    if {[dict size $counts] == 0} {
+        return ""
+    }
+    set sorted [lsort -stride 2 -index 1 -integer -decreasing $counts]
+    return ": [join [lmap {master count} $sorted {string cat "$count $master"}] {, }]"
+}
+
+if {$stage eq "final"} {
+    set hold_masters [dict create]
+    set spare_masters [dict create]
+    set hold_cells 0
+    set spare_cells 0
+    foreach inst $cells {
+        set master_name [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} {
+            dict incr spare_masters $master_name
+            incr spare_cells
+        } elseif {[regexp {^hold\d+$} [$inst getName]] || [regexp {^HB\d+xp67_} $master_name]} {
+            dict incr hold_masters $master_name
+            incr hold_cells
+        }
+    }
+    report hold_cells [expr {$hold_cells <= $hold_cells_max}] \
+        "$hold_cells cells from hold repair (at most $hold_cells_max)[by_master $hold_masters]"
+    puts [format "NOTE %-14s %s" spare_cells "$spare_cells instances named spare_*, not judged[by_master $spare_masters]"]
 }
 
 puts "check_targets: $level, $failures failed"

@@ -65,6 +65,7 @@ step handoff-sdc-read make handoff-sdc-read
 # Floorplan and scan targets, and the same check on a damaged copy
 step targets-bank make check-targets-bank
 step_fails targets-bank-damaged make check-targets-bank-damaged
+step_fails targets-bank-chain-damaged make check-targets-bank-chain-damaged
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

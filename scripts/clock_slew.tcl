@@ -8,9 +8,9 @@ set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 if {[info commands ::sta::worst_slack_cmd] eq ""} {
 
     set usage "clock_slew.tcl -work DIR -bank_netlist FILE -bank_spef FILE \\
-    \[-top_netlist FILE -top_spef FILE\] \[-levels LIST\] \[-bank_config FILE\] \[-top_config FILE\]"
+    \[-top_netlist FILE -top_spef FILE\] \[-levels LIST\] \[-bank_config FILE\] \[-top_config FILE\] \[-extra_sdc FILES\]"
     set options [dict create -levels {dir_bank dir_slice} -top_netlist {} -top_spef {} \
-        -bank_config signoff/dir_bank.toml -top_config signoff/dir_slice.toml]
+        -bank_config signoff/dir_bank.toml -top_config signoff/dir_slice.toml -extra_sdc {}]
     if {[llength $argv] % 2 != 0} {
         puts "clock slew: FAIL, usage: $usage"
         exit 2
@@ -46,9 +46,17 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
         }
     }
     # A SPEF path may hold CORNER, which each session replaces by its corner.
+    set corners {ss tt ff}
     foreach key $required {
-        if {![file isfile [string map {CORNER ss} [dict get $options $key]]]} {
-            fail "[string range $key 1 end] [dict get $options $key] not found"
+        foreach corner $corners {
+            if {![file isfile [string map [list CORNER $corner] [dict get $options $key]]]} {
+                fail "[string range $key 1 end] [dict get $options $key] not found at $corner"
+            }
+        }
+    }
+    foreach file [dict get $options -extra_sdc] {
+        if {![file isfile $file]} {
+            fail "extra SDC $file not found"
         }
     }
 
@@ -99,17 +107,18 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
     file mkdir $work
     set rows {}
     set misses {}
-    set limited 0
+    set unlimited {}
+    set pin_classes [dict create]
     foreach level [dict get $options -levels] {
         set config [dict get $options [expr {$level eq "dir_bank" ? "-bank_config" : "-top_config"}]]
         set modes [read_modes $config]
-        foreach corner {ss ff} {
+        foreach corner $corners {
             dict for {mode files} $modes {
                 set log $work/${level}_${mode}_$corner.log
                 set env(SLEW_LEVEL) $level
                 set env(SLEW_MODE) $mode
                 set env(SLEW_CORNER) $corner
-                set env(SLEW_SDC) $files
+                set env(SLEW_SDC) [concat $files [dict get $options -extra_sdc]]
                 set env(SLEW_BANK_NETLIST) [dict get $options -bank_netlist]
                 set env(SLEW_BANK_SPEF) [string map [list CORNER $corner] [dict get $options -bank_spef]]
                 set env(SLEW_TOP_NETLIST) [dict get $options -top_netlist]
@@ -122,7 +131,8 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
                 if {[regexp -line {^slew error: (.*)$} $text -> reason]} {
                     fail "$level $mode $corner: $reason, see $log"
                 }
-                if {![regexp -line {^slew result (\S+) (\S+) (\S+) (\d+) (\d+) (\d+)$} $text -> limit worst worst_pin pins over tree]} {
+                if {![regexp -line {^slew result (\S+) (\S+) (\S+) (\d+) (\d+) (\d+)$} $text -> limit worst worst_pin pins over tree]
+                    || ![regexp -line {^slew pins (\d+) tree, (\d+) gate, (\d+) register, (\d+) macro, (\d+) other$} $text classes]} {
                     puts [exec tail -n 20 $log]
                     fail "the $level $mode session at $corner did not finish, see $log"
                 }
@@ -131,8 +141,14 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
                     fail "the $level $mode session at $corner stopped with an error, see $log"
                 }
                 lappend rows [format "%-9s %-6s %-6s %8s %8.1f %7d %7d  %s" $level $mode $corner $limit $worst $pins $over $worst_pin]
-                if {$limit ne "none"} {
-                    incr limited
+                if {![dict exists $pin_classes $level]} {
+                    dict set pin_classes $level [string range $classes 10 end]
+                }
+                if {[regexp { 0 (tree|gate|register|macro)} $classes -> class]} {
+                    fail "$level $mode $corner: no $class pin is on the clock network, see $log"
+                }
+                if {$limit eq "none" && "$level $mode" ni $unlimited} {
+                    lappend unlimited "$level $mode"
                 }
                 if {$over > 0} {
                     lappend misses "$level $mode $corner: $over pins over $limit ps, worst $worst ps at $worst_pin"
@@ -143,14 +159,23 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
 
     puts [format "%-9s %-6s %-6s %8s %8s %7s %7s  %s" level mode corner limit worst pins over "worst pin"]
     puts [join $rows "\n"]
+    dict for {level classes} $pin_classes {
+        puts [format "%-9s clock network pins: %s" $level $classes]
+    }
+
+    # Verdict
+    # A mode without a clock-path limit leaves its tree unchecked, which fails.
+    set problems {}
+    if {[llength $unlimited] > 0} {
+        lappend problems "no SDC sets set_max_transition -clock_path in [join $unlimited {, }]"
+    }
     if {[llength $misses] > 0} {
-        fail "[llength $misses] sessions over the limit: [join [lrange $misses 0 2] {, }]"
+        lappend problems "[llength $misses] sessions over the limit: [join [lrange $misses 0 2] {, }]"
     }
-    if {$limited == 0} {
-        puts "clock slew: PASS, no SDC of [join [dict get $options -levels] { or }] sets set_max_transition -clock_path, so there is no limit to hold the tree to"
-        exit 0
+    if {[llength $problems] > 0} {
+        fail [join $problems "; "]
     }
-    puts "clock slew: PASS, every clock tree pin within the SDC's clock-path limit at ss and ff"
+    puts "clock slew: PASS, every clock network pin within its mode's clock-path limit at [join $corners {, }]"
     exit 0
 }
 
@@ -171,6 +196,7 @@ foreach flavour {RVT LVT SLVT} {
         read_liberty $kit_lib_dir/asap7sc7p5t_[format $group $flavour $corner_tag]
     }
 }
+# The fakeram views are typical-only, so the same file serves every corner.
 foreach macro {fakeram_256x128 fakeram7_64x256} {
     read_liberty $kit_lib_dir/$macro.lib
 }
@@ -246,6 +272,10 @@ if {[regexp -nocase {warning|error} $sdc_text]} {
     puts "slew error: the constraints gave warnings"
     exit 1
 }
+if {[llength [all_clocks]] != 1} {
+    puts "slew error: mode $env(SLEW_MODE) has [llength [all_clocks]] clocks, and the limit is taken for one"
+    exit 1
+}
 set_propagated_clock [all_clocks]
 
 # Clock network
@@ -256,15 +286,29 @@ set_propagated_clock [all_clocks]
 set bank_prefix [expr {$env(SLEW_LEVEL) eq "dir_slice" ? "^([join $env(SLEW_BANKS) |])/" : "^$"}]
 set network_pins {}
 set tree_cells 0
+set classes [dict create tree 0 gate 0 register 0 macro 0 other 0]
 foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin]} continue
     lappend network_pins $pin
     set library_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
-    if {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])
-        && [get_property $pin direction] eq "output" && ![regexp $bank_prefix [get_full_name $pin]]} {
-        incr tree_cells
+    if {$library_cell eq ""} {
+        dict incr classes other
+    } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+        dict incr classes tree
+        if {[get_property $pin direction] eq "output" && ![regexp $bank_prefix [get_full_name $pin]]} {
+            incr tree_cells
+        }
+    } elseif {[string match ICG* [get_name $library_cell]]} {
+        dict incr classes gate
+    } elseif {[get_property $library_cell is_memory]} {
+        dict incr classes macro
+    } elseif {[get_property $pin is_register_clock]} {
+        dict incr classes register
+    } else {
+        dict incr classes other
     }
 }
+puts [format "slew pins %d tree, %d gate, %d register, %d macro, %d other" {*}[dict values $classes]]
 if {[llength $network_pins] == 0} {
     puts "slew error: no pin is on a clock network"
     exit 1

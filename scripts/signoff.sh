@@ -75,6 +75,8 @@ step flat-timing make flat-timing $final $spef CHECKS_CLOCKS=propagated CHECKS_P
 step clock-slew make clock-slew $final $spef
 step memory-paths make memory-paths $final $spef
 step bist-netlist make bist-netlist $final
+step targets-bank-placed make check-targets-bank
+step targets-slice-placed make check-targets-slice
 step targets-bank make check-targets-bank-final
 step targets-slice make check-targets-slice-final
 step handoff-sdc make handoff-sdc-check

@@ -102,3 +102,21 @@ plusargs = [
   "+test=reset +seed=11 +gate_loads",
   "+test=mixed +seed=12 +sram_fault=u_bank0.u_sram_p0:200:17:1,u_bank0.u_sram_p1:131:126:0,u_bank0.u_sram_s:63:255:0,u_bank3.u_sram_p1:128:64:1,u_bank2.u_sram_p1:77:3:1:5650 +gate_loads"
 ]
+
+# Release 1.3 goals: power in the workload run at TT, cell area with the
+# spares, and slack at every corner (the implementation plan, Release 1.3)
+[[goal]]
+figure = "power_mw"
+max = 81.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1680
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

@@ -164,12 +164,16 @@ proc clock_arrival_at {pin clock_name corner} {
     return [dict get $arrivals $clock_name $corner]
 }
 
-# Each detached pin gets a buffer of its own beside it, fed from the net of
-# the free-running tree whose arrival, plus that buffer, comes nearest to the
-# registers' mean latency. A long leaf wire to the pin would be late instead.
-proc hang_clock_pins {detached clock_name port_name buffer_master corner} {
+# Each detached pin gets a buffer of its own beside it. A feeder buffer at the
+# driver of a free-running tree net drives the wire to it, so that the long
+# wire loads neither the tree net nor the pin. The net is the one whose
+# arrival, through both buffers, comes nearest to the registers' mean latency
+# less the advance. Feeder and pin buffer are the only buffers in series
+# between the tree net's branching driver and the pin.
+proc hang_clock_pins {detached clock_name port_name buffer_master feeder_master corner {advance_ps 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
+    set feeder_cell [[ord::get_db] findMaster $feeder_master]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set nets [free_running_nets $port_name]
     if {[llength $nets] == 0} {
@@ -177,7 +181,7 @@ proc hang_clock_pins {detached clock_name port_name buffer_master corner} {
     }
     estimate_parasitics -placement
     lassign [::clock_arrival::measure $clock_name] name pins means
-    set target [dict get $means $corner]
+    set target [expr {[dict get $means $corner] - $advance_ps * 1e-12}]
     set hung {}
     foreach pair $detached {
         lassign $pair iterm old_net
@@ -188,6 +192,11 @@ proc hang_clock_pins {detached clock_name port_name buffer_master corner} {
         $net setSigType CLOCK
         $iterm connect $net
         [$buffer findITerm Y] connect $net
+        set feeder [odb::dbInst_create $block $feeder_cell ${stem}_clkfeed]
+        set feed_net [odb::dbNet_create $block ${stem}_clkfeed_net]
+        $feed_net setSigType CLOCK
+        [$feeder findITerm Y] connect $feed_net
+        [$buffer findITerm A] connect $feed_net
 
         # Beside the pin, outside the macro
         lassign [iterm_center $iterm] x y
@@ -197,36 +206,16 @@ proc hang_clock_pins {detached clock_name port_name buffer_master corner} {
         $buffer setLocation $x [expr {min($y, [$box yMax] - 2 * $dbu)}]
         $buffer setPlacementStatus PLACED
 
-        # Trial on the nearest net, to learn the buffer's own delay
-        set nearest ""
-        set nearest_distance 1e30
-        foreach candidate $nets {
-            lassign [[[$candidate getFirstOutput] getInst] getLocation] bx by
-            set distance [expr {abs($bx - $x) + abs($by - $y)}]
-            if {$distance < $nearest_distance} {
-                set nearest $candidate
-                set nearest_distance $distance
-            }
-        }
-        [$buffer findITerm A] connect $nearest
-        estimate_parasitics -placement
+        # Every net is tried in place, with the feeder beside its driver.
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set own_delay [expr {[clock_arrival_at $pin $clock_name $corner] \
-            - [clock_arrival_at [driver_pin $nearest] $clock_name $corner]}]
-
-        # The wire to a distant net adds delay that the trial does not see, so
-        # the few best guesses are each tried in place.
-        set guesses {}
-        foreach candidate $nets {
-            set arrival [expr {[clock_arrival_at [driver_pin $candidate] $clock_name $corner] + $own_delay}]
-            lappend guesses [list [expr {abs($arrival - $target)}] $candidate]
-        }
         set best ""
         set best_error 1e30
-        foreach guess [lrange [lsort -real -index 0 $guesses] 0 5] {
-            set candidate [lindex $guess 1]
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $candidate
+        foreach candidate $nets {
+            lassign [[[$candidate getFirstOutput] getInst] getLocation] driver_x driver_y
+            $feeder setLocation [expr {$driver_x + $step}] $driver_y
+            $feeder setPlacementStatus PLACED
+            [$feeder findITerm A] disconnect
+            [$feeder findITerm A] connect $candidate
             estimate_parasitics -placement
             set error_value [expr {abs([clock_arrival_at $pin $clock_name $corner] - $target)}]
             if {$error_value < $best_error} {
@@ -234,8 +223,10 @@ proc hang_clock_pins {detached clock_name port_name buffer_master corner} {
                 set best_error $error_value
             }
         }
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $best
+        lassign [[[$best getFirstOutput] getInst] getLocation] driver_x driver_y
+        $feeder setLocation [expr {$driver_x + $step}] $driver_y
+        [$feeder findITerm A] disconnect
+        [$feeder findITerm A] connect $best
         lappend hung [list $iterm $best]
     }
     estimate_parasitics -placement
@@ -243,10 +234,46 @@ proc hang_clock_pins {detached clock_name port_name buffer_master corner} {
         lassign $pair iterm feed
         set inst [$iterm getInst]
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        puts [format "%s/%s hangs on %s: %.1f ps against a register mean of %.1f ps at %s" \
+        puts [format "%s/%s hangs on %s: %.1f ps against a target of %.1f ps at %s" \
             [$inst getName] [[$iterm getMTerm] getName] [$feed getName] \
             [expr {[clock_arrival_at $pin $clock_name $corner] * 1e12}] [expr {$target * 1e12}] $corner]
     }
+}
+
+# The registers on the clock port's own net move behind one buffer at their
+# centre. The tree builder then takes that buffer for a branch like a clock
+# gate's, so free-running and gated registers sit the same number of levels
+# below the root, and no delay chain is needed to balance them.
+proc buffer_free_running {port_name master_name name} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port_name] getNet]
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![sequential_inst $inst]
+            || [string match ICG* [[$inst getMaster] getName]]} continue
+        lappend pins $iterm
+        lassign [$inst getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set count [llength $pins]
+    if {$count == 0} {
+        error "no register on the $port_name net"
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set buffer [new_buffer $master_name ${name}_root [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    puts "$count free-running registers moved behind [$buffer getName]"
+    return $count
 }
 
 proc new_buffer {master_name name x y} {
@@ -573,10 +600,11 @@ proc trim_port_clocks {registers clock_name limit_ps radius_um estimate} {
             continue
         }
 
-        # Pads for an early register, about 20 ps each at SS
+        # Pads for an early register, about 20 ps each at SS, two at most,
+        # so that no clock path runs through more than two buffers in series
         set early [dict get $deviation ss]
         if {$early < -$limit_ps} {
-            set count [expr {int(ceil((-$early - $limit_ps / 2.0) / 20.0))}]
+            set count [expr {min(2, int(ceil((-$early - $limit_ps / 2.0) / 20.0)))}]
             set stem [string map {. _ [ _ ] _ $ _} $name]
             set feed $net
             set first 0
@@ -624,31 +652,35 @@ proc trim_port_clocks {registers clock_name limit_ps radius_um estimate} {
     return [list $worst_before $worst_after]
 }
 
-# Clock slew
-# Every buffer of a clock net whose loads see more than the limit at the
-# slowest corner is sized up one step, until none does or the largest size is
-# reached. Sign-off's bar is 60 ps at the registers' clock pins at TT. At SS
-# the same pins read about 1.45 times as much (the routed bank: 39.6 ps at TT
-# in sign-off, 58 ps at SS on the flow's extraction). With registers_only,
-# only those pins count.
+# Clock-path slew
+# A clock net whose loads see more than the limit gets a larger driver, up to
+# the largest buffer. Beyond that, its loads over the limit move behind a new
+# buffer at their centre, which is a branch of its own.
 proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
     set ladder {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+    set block [ord::get_db_block]
     set sized 0
+    set split 0
     for {set round 0} {$round < 8} {incr round} {
         {*}$estimate
         set changed 0
         set worst 0.0
-        foreach net [[ord::get_db_block] getNets] {
+        foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK"} continue
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
             set inst [$driver getInst]
             set net_worst 0.0
+            set over {}
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 if {$registers_only && ![sequential_inst [$iterm getInst]]} continue
                 set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                set net_worst [expr {max($net_worst, [get_property $pin slew_max])}]
+                set slew [get_property $pin slew_max]
+                set net_worst [expr {max($net_worst, $slew)}]
+                if {$slew > $limit_ps} {
+                    lappend over $iterm
+                }
             }
             set worst [expr {max($worst, $net_worst)}]
             if {$net_worst <= $limit_ps} continue
@@ -657,18 +689,40 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
                 continue
             }
             set step [lsearch $ladder $size]
-            if {$step < 0 || $step == [llength $ladder] - 1} {
-                puts [format "clock slew: %s at %.1f ps, its driver %s is the largest size" \
-                    [$net getName] $net_worst [$inst getName]]
+            if {$step >= 0 && $step < [llength $ladder] - 1} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step+1]_ASAP7_75t_$flavour]
+                incr changed
                 continue
             }
-            $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step+1]_ASAP7_75t_$flavour]
+            if {[llength $over] == [llength [$net getITerms]] - 1} {
+                puts [format "clock slew: %s at %.1f ps on every load, driven by the largest size" [$net getName] $net_worst]
+                continue
+            }
+            set x 0
+            set y 0
+            foreach iterm $over {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            set name [string map {. _ [ _ ] _ \\ {}} [$net getName]]_split_$split
+            set buffer [new_buffer BUFx12f_ASAP7_75t_L $name [expr {$x / [llength $over]}] [expr {$y / [llength $over]}]]
+            set branch [odb::dbNet_create $block ${name}_net]
+            $branch setSigType CLOCK
+            foreach iterm $over {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            incr split
             incr changed
         }
         incr sized $changed
         if {$changed == 0} break
     }
-    puts [format "clock slew: %d buffers sized up, worst clock load slew %.1f ps at the slowest corner" $sized $worst]
+    puts [format "clock slew: %d changes, %d of them new branches, worst clock load slew %.1f ps at the slowest corner" \
+        $sized $split $worst]
     return $worst
 }
 
@@ -753,10 +807,8 @@ proc eco_touched_nets {snapshot} {
 }
 
 # Registers far from the tree
-# Clock pins of registers taken off the clock net before the tree is built
-# get a branch of their own from a source net: repeaters at most 25 um apart
-# on a line to the registers, then pads beside them until their mean latency
-# meets the mean of every register at the slow corner.
+# Clock pins of registers taken off the clock net before the tree is built,
+# as {iterm net} pairs
 proc detach_register_clocks {names} {
     set detached {}
     foreach name $names {
@@ -772,7 +824,10 @@ proc detach_register_clocks {names} {
     return $detached
 }
 
-proc hang_remote_registers {detached source_net clock_name prefix} {
+# Registers far from the tree hang on the free-running leaf nearest to them,
+# through two buffers at most along the way, so that they stay near the
+# register mean without a chain of pads.
+proc hang_remote_registers {detached clock_name port_name prefix} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set x 0
@@ -787,11 +842,34 @@ proc hang_remote_registers {detached source_net clock_name prefix} {
     }
     set x [expr {$x / [llength $detached]}]
     set y [expr {$y / [llength $detached]}]
-    lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
-    set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($distance / 25.0)))}]
 
-    # Repeaters from the source to the registers
+    # Nearest leaf of the free-running tree
+    set source_net ""
+    set nearest 1e30
+    foreach net [free_running_nets $port_name] {
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [sequential_inst [$iterm getInst]]} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set source_net $net
+        }
+    }
+    if {$source_net eq ""} {
+        error "no free-running leaf for the remote registers"
+    }
+    lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
+    set distance [expr {$nearest / double($dbu)}]
+    set count [expr {min(2, max(1, int(ceil($distance / 50.0))))}]
+
+    # Repeaters from the leaf to the registers
     set feed $source_net
     for {set index 0} {$index < $count} {incr index} {
         set fraction [expr {($index + 1.0) / $count}]
@@ -807,136 +885,17 @@ proc hang_remote_registers {detached source_net clock_name prefix} {
         [lindex $pair 0] connect $feed
     }
 
-    # Pads beside the registers
-    set pads 0
-    while 1 {
-        estimate_parasitics -placement
-        lassign [::clock_arrival::measure $clock_name] name all_pins means
-        set target [expr {[dict get $means ss] * 1e12}]
-        set total 0.0
-        foreach pin $pins {
-            set total [expr {$total + [clock_arrival_at $pin $clock_name ss] * 1e12}]
-        }
-        set error_ps [expr {$total / [llength $pins] - $target}]
-        if {$error_ps > -10.0 || $pads >= 24} break
-        set last [odb::dbNet_create $block ${prefix}_pad_net_$pads]
-        $last setSigType CLOCK
-        foreach pair $detached {
-            [lindex $pair 0] disconnect
-            [lindex $pair 0] connect $last
-        }
-        set pad [new_buffer BUFx4_ASAP7_75t_L ${prefix}_pad_$pads $x $y]
-        [$pad findITerm A] connect $feed
-        [$pad findITerm Y] connect $last
-        set feed $last
-        incr pads
-    }
-    puts [format "%s: %d registers on %d repeaters and %d pads, %.1f ps from the register mean at ss" \
-        $prefix [llength $detached] $count $pads $error_ps]
-    return $error_ps
-}
-
-# Free-running branch
-# The tree builder delays the branch of free-running registers to meet the
-# gated registers behind their clock gates, but coarsely: after the build it
-# came out 24 ps late against the mean of every register. The delay buffers
-# above that branch are bypassed one at a time while that brings its mean
-# nearer the mean of every register at the slow corner.
-proc branch_registers {branch_buffer} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm CLK] getNet]
-        for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set buffer [$driver getInst]
-            if {$buffer eq $branch_buffer} {
-                lappend found [get_pins "[$inst getName]/CLK"]
-                break
-            }
-            if {![string match BUF* [[$buffer getMaster] getName]]} break
-            set net [[$buffer findITerm A] getNet]
-        }
-    }
-    return $found
-}
-
-proc branch_offset {pins clock_name} {
     estimate_parasitics -placement
     lassign [::clock_arrival::measure $clock_name] name all_pins means
+    set target [expr {[dict get $means ss] * 1e12}]
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [clock_arrival_at $pin $clock_name ss]}]
+        set total [expr {$total + [clock_arrival_at $pin $clock_name ss] * 1e12}]
     }
-    return [expr {($total / [llength $pins] - [dict get $means ss]) * 1e12}]
-}
-
-# The tree builder strings its delay buffers along the vertical channel, with
-# wires of 20 to 80 um between them that the placement estimate prices at
-# the clock's M5 resistance. After global route one such wire read 422 ps, so
-# the chain is laid out evenly on a line from its driver to the branch buffer.
-proc place_delay_chain {branch_buffer} {
-    set chain {}
-    set net [[$branch_buffer findITerm A] getNet]
-    while 1 {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match delaybuf* [$driver getName]]} break
-        lappend chain $driver
-        set net [[$driver findITerm A] getNet]
-    }
-    lassign [$driver getLocation] source_x source_y
-    lassign [$branch_buffer getLocation] branch_x branch_y
-    set count [llength $chain]
-    for {set index 0} {$index < $count} {incr index} {
-        set fraction [expr {($count - $index) / ($count + 1.0)}]
-        set buffer [lindex $chain $index]
-        $buffer setLocation [expr {round($source_x + $fraction * ($branch_x - $source_x))}] \
-            [expr {round($source_y + $fraction * ($branch_y - $source_y))}]
-        $buffer setPlacementStatus PLACED
-    }
-    return $count
-}
-
-proc center_register_branch {branch_name clock_name} {
-    set block [ord::get_db_block]
-    set branch_buffer [$block findInst $branch_name]
-    if {$branch_buffer eq "NULL"} {
-        puts "no free-running branch $branch_name, nothing to centre"
-        return 0.0
-    }
-    set pins [branch_registers $branch_buffer]
-    place_delay_chain $branch_buffer
-    set offset [branch_offset $pins $clock_name]
-    set bypassed 0
-    while {$offset > 0} {
-        set input_net [[$branch_buffer findITerm A] getNet]
-        set delay [[$input_net getFirstOutput] getInst]
-        if {![string match delaybuf* [$delay getName]]} break
-        set upstream [[$delay findITerm A] getNet]
-        [$branch_buffer findITerm A] disconnect
-        [$branch_buffer findITerm A] connect $upstream
-        set trial [branch_offset $pins $clock_name]
-        if {abs($trial) >= abs($offset)} {
-            [$branch_buffer findITerm A] disconnect
-            [$branch_buffer findITerm A] connect $input_net
-            break
-        }
-        foreach iterm [$input_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $upstream
-            }
-        }
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $input_net
-        place_delay_chain $branch_buffer
-        set offset [branch_offset $pins $clock_name]
-        incr bypassed
-    }
-    puts [format "free-running branch of %d registers: %d delay buffers bypassed, %.1f ps from the mean at ss" \
-        [llength $pins] $bypassed $offset]
-    return $offset
+    set error_ps [expr {$total / [llength $pins] - $target}]
+    puts [format "%s: %d registers on %d repeaters from %s, %.0f um away, %.1f ps from the register mean at ss" \
+        $prefix [llength $detached] $count [$source_net getName] $distance $error_ps]
+    return $error_ps
 }
 
 # Picture of a routed level: cells by kind, macros or partitions, clock
@@ -1001,6 +960,27 @@ proc write_tree_picture {name {wire_um 0.3}} {
 # route that pin was no longer near the mean and hold repair buffered the
 # inputs for skew that was not there, so the constraints are read again
 # whenever the parasitics change and before every repair.
+# Hold repair by endpoint class
+# Paths from the level's data inputs are repaired to the boundary margin and
+# every other path to the internal one. The inputs' minimum delay, 0 in the
+# SDC, is moved by the difference while the repair runs, and the constraints
+# are read again afterwards.
+proc repair_hold_by_class {internal_ps boundary_ps args} {
+    set extra [expr {$boundary_ps - $internal_ps}]
+    if {$extra != 0} {
+        set inputs {}
+        foreach port [all_inputs] {
+            if {[get_full_name $port] ni {clk scan_en}} {
+                lappend inputs $port
+            }
+        }
+        source /opt/signoff/sdc.tcl
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $inputs
+    }
+    repair_timing -hold -hold_margin $internal_ps {*}$args
+    reread_constraints
+}
+
 proc reread_constraints {} {
     set ::clock_tree_built 1
     read_constraints $::env(FLOW_SDC)

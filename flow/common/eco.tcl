@@ -34,11 +34,12 @@ puts [format "routed: setup %.1f ps at ss, hold %.1f ps at ff" $setup_ps $hold_p
 
 # Edits
 # Port registers beyond 30 ps of the mean are trimmed, which leaves 20 ps
-# under sign-off's bar for TT and the derates. Clock buffers are sized up only
-# where a register's clock pin sees more than 75 ps at SS, about 52 ps at TT
-# against sign-off's 60 ps. Hold is repaired where the extracted slack is
-# under 3 ps, with a 15 ps margin, and setup under 12 ps with a 12 ps
-# margin, since the route that follows moves slack by a few picoseconds.
+# under sign-off's bar for TT and the derates. Clock buffers are sized up
+# where a pin of the tree is over the SDC's clock-path limit at SS, less
+# 2 ps. Hold is repaired by endpoint class to 3 ps, and in the bank to
+# 10 ps on paths from its inputs, which read up to 6.3 ps worse in flat
+# timing. Setup is repaired under 12 ps with a 12 ps margin, since the route
+# that follows moves slack by a few picoseconds.
 # The global router takes up the routed database's guides before the edits,
 # so that afterwards only the changed nets get new guides, at the capacity
 # of the level's route stage (the bank's is 0.25).
@@ -52,7 +53,7 @@ eco_lock_cells
 set port_registers [port_registers {clk scan_en}]
 lassign [trim_port_clocks $port_registers clk 30 30 {}] port_before port_after
 remove_unloaded_clock_buffers
-repair_clock_slew 75 {} 1
+repair_clock_slew [expr {$clock_path_slew_ps - 2}] {}
 # Slew and load on extracted parasitics, 10% inside the cells' limits.
 # Sign-off judges each driver against its cell's limit (320 ps at SS), and
 # after the route of run 17 four drivers of long top-level nets stood at 325
@@ -65,9 +66,12 @@ if {$design eq "dir_slice"} {
 }
 set_dont_use [get_lib_cells $slvt_cells]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
-if {$hold_ps < 3.0 || [sta::worst_slack_scene $ff min] * 1e12 < 3.0} {
-    repair_timing -hold -hold_margin 15 -max_utilization $max_repair_utilization
+if {$design eq "dir_bank"} {
+    set hold_margins {3 10}
+} else {
+    set hold_margins {3 3}
 }
+repair_hold_by_class {*}$hold_margins -max_utilization $max_repair_utilization
 unset_dont_use [get_lib_cells $slvt_cells]
 # Setup is judged again after the other edits, and repaired under 12 ps.
 set setup_now [expr {[sta::worst_slack_scene $ss max] * 1e12}]

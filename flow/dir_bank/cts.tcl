@@ -16,22 +16,46 @@ set sram_pins [detach_clock_pins $macro_masters clk]
 buffer_bare_inputs BUFx6f_ASAP7_75t_R clk
 
 # Clock tree
-# The target is at most 300 ps of mean insertion at SS. Most registers sit
-# behind one of 17 clock gates, and the free-running registers are delayed to
-# meet them, which sets about 260 ps. The top balances its spine registers to
-# the partition pin arrival plus this figure, so a deeper tree would cost the
-# top the same delay again. All clock buffers are LVT, so that the tree's
-# delay moves the same way across corners.
-set insertion_target_ps 300
+# The free-running registers hang from a buffer of their own, which the tree
+# builder takes for one more branch beside the 17 clock gates. Gated and
+# free-running registers then sit the same number of levels below the root,
+# and the builder's latency balancing, which strung eight buffers in series
+# in front of the free-running registers, is left off. The mean insertion
+# came out at 210 ps at SS in the trial on release 1.1's placement, against
+# 262 ps with the chain. All clock buffers are LVT, so that the tree's delay
+# moves the same way across corners.
+set insertion_target_ps 250
+buffer_free_running clk BUFx8_ASAP7_75t_L clk_free
+detailed_placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-    -balance_levels -repair_clock_nets -apply_ndr root_only
-
+    -no_insertion_delay -repair_clock_nets -apply_ndr root_only
 set_propagated_clock [all_clocks]
-hang_clock_pins $sram_pins clk clk BUFx4_ASAP7_75t_L ss
+
+# Clock-path slew
+# Placement parasitics read long clock nets low (a leaf estimated at 50 ps at
+# SS read 68 ps at TT once routed, run 36), so the tree is sized here to
+# 12 ps under the SDC's limit, before and after the SRAM pins join it.
+set tree_slew_ps [expr {$clock_path_slew_ps - 12}]
+repair_clock_slew $tree_slew_ps {estimate_parasitics -placement}
+detailed_placement
+
+# SRAM clock pins
+# The macros are clocked ahead of the registers' mean. Their write data,
+# launched by the update stage, then needs less hold repair, and the
+# functional paths into the macros keep most of their setup margin.
+set sram_advance_ps 40
+hang_clock_pins $sram_pins clk clk BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L ss $sram_advance_ps
 global_connect
 detailed_placement
+repair_clock_slew $tree_slew_ps {estimate_parasitics -placement}
+detailed_placement
+
+# Scan chains in leaf order
+estimate_parasitics -placement
+source $flow_root/flow/scan/reorder.tcl
+global_connect
 
 # Constraints against the built tree
 set ::clock_tree_built 1
@@ -48,16 +72,16 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -max_utilization $max_repair_utilization
 unset_case_analysis [get_ports scan_en]
 
-# Hold repair at both corners
-# The margin covers the 4 to 6 ps by which hold inside a block reads worse in
-# flat timing of the slice, with room for what routing takes back. The 512
-# SRAM data inputs need about 50 ps of hold each, so the HB delay cells, which
-# the kit's list bars, are freed here to keep the buffer count down.
-set hold_margin_ps 15
+# Hold repair at both corners, by endpoint class
+# Internal endpoints keep what routing took back from this estimate on
+# release 1.1 (95% of them lost under 11 ps), since they read the same in
+# flat timing. Paths from the bank's inputs read up to 6.3 ps worse flat, so
+# they keep 7 ps more. The SRAM data inputs need about 50 ps of hold each, so
+# the HB delay cells, which the kit's list bars, are freed here to keep the
+# buffer count down.
 set_dont_use [get_lib_cells $slvt_cells]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 \
-    -max_utilization $max_repair_utilization
+repair_hold_by_class 11 18 -max_buffer_percent 30 -max_utilization $max_repair_utilization
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use [get_lib_cells $slvt_cells]
 global_connect

@@ -10,6 +10,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 set_dont_use [get_lib_cells $slvt_cells]
 
 global_placement -timing_driven -routability_driven -density $place_density
+source $flow_root/flow/common/spares.tcl
 
 # The legalizer treats partial blockages as hard ones and would push cells and
 # taps out of the hold buffer strips, so the strips are released once global

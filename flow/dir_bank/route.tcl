@@ -22,16 +22,15 @@ global_route -end_incremental -congestion_report_file $report_dir/5_repair_desig
 
 # Detailed routing took 2 ps of setup back from global route parasitics, so
 # setup is repaired here with a margin. Hold at FF lost 7.5 ps from global
-# route to the extracted layout (+8 ps margin, +0.5 ps after routing), and
-# flat timing of the slice reads hold inside a bank 4 to 6 ps worse than the
-# bank alone, so the hold margin is 18 ps.
+# route to the extracted layout, so internal endpoints keep 8 ps, and paths
+# from the bank's inputs 7 ps more for what they lose in flat timing.
 estimate_parasitics -global_routing
 reread_constraints
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -max_utilization $max_repair_utilization
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells $slvt_cells]
-repair_timing -hold -hold_margin 18 -max_utilization $max_repair_utilization
+repair_hold_by_class 8 15 -max_utilization $max_repair_utilization
 unset_dont_use [get_lib_cells $slvt_cells]
 global_route -start_incremental
 detailed_placement

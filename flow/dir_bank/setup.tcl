@@ -34,3 +34,7 @@ set max_repair_utilization 75
 
 # Views for the top level come from this stage.
 set abstract_stage 3_place
+
+# Clock tree
+# The clock-path transition limit of every mode's SDC, at every corner
+set clock_path_slew_ps 62

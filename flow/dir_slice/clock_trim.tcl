@@ -19,7 +19,7 @@ report_clock_tree $report_dir/4_1_clock_before.txt clk
 # edits in the routing session, the next repair stopped on an inconsistent
 # estimate (EST-0104), with or without an incremental route around them.
 set port_registers [port_registers {clk scan_en}]
-repair_clock_slew 50 {estimate_parasitics -global_routing}
+repair_clock_slew [expr {$clock_path_slew_ps - 5}] {estimate_parasitics -global_routing}
 trim_port_clocks $port_registers clk 15 30 {estimate_parasitics -global_routing}
 remove_unloaded_clock_buffers
 detailed_placement

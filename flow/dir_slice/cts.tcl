@@ -50,11 +50,15 @@ buffer_bare_outputs BUFx4_ASAP7_75t_R
 
 # Spine register tree
 # In the 12 um channel, clusters of 30 within 60 um gave one leaf that spanned
-# 192 um and a spread of 53 ps at SS; 20 within 30 um give 30 ps.
+# 192 um and a spread of 53 ps at SS; 20 within 30 um give 30 ps. As in the
+# bank, the free-running registers hang from a buffer of their own, a branch
+# beside the clock gates', and the builder's latency balancing is left off.
+buffer_free_running clk BUFx8_ASAP7_75t_L clk_free
+detailed_placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-    -balance_levels -repair_clock_nets -apply_ndr root_only
+    -no_insertion_delay -repair_clock_nets -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # Trunk to the banks
@@ -94,7 +98,7 @@ foreach pair $bank_pins {
 }
 detailed_placement
 global_connect
-repair_clock_slew 50 {estimate_parasitics -placement}
+repair_clock_slew [expr {$clock_path_slew_ps - 12}] {estimate_parasitics -placement}
 
 # Balance to the banks
 # A bank's registers see its clock pin arrival plus its own insertion delay,
@@ -125,7 +129,9 @@ proc balance_error {} {
 # The chain runs from the clk pin to the spine centre, between the pin and
 # every load it had after the tree was built, the trunk buffer aside. The
 # chain length sets the delay in steps of about 35 ps, and the sizes of its
-# last buffer and of the trunk buffer trim the rest.
+# last buffer and of the trunk buffer trim the rest. It holds two buffers at
+# most, since no clock path may run through more than two buffers in series
+# without a branch.
 proc rebuild_chain {count} {
     global chain clock_net riser port_x spine_y dbu
     [$riser findITerm A] disconnect
@@ -141,7 +147,7 @@ set guess [expr {max(0, round(-[balance_error] / 35.0))}]
 set best_count 0
 set best_error [balance_error]
 foreach count [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
-    if {$count < 0} continue
+    if {$count < 0 || $count > 2} continue
     set error_ps [rebuild_chain $count]
     puts [format "delay chain of %d buffers: spine registers %.1f ps from the bank registers" $count $error_ps]
     if {abs($error_ps) < abs($best_error)} {
@@ -182,18 +188,15 @@ global_connect
 estimate_parasitics -placement
 
 # Branch to the registers away from the channel
-set tree_net [expr {[llength $chain] > 0 ? [[[lindex $chain end] findITerm Y] getNet] : $clock_net}]
 if {[llength $remote_pins] > 0} {
-    hang_remote_registers $remote_pins $tree_net clk clkbranch_remote
+    hang_remote_registers $remote_pins clk clk clkbranch_remote
     detailed_placement
 }
 
-# Free-running branch, then port registers
+# Port registers
 # The tree's leaves spread over about 60 ps, and sign-off holds every port
 # register within 50 ps of the mean, so the port registers are trimmed to
 # 15 ps here, before the routed wires widen the spread.
-center_register_branch clkbuf_regs_0_clk clk
-detailed_placement
 set port_registers [port_registers {clk scan_en}]
 trim_port_clocks $port_registers clk 15 30 {estimate_parasitics -placement}
 detailed_placement
@@ -204,6 +207,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Scan chains in leaf order
+source $flow_root/flow/scan/reorder.tcl
+global_connect
 estimate_parasitics -placement
 report_stage_timing 4_cts_before_repair
 report_checks -path_delay min -from [get_ports {req_flit[17]}] -corner ff -format full_clock_expanded \

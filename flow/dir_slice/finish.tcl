@@ -66,6 +66,10 @@ puts "$renamed nets renamed apart from instances"
 
 # Database, netlist and DEF for streaming
 save_stage 6_final
+
+# Spare cells for the next metal-only change, with their positions
+source $flow_root/flow/common/spares.tcl
+write_spare_list $build_dir/spares.txt
 write_tree_picture 6_final_tree 0.3
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v

@@ -10,6 +10,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 set_dont_use [get_lib_cells $slvt_cells]
 
 global_placement -timing_driven -routability_driven -density $place_density
+source $flow_root/flow/common/spares.tcl
 
 # Scan chains
 source $flow_root/flow/scan/stitch.tcl

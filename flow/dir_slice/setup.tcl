@@ -50,3 +50,7 @@ set route_layer_adjustment 0.15
 set place_density 0.50
 # The banks count as used area, so the top is at 88% before any repair.
 set max_repair_utilization 95
+
+# Clock tree
+# The clock-path transition limit of every mode's SDC, at every corner
+set clock_path_slew_ps 62

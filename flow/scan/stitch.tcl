@@ -326,7 +326,9 @@ foreach bterm [$stitch_block getBTerms] {
 }
 
 # Chain description for the scan shift simulation
-set chain_file [file join $::env(FLOW_BUILD) scan_chains.txt]
+# The clock tree step puts the flops in leaf order and writes scan_chains.txt
+# again, from the stitch's own copy, which stays as the placed database's.
+set chain_file [file join $::env(FLOW_BUILD) scan_chains_stitch.txt]
 set channel [open $chain_file w]
 puts $channel "# $level scan chains, written by flow/scan/stitch.tcl"
 puts $channel "# chain BIT FLOPS INVERSIONS: scan_out\[BIT\] gives scan_in\[BIT\] after FLOPS shifts, inverted if INVERSIONS is odd"
@@ -345,6 +347,7 @@ foreach entry [lsort -integer -index 0 $partition_chains] {
     puts $channel "partition [join $entry { }]"
 }
 close $channel
+file copy -force $chain_file [file join $::env(FLOW_BUILD) scan_chains.txt]
 
 # Lengths
 set lengths [lmap {bit names} $chains {llength $names}]

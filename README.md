@@ -21,8 +21,12 @@ with release 1.2's function. `rtl/`, `tb/` and `model/` are release 1.1's
 frozen files with release 1.2's patches applied, exactly, so the
 `BIST_DIAG` record is synthesized with the rest of the spine and `ID`
 stays 0x4C44_0102. The ECO stage of release 1.2 and its configuration
-`dir_slice-eco` have left the tip. No layout of release 1.3 exists at
-this commit: the figures below are release 1.2's and 1.1's.
+`dir_slice-eco` have left the tip. The plan for the respin is in
+`doc/plan.rst` (Release 1.3): a clock tree without delay chains, a
+clock-path slew limit in every SDC, scan chains put in leaf order after the
+tree, hold margins by endpoint class, SRAMs clocked ahead of the registers,
+and spare cells. No layout of release 1.3 is signed off at this commit: the
+figures below are release 1.2's and 1.1's.
 
 | Target | Limit | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|
