@@ -70,6 +70,17 @@ module inflight_table #(
 
     wire [ENTRIES-1:0] allocate = {ENTRIES{request_valid}} & free_mask;
 
+    // Age bits change only when some entry is allocated, so they share one gate.
+    wire age_enable = |allocate;
+    wire age_clk;
+
+    clock_gate u_age_gate (
+        .clk(clk),
+        .enable(age_enable),
+        .test_enable(scan_en),
+        .gated_clk(age_clk)
+    );
+
     assign park = |match;
     assign waiting_valid = |eligible;
 
@@ -122,14 +133,13 @@ module inflight_table #(
                 end
             end
 
-            // Age and predecessor bits have no reset, because they are read only while the entry is live.
-            always @(posedge clk) begin
-                if (allocate[n]) begin
-                    ahead <= match;
+            // Age and predecessor bits have no reset, because they are read only while the entry
+            // is live. The predecessor bits load with the payload.
+            always @(posedge age_clk) begin
+                if (allocate[n])
                     older <= live;
-                end else begin
+                else
                     older <= older & ~allocate;
-                end
             end
 
             // payload
@@ -149,6 +159,7 @@ module inflight_table #(
             end
 
             always @(posedge payload_clk) begin
+                ahead <= match;
                 op <= request_op;
                 addr <= request_addr;
                 core <= request_core;

@@ -459,6 +459,26 @@ that decided something.
      -
      -
      - ``18_respin.rst``
+   * - 45
+     - bank
+     - ``make bank-final bank-views`` at ``21c2527``, eight threads; sign-off on a copy passes all but goals (power 19.84 mW, setup +6.3 ps); 378 hold cells
+     - +6.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,768.4
+     - ``18_respin.rst``
+   * - 46
+     - bank
+     - run 45 from the tree, hold repair keeping setup slack, setup repaired to 25 ps; stopped in detailed routing for the RTL change
+     - +0.4 (tree)
+     -
+     - +11.0 (tree)
+     -
+     -
+     -
+     - ``18_respin.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or

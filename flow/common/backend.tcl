@@ -694,9 +694,21 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
                 incr changed
                 continue
             }
+            # With every load over, the farther half moves, so that the driver
+            # keeps a branch. A single load is left as it is.
             if {[llength $over] == [llength [$net getITerms]] - 1} {
-                puts [format "clock slew: %s at %.1f ps on every load, driven by the largest size" [$net getName] $net_worst]
-                continue
+                if {[llength $over] < 2} {
+                    puts [format "clock slew: %s at %.1f ps on its one load, driven by the largest size" [$net getName] $net_worst]
+                    continue
+                }
+                lassign [$inst getLocation] driver_x driver_y
+                set by_distance {}
+                foreach iterm $over {
+                    lassign [[$iterm getInst] getLocation] load_x load_y
+                    lappend by_distance [list [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}] $iterm]
+                }
+                set sorted [lsort -real -index 0 $by_distance]
+                set over [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
             }
             set x 0
             set y 0

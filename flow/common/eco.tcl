@@ -38,8 +38,8 @@ puts [format "routed: setup %.1f ps at ss, hold %.1f ps at ff" $setup_ps $hold_p
 # where a pin of the tree is over the SDC's clock-path limit at SS, less
 # 2 ps. Hold is repaired by endpoint class to 3 ps, and in the bank to
 # 10 ps on paths from its inputs, which read up to 6.3 ps worse in flat
-# timing. Setup is repaired under 12 ps with a 12 ps margin, since the route
-# that follows moves slack by a few picoseconds.
+# timing. Setup is repaired under 25 ps to 25 ps, since the route that
+# follows moves slack by a few picoseconds and the goal is 20 ps at SS.
 # The global router takes up the routed database's guides before the edits,
 # so that afterwards only the changed nets get new guides, at the capacity
 # of the level's route stage (the bank's is 0.25).
@@ -71,14 +71,14 @@ if {$design eq "dir_bank"} {
 } else {
     set hold_margins {3 3}
 }
-repair_hold_by_class {*}$hold_margins -max_utilization $max_repair_utilization
+repair_hold_by_class {*}$hold_margins -setup_margin 20 -max_utilization $max_repair_utilization
 unset_dont_use [get_lib_cells $slvt_cells]
-# Setup is judged again after the other edits, and repaired under 12 ps.
+# Setup is judged again after the other edits, and repaired under 25 ps.
 set setup_now [expr {[sta::worst_slack_scene $ss max] * 1e12}]
 puts [format "eco: setup %.1f ps at ss after the slew and hold edits" $setup_now]
-if {$setup_now < 12.0} {
+if {$setup_now < 25.0} {
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 12 -max_utilization $max_repair_utilization
+    repair_timing -setup -setup_margin 25 -max_utilization $max_repair_utilization
     unset_case_analysis [get_ports scan_en]
 }
 set freed [eco_free_changed $before]

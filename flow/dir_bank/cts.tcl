@@ -44,8 +44,10 @@ detailed_placement
 # SRAM clock pins
 # The macros are clocked ahead of the registers' mean. Their write data,
 # launched by the update stage, then needs less hold repair, and the
-# functional paths into the macros keep most of their setup margin.
-set sram_advance_ps 40
+# functional paths into the macros keep most of their setup margin. Asked
+# for 40 ps here, the macros came out 57 to 77 ps ahead once routed (run 45),
+# so 25 ps are asked for.
+set sram_advance_ps 25
 hang_clock_pins $sram_pins clk clk BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L ss $sram_advance_ps
 global_connect
 detailed_placement
@@ -78,10 +80,12 @@ unset_case_analysis [get_ports scan_en]
 # flat timing. Paths from the bank's inputs read up to 6.3 ps worse flat, so
 # they keep 7 ps more. The SRAM data inputs need about 50 ps of hold each, so
 # the HB delay cells, which the kit's list bars, are freed here to keep the
-# buffer count down.
+# buffer count down. A hold buffer may not take a path under 20 ps of
+# setup slack: in run 45 one on a read-data register's output took 119 ps
+# from the bank's worst setup path after routing.
 set_dont_use [get_lib_cells $slvt_cells]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_hold_by_class 11 18 -max_buffer_percent 30 -max_utilization $max_repair_utilization
+repair_hold_by_class 11 18 -setup_margin 20 -max_buffer_percent 30 -max_utilization $max_repair_utilization
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use [get_lib_cells $slvt_cells]
 global_connect

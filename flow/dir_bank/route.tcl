@@ -20,17 +20,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_repair_design_congestion.rpt
 
-# Detailed routing took 2 ps of setup back from global route parasitics, so
-# setup is repaired here with a margin. Hold at FF lost 7.5 ps from global
-# route to the extracted layout, so internal endpoints keep 8 ps, and paths
-# from the bank's inputs 7 ps more for what they lose in flat timing.
+# Detailed routing took 19 ps of setup back from global route parasitics in
+# run 45 (2 ps in release 1.1, whose tree was balanced by delay chains), so
+# setup is repaired here to 25 ps. Hold at FF lost 7.5 ps from global route
+# to the extracted layout, so internal endpoints keep 8 ps, and paths from
+# the bank's inputs 7 ps more for what they lose in flat timing.
 estimate_parasitics -global_routing
 reread_constraints
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 15 -max_utilization $max_repair_utilization
+repair_timing -setup -setup_margin 25 -max_utilization $max_repair_utilization
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells $slvt_cells]
-repair_hold_by_class 8 15 -max_utilization $max_repair_utilization
+repair_hold_by_class 8 15 -setup_margin 25 -max_utilization $max_repair_utilization
 unset_dont_use [get_lib_cells $slvt_cells]
 global_route -start_incremental
 detailed_placement

@@ -102,9 +102,9 @@ repair_clock_slew [expr {$clock_path_slew_ps - 12}] {estimate_parasitics -placem
 
 # Balance to the banks
 # A bank's registers see its clock pin arrival plus its own insertion delay,
-# measured on the routed bank at SS. The spine's registers are delayed by a
-# chain of buffers up the vertical channel until their mean arrival meets
-# that sum, so that paths across the partition pins see little skew.
+# measured on the routed bank at SS. The spine's registers are delayed until
+# their mean arrival meets that sum, so that paths across the partition pins
+# see little skew.
 set channel [open $bank_build/reports/6_final_clock_ss.txt]
 regexp -line {^ss\s+\S+\s+(\S+)} [read $channel] -> bank_insertion_ps
 close $channel
@@ -126,65 +126,106 @@ proc balance_error {} {
     return [expr {[spine_mean] - [bank_pin_arrival $bank_pins] - $bank_insertion_ps}]
 }
 
-# The chain runs from the clk pin to the spine centre, between the pin and
-# every load it had after the tree was built, the trunk buffer aside. The
-# chain length sets the delay in steps of about 35 ps, and the sizes of its
-# last buffer and of the trunk buffer trim the rest. It holds two buffers at
-# most, since no clock path may run through more than two buffers in series
-# without a branch.
-proc rebuild_chain {count} {
-    global chain clock_net riser port_x spine_y dbu
-    [$riser findITerm A] disconnect
-    remove_clock_chain $clock_net $chain
-    set chain [insert_clock_chain $clock_net BUFx4_ASAP7_75t_L $count clkbuf_spine_delay \
-        [list $port_x [expr {4 * $dbu}]] [list $port_x $spine_y]]
-    [$riser findITerm A] connect $clock_net
+# The spine's tree hangs on the trunk at the root or at the riser, through
+# one delay buffer at most, so that with the tree's own root buffer no clock
+# path runs through more than two buffers in series without a branch. The
+# tap and the delay buffer set the delay in steps of about 35 ps, and the
+# sizes of the delay buffer and of the trunk buffer trim the rest.
+set tree_loads {}
+set tree_x 0
+set tree_y 0
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $riser} {
+        lappend tree_loads $iterm
+        lassign [[$iterm getInst] getLocation] x y
+        incr tree_x $x
+        incr tree_y $y
+    }
+}
+if {[llength $tree_loads] == 0} {
+    error "no tree root on the clock root net"
+}
+set tree_x [expr {$tree_x / [llength $tree_loads]}]
+set tree_y [expr {$tree_y / [llength $tree_loads]}]
+
+proc attach_tree {tap count} {
+    global chain tree_loads tree_x tree_y block
+    foreach iterm $tree_loads {
+        $iterm disconnect
+    }
+    foreach buffer $chain {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    set chain {}
+    set feed $tap
+    if {$count > 0} {
+        lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+        set buffer [new_buffer BUFx4_ASAP7_75t_L clkbuf_spine_delay \
+            [expr {($tap_x + $tree_x) / 2}] [expr {($tap_y + $tree_y) / 2}]]
+        set net [odb::dbNet_create $block clkbuf_spine_delay_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm Y] connect $net
+        set chain [list $buffer]
+        set feed $net
+    }
+    foreach iterm $tree_loads {
+        $iterm connect $feed
+    }
     estimate_parasitics -placement
     return [balance_error]
 }
 set chain {}
-set guess [expr {max(0, round(-[balance_error] / 35.0))}]
-set best_count 0
-set best_error [balance_error]
-foreach count [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
-    if {$count < 0 || $count > 2} continue
-    set error_ps [rebuild_chain $count]
-    puts [format "delay chain of %d buffers: spine registers %.1f ps from the bank registers" $count $error_ps]
-    if {abs($error_ps) < abs($best_error)} {
-        set best_count $count
-        set best_error $error_ps
-    }
-}
-set error_ps [rebuild_chain $best_count]
-if {[llength $chain] > 0} {
-    # Smaller trims and trunks balanced as well, but left 150 ps of slew on
-    # the net that feeds the tree's root.
-    set trims {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-    set trunks {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    set best [list BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L $error_ps]
-    foreach trim $trims {
-        foreach trunk $trunks {
-            [lindex $chain end] swapMaster [[ord::get_db] findMaster $trim]
-            $spine_buffer swapMaster [[ord::get_db] findMaster $trunk]
-            estimate_parasitics -placement
-            set trial [balance_error]
-            if {abs($trial) < abs([lindex $best 2])} {
-                set best [list $trim $trunk $trial]
-            }
+set best {}
+foreach tap [list $clock_net $riser_net] {
+    foreach count {0 1} {
+        set error_ps [attach_tree $tap $count]
+        puts [format "spine tree on %s through %d delay buffers: spine registers %.1f ps from the bank registers" \
+            [$tap getName] $count $error_ps]
+        if {[llength $best] == 0 || abs($error_ps) < abs([lindex $best 2])} {
+            set best [list $tap $count $error_ps]
         }
     }
-    lassign $best trim trunk error_ps
-    [lindex $chain end] swapMaster [[ord::get_db] findMaster $trim]
-    $spine_buffer swapMaster [[ord::get_db] findMaster $trunk]
-    estimate_parasitics -placement
-    puts [format "chain of %d ending in %s, trunk %s: spine registers %.1f ps from the bank registers" \
-        [llength $chain] $trim $trunk $error_ps]
 }
+lassign $best tap count error_ps
+set error_ps [attach_tree $tap $count]
+
+# Trims: the delay buffer's size and the trunk buffer's, which moves the banks
+# alone. Smaller trunks balanced as well in release 1.1, but left 150 ps of
+# slew on the trunk.
+set trims [expr {[llength $chain] > 0 ? {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} : {{}}}]
+set trunks {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set best [list [lindex $trims 0] BUFx12f_ASAP7_75t_L $error_ps]
+foreach trim $trims {
+    foreach trunk $trunks {
+        if {$trim ne ""} {
+            [lindex $chain end] swapMaster [[ord::get_db] findMaster $trim]
+        }
+        $spine_buffer swapMaster [[ord::get_db] findMaster $trunk]
+        estimate_parasitics -placement
+        set trial [balance_error]
+        if {abs($trial) < abs([lindex $best 2])} {
+            set best [list $trim $trunk $trial]
+        }
+    }
+}
+lassign $best trim trunk error_ps
+if {$trim ne ""} {
+    [lindex $chain end] swapMaster [[ord::get_db] findMaster $trim]
+}
+$spine_buffer swapMaster [[ord::get_db] findMaster $trunk]
+estimate_parasitics -placement
+puts [format "spine tree on %s through %d delay buffers%s, trunk %s: spine registers %.1f ps from the bank registers" \
+    [$tap getName] [llength $chain] [expr {$trim ne "" ? " ($trim)" : ""}] $trunk $error_ps]
 if {abs($error_ps) > 15.0} {
     error [format "spine registers are %.1f ps from the bank registers after balancing" $error_ps]
 }
 detailed_placement
 global_connect
+repair_clock_slew [expr {$clock_path_slew_ps - 12}] {estimate_parasitics -placement}
+detailed_placement
 estimate_parasitics -placement
 
 # Branch to the registers away from the channel
