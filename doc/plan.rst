@@ -643,12 +643,14 @@ The SRAM clock pins still hang on the free-running tree, each through a
 buffer beside the pin. A feeder buffer beside the driver of the tree net
 that is tapped drives the long wire to it (about 60 um, since the macros
 stand at the far edge), so that neither the tree net nor the pin sees that
-wire. The macros are clocked 40 ps ahead of the registers' mean. Their write
-data, launched by ``write_data`` in ``dir_update`` behind its stage gate,
-then needs less hold repair: the SRAM inputs took 493 hold cells in release
-1.1. The functional paths into the macros had 77.4 ps of setup at SS on the
-shared tier's address, so 40 ps leaves them about 37 ps, and ``make
-memory-paths`` reports them on the final layout.
+wire. The macros are clocked ahead of the registers' mean, by about 40 ps
+on the routed layout. Their write data, launched by ``write_data`` in
+``dir_update`` behind its stage gate, then needs less hold repair: the SRAM
+inputs took 493 hold cells in release 1.1. The functional paths into the
+macros had 77.4 ps of setup at SS on the shared tier's address, so 40 ps
+leaves them about 37 ps, and ``make memory-paths`` reports them on the final
+layout. The tree step asks for 25 ps on the placement estimate: run 45 asked
+for 40 ps and got 57 to 77 ps once routed.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -878,7 +880,18 @@ That gives about 19.77 mW against the goal of 19.80 mW and about 1,814 um2
 against 1,830 um2. Both goals depend on the tree: the delay chains are most
 of the power saving, and the hold cells most of the area. Should the bank
 miss its power goal, the next change is a clock gate where the power report
-shows a wide register idle in the workload. The slice's power is the top's
+shows a wide register idle in the workload.
+
+Run 45, the first bank of release 1.3, saved 0.104 mW, not 0.17 mW, and
+landed at 19.84 mW. Its power report showed the idle register: the
+in-flight table's predecessor and age bits, 236 flops on the free-running
+tree, took 0.30 mW of clock power without one data transition in the
+workload run, because they load only when an entry is allocated. The RTL
+now clocks the predecessor bits of each entry with its payload, behind the
+entry's payload gate, and the age bits of all entries behind one gate that
+opens when any entry is allocated, which a bank does in about one cycle of
+four in the workload. That saves an estimated 0.26 mW a bank, 1.0 mW over
+the slice, and changes no output of the table. The slice's power is the top's
 plus four banks', so each 0.01 mW of a bank is 0.04 mW of the slice: with
 the bank's -0.17 mW and the top's runs in series (0.08 mW) the slice comes
 to about 81.7 mW against 81.9 mW. The top's area of release 1.2, 1,761.4

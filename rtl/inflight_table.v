@@ -70,8 +70,9 @@ module inflight_table #(
 
     wire [ENTRIES-1:0] allocate = {ENTRIES{request_valid}} & free_mask;
 
-    // Age bits change only when some entry is allocated, so they share one gate.
-    wire age_enable = |allocate;
+    // Age bits change only when some entry is allocated, so they share one gate,
+    // held open in reset as every gate is.
+    wire age_enable = (|allocate) | ~rst_n;
     wire age_clk;
 
     clock_gate u_age_gate (
@@ -80,6 +81,11 @@ module inflight_table #(
         .test_enable(scan_en),
         .gated_clk(age_clk)
     );
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            assert (age_enable);
+    end
 
     assign park = |match;
     assign waiting_valid = |eligible;

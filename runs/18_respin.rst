@@ -114,3 +114,66 @@ the 40 ps asked on the estimate, so run 46 asks for 25 ps.
 Run 46 (the bank again from the tree, with the setup margins above) was
 stopped in detailed routing when the RTL change made it obsolete; after the
 tree it had 343 hold cells and the SRAMs 7 to 21 ps ahead on the estimate.
+
+Run 47: the bank with the age and predecessor gates
+---------------------------------------------------
+
+The same flow on the new RTL (``db7637f``), eight threads, in a copy of
+the checkout. 329 registers stayed on the free-running tree against 617,
+the tree's spread fell to 57.1 ps at SS once routed (79.2 ps in run 45), and
+the hold repair after the tree no longer took setup-critical paths: routed
+setup was +37.4 ps, +42.3 ps after the ECO stage, with 333 hold cells. The
+sign-off command gave SIGNOFF PASS at ``dir_bank`` (``make signoff``, run 48
+below)::
+
+    figures: cell_area_um2=1748.8 power_mw=19.405 setup_slack_ns=0.042282 hold_slack_ns=0.008005
+    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+But the project's four-state reset check failed in all three views of the
+bank::
+
+    X reset_xcheck.level.dut.u_ift.u_age_gate.u_icg is not open at rising edge 5, in reset
+
+The interface specification holds every clock gate open in reset, and the
+new age gate's enable was only the allocation. The RTL now opens it in
+reset too, with an assertion like the payload gates' (run 49). The reset
+check of the RTL then passes, and so do the bank's bench, coverage and
+mutants (100% and 90% of control mutants).
+
+Run 48: first top trials
+------------------------
+
+``make signoff`` at ``db7637f`` with run 47's bank copied into the build.
+The top's tree step stopped::
+
+    spine tree on clkbuf_root_net_0 through 0 delay buffers: spine registers 56.1 ps from the bank registers
+    Error: cts.tcl, 224 spine registers are 55.8 ps from the bank registers after balancing
+
+Sized to 50 ps on the placement estimate, the spine's long tree nets had
+taken 21 new branches, which made the spine's registers later than the
+banks' at the earliest tap. On run 45's top the same nets read 80 ps on the
+placement estimate and 56 ps on global route, so the tree step now only
+keeps them under 82 ps, and the clock trim on global route repairs them to
+57 ps. With that the balance came to 1.1 ps (the spine tree on the riser
+through one BUFx4), and the top went on to routing: setup +40.0 ps and hold
+-4.2 ps at FF routed, before its ECO stage. Two port registers, the reset
+synchronizer's stages by the ``rst_n`` pin, sat 130 ps after the register
+mean: they hung on the nearest free-running leaf, 116 um away, through two
+BUFx4. Sign-off holds port registers within 50 ps of the mean, so the
+branch to them is now chosen by trial among every net of the tree within
+150 um, as the SRAM clock pins are. The trial was stopped in the ECO stage
+once the bank changed again.
+
+Run 49: the bank with the age gate open in reset
+------------------------------------------------
+
+A second copy of the checkout with the RTL fix. The first attempt stopped in
+the tree step on a clock slew split whose new buffer took the name of one
+made by the same repair earlier in the stage (``invalid command name
+NULL``); names are now made unique. The second made a run of five
+BUFx12f in series: each split moved a buffer whose input was over the limit
+behind a new buffer at the same place, while the long wire before it stayed.
+Splits now move only sinks and gates, and the new buffer goes halfway from
+the driver to them. The third attempt gave a mean insertion of 204.2 ps and
+a spread of 59.8 ps at SS on the placement estimate, with no run over two
+buffers and 405 hold cells after the tree.

@@ -479,6 +479,26 @@ that decided something.
      -
      -
      - ``18_respin.rst``
+   * - 47
+     - bank
+     - age and predecessor gates in the RTL, in a copy of the checkout at ``db7637f``; SIGNOFF PASS at ``dir_bank`` (power 19.405 mW, area 1,748.8 um2, 333 hold cells), but the reset check fails on the new gate
+     - +42.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,748.8
+     - ``18_respin.rst``
+   * - 48
+     - top
+     - ``make signoff`` on run 47's bank: tree step stops on the balance (new slew branches), then a trial to routing (setup +40.0, hold -4.2 before the ECO stage) with the reset synchronizer 130 ps late; stopped
+     - +40.0 (routed)
+     -
+     - -4.2 (routed)
+     - 0
+     - 0
+     -
+     - ``18_respin.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or

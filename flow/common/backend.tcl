@@ -654,8 +654,10 @@ proc trim_port_clocks {registers clock_name limit_ps radius_um estimate} {
 
 # Clock-path slew
 # A clock net whose loads see more than the limit gets a larger driver, up to
-# the largest buffer. Beyond that, its loads over the limit move behind a new
-# buffer at their centre, which is a branch of its own.
+# the largest buffer. Beyond that, its sinks and gates over the limit move
+# behind a new buffer halfway from the driver to their centre, which is a
+# branch of its own. Buffers over the limit stay where they are, so that no
+# new buffer drives a buffer alone.
 proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
     set ladder {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
     set block [ord::get_db_block]
@@ -678,7 +680,7 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
                 set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
                 set slew [get_property $pin slew_max]
                 set net_worst [expr {max($net_worst, $slew)}]
-                if {$slew > $limit_ps} {
+                if {$slew > $limit_ps && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
                     lappend over $iterm
                 }
             }
@@ -696,6 +698,10 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
             }
             # With every load over, the farther half moves, so that the driver
             # keeps a branch. A single load is left as it is.
+            if {[llength $over] < 1} {
+                puts [format "clock slew: %s at %.1f ps on buffers, driven by the largest size" [$net getName] $net_worst]
+                continue
+            }
             if {[llength $over] == [llength [$net getITerms]] - 1} {
                 if {[llength $over] < 2} {
                     puts [format "clock slew: %s at %.1f ps on its one load, driven by the largest size" [$net getName] $net_worst]
@@ -717,8 +723,15 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
                 incr x $load_x
                 incr y $load_y
             }
-            set name [string map {. _ [ _ ] _ \\ {}} [$net getName]]_split_$split
-            set buffer [new_buffer BUFx12f_ASAP7_75t_L $name [expr {$x / [llength $over]}] [expr {$y / [llength $over]}]]
+            set stem [string map {. _ [ _ ] _ \\ {}} [$net getName]]_split
+            set index 0
+            while {[$block findInst ${stem}_$index] ne "NULL"} {
+                incr index
+            }
+            set name ${stem}_$index
+            lassign [$inst getLocation] driver_x driver_y
+            set buffer [new_buffer BUFx12f_ASAP7_75t_L $name [expr {($driver_x + $x / [llength $over]) / 2}] \
+                [expr {($driver_y + $y / [llength $over]) / 2}]]
             set branch [odb::dbNet_create $block ${name}_net]
             $branch setSigType CLOCK
             foreach iterm $over {

@@ -26,6 +26,90 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 # tree builder does not balance them as plain sinks.
 set bank_pins [detach_clock_pins dir_bank clk]
 
+# Mean SS arrival of the given clock pins less the register mean, in ps
+proc remote_mean_error {pins clock_name} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock_name] name all_pins means
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival_at $pin $clock_name ss] * 1e12}]
+    }
+    return [expr {$total / [llength $pins] - [dict get $means ss] * 1e12}]
+}
+
+# Registers far from the tree hang on the free-running tree through two
+# repeaters at most, on the line from a net's driver to them. Every net of the
+# tree within 150 um is tried in place, and the one that brings their mean
+# nearest the register mean at SS is kept.
+proc hang_remote_branch {detached clock_name port_name prefix} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set x 0
+    set y 0
+    set pins {}
+    foreach pair $detached {
+        set iterm [lindex $pair 0]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {$x / [llength $detached]}]
+    set y [expr {$y / [llength $detached]}]
+
+    # Repeaters, placed for each trial
+    set repeaters {}
+    set feed ""
+    for {set index 0} {$index < 2} {incr index} {
+        set repeater [new_buffer BUFx4_ASAP7_75t_L ${prefix}_repeater_$index $x $y]
+        set output [odb::dbNet_create $block ${prefix}_repeater_net_$index]
+        $output setSigType CLOCK
+        if {$feed ne ""} {
+            [$repeater findITerm A] connect $feed
+        }
+        [$repeater findITerm Y] connect $output
+        lappend repeaters $repeater
+        set feed $output
+    }
+    foreach pair $detached {
+        [lindex $pair 0] connect $feed
+    }
+
+    set first [lindex $repeaters 0]
+    set best ""
+    set best_error 1e30
+    foreach net [free_running_nets $port_name] {
+        if {[string match ${prefix}_* [$net getName]]} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] source_x source_y
+        if {abs($source_x - $x) + abs($source_y - $y) > 150 * $dbu} continue
+        foreach repeater $repeaters fraction {0.33 0.67} {
+            $repeater setLocation [expr {round($source_x + $fraction * ($x - $source_x))}] \
+                [expr {round($source_y + $fraction * ($y - $source_y))}]
+        }
+        [$first findITerm A] disconnect
+        [$first findITerm A] connect $net
+        set error_ps [remote_mean_error $pins $clock_name]
+        if {abs($error_ps) < abs($best_error)} {
+            set best $net
+            set best_error $error_ps
+        }
+    }
+    if {$best eq ""} {
+        error "no net of the free-running tree within 150 um of the remote registers"
+    }
+    lassign [[[$best getFirstOutput] getInst] getLocation] source_x source_y
+    foreach repeater $repeaters fraction {0.33 0.67} {
+        $repeater setLocation [expr {round($source_x + $fraction * ($x - $source_x))}] \
+            [expr {round($source_y + $fraction * ($y - $source_y))}]
+    }
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $best
+    set error_ps [remote_mean_error $pins $clock_name]
+    puts [format "%s: %d registers on 2 repeaters from %s, %.1f ps from the register mean at ss" \
+        $prefix [llength $detached] [$best getName] $error_ps]
+    return $error_ps
+}
+
 # Registers away from the spine channel
 # The reset synchronizer and the spine reset register sit by the rst_n pin,
 # about 100 um below every other register. Left in the build, they pulled the
@@ -98,7 +182,16 @@ foreach pair $bank_pins {
 }
 detailed_placement
 global_connect
-repair_clock_slew [expr {$clock_path_slew_ps - 12}] {estimate_parasitics -placement}
+
+# Clock-path slew
+# In the 12 um channel the placement estimate reads the long nets of the
+# spine's tree at up to 80 ps where global route reads 56 ps (run 45's top
+# trial). Repaired to the limit here, their new branches made the spine's
+# registers 56 ps later than the banks' at the earliest tap (run 48), so the
+# tree is only kept under 20 ps over the limit here, and the clock trim on
+# global route repairs it to 5 ps under.
+set tree_slew_ps [expr {$clock_path_slew_ps + 20}]
+repair_clock_slew $tree_slew_ps {estimate_parasitics -placement}
 
 # Balance to the banks
 # A bank's registers see its clock pin arrival plus its own insertion delay,
@@ -224,13 +317,13 @@ if {abs($error_ps) > 15.0} {
 }
 detailed_placement
 global_connect
-repair_clock_slew [expr {$clock_path_slew_ps - 12}] {estimate_parasitics -placement}
+repair_clock_slew $tree_slew_ps {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 
 # Branch to the registers away from the channel
 if {[llength $remote_pins] > 0} {
-    hang_remote_registers $remote_pins clk clk clkbranch_remote
+    hang_remote_branch $remote_pins clk clk clkbranch_remote
     detailed_placement
 }
 
