@@ -10,9 +10,12 @@ Lesser-DIR interface specification and the budgets in Lesser-DIR port
 budgets.
 
 Every measured figure below names the run that produced it, numbered as in
-the Runs table. Release 1.2's top (run 41) is release 1.1's (run 23) with
-the ECO of the BIST failure record, and the bank is the same in both, so the
-bank's figures of run 23 stand for release 1.2 as well.
+the Runs table. Release 1.3 (run 50) is not signed off yet, and the
+sections below still give release 1.2's and 1.1's figures where they name
+runs 23 and 41: release 1.2's top (run 41) is release 1.1's (run 23) with
+the ECO of the BIST failure record, and the bank is the same in both.
+Release 1.3 keeps the outline, pins, modes and port budgets. Its clock tree,
+spare cells and chain order are described here as built in run 50.
 
 Outline and pins
 ----------------
@@ -116,14 +119,17 @@ shift. The constraints assume a BUFx2_ASAP7_75t_R driver at the pin and carry
 fit in that uncertainty.
 
 Inside the slice a root buffer at the pin drives a riser halfway up the
-vertical channel and a chain of buffers to the spine's own tree. The riser
-feeds a trunk buffer at the crossing of the channels, which drives one buffer
-beside each bank's clock pin. A bank register sees its bank pin's arrival
-plus the bank's own insertion, and the chain is sized so that the spine
-registers land on that sum. The reset synchronizer and the spine reset
-register, by the ``rst_n`` pin, have a branch of their own, and every port
-register is trimmed to within 15 ps of the mean latency after the tree and
-again after global route.
+vertical channel. The riser feeds a trunk buffer at the crossing of the
+channels, which drives one buffer beside each bank's clock pin, and through
+one delay buffer the spine's own tree. A bank register sees its bank pin's
+arrival plus the bank's own insertion, and the tap and the delay buffer are
+chosen so that the spine registers land on that sum. No clock path in
+either level runs through more than two buffers in series without a branch.
+The reset synchronizer's stages, by the ``rst_n`` pin, have a branch of their
+own, and every port register is trimmed toward the mean latency after the
+tree and again after global route. Every clock pin of both trees is held
+to the SDC's clock-path limit of 62 ps at SS, so that it reads under 60 ps
+at TT.
 
 Every port budget counts from the mean clock arrival at the slice's
 registers. The chiplet's tree therefore has to deliver ``clk`` to the pin
@@ -385,7 +391,37 @@ change; to use a spare flop, also take it out of its chain and join its
 neighbours, and write the chain description again. The hand-off lists every
 spare with its master, cluster and position in
 ``build/handoff/dir_bank/dir_bank_spares.txt`` and
-``build/handoff/dir_slice/dir_slice_spares.txt``.
+``build/handoff/dir_slice/dir_slice_spares.txt``. The clusters of run 50
+(centres in um, from each level's lower left corner as drawn; a south bank
+is mirrored about its horizontal axis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, cluster
+     - Centre
+     - Cells, of them flops
+     - Where
+   * - bank c1, c2
+     - (29.8, 40.4), (29.9, 69.5)
+     - 17, 4 each
+     - logic column between P0 and P1
+   * - bank c3, c4
+     - (70.1, 40.4), (70.1, 69.2)
+     - 17, 4 each
+     - logic column between P1 and S
+   * - bank c5, c6
+     - (35.7, 6.5), (83.2, 6.1)
+     - 16, 4 each
+     - strip toward the spine edge
+   * - top c1 to c4
+     - (41.1, 108.8), (83.5, 108.8), (175.8, 109.0), (218.0, 108.7)
+     - 10, 1 or 2 each
+     - horizontal spine channel
+   * - top c5, c6
+     - (129.6, 129.4), (129.6, 88.1)
+     - 10, 2 each
+     - vertical channel, above and below the crossing
 
 Views
 -----

@@ -780,9 +780,12 @@ The bank's margins are therefore:
 The inputs' class is repaired with the inputs' minimum delay moved by the
 difference while the repair runs (``repair_hold_by_class``). At the top the
 spine's own endpoints read the same flat, the paths launched by a bank read
-up to 24.8 ps worse flat but keep 29.2 ps, and the bank input pins keep
-24.6 ps flat, so the top keeps its 8 ps after the tree and on global route,
-and 3 ps in its routed ECO. Flat timing at FF is the check.
+up to 24.8 ps worse flat but kept 29.2 ps in release 1.1, and the bank input
+pins keep 24.6 ps flat, so the top keeps its 8 ps after the tree and on
+global route, and 3 ps in its routed ECO. Flat timing at FF is the check.
+In run 50 a bank-launched path into an arbiter lane ended at -0.6 ps flat,
+so that class needs its 24.8 ps at the top too, which the flow does not yet
+give it.
 
 Spare cells
 ~~~~~~~~~~~

@@ -177,3 +177,81 @@ Splits now move only sinks and gates, and the new buffer goes halfway from
 the driver to them. The third attempt gave a mean insertion of 204.2 ps and
 a spread of 59.8 ps at SS on the placement estimate, with no run over two
 buffers and 405 hold cells after the tree.
+
+Run 50: make signoff on run 49's bank
+-------------------------------------
+
+``make signoff`` at ``19b12b6``, eight threads, with run 49's bank and the
+top's placement copied into the build (their stages were up to date, so
+only the top's tree onward was built). The bank gives SIGNOFF PASS with
+every release 1.3 goal met::
+
+    figures: cell_area_um2=1763.3 power_mw=19.433 setup_slack_ns=0.024994 hold_slack_ns=0.008767 clock_slew_ps=47.938 port_skew_ns=0.0348
+    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   bank                       release 1.1 (run 41)       release 1.3 (run 50)
+                              cells  area   mW           cells  area   mW
+   logic                      6,606  673.9  0.339        6,336  648.3  0.354
+   flops                      2,401  875.8  1.385        2,401  875.2  1.057
+   clock buffers              268     56.9  0.847        370     77.0  0.700
+   clock gates                17       4.5  0.010        18       4.7  0.011
+   hold cells                 2,177  206.1  0.046        405     41.3  0.029
+   repair buffers             1,085  108.8  0.331        992    101.3  0.267
+   spares                     0        0    0            100     15.5  0.031
+   macros (sign-off)                        16.985                     16.985
+   bank (sign-off)            1,925.8 um2, 19.944 mW     1,763.3 um2, 19.433 mW
+
+The age gate took 0.33 mW off the flops' clock power. The tree has more
+buffers than release 1.1's (the SRAM feeders, the splits for the slew limit
+and the branch of the new gate), but draws 0.15 mW less without the delay
+chains. Routed, the tree's mean insertion is 189.9 ps at SS with a spread of
+58.1 ps, and the macros' clock pins sit 29 to 67 ps ahead of the mean
+(123.0, 161.2 and 148.3 ps). Hold cells: 405, all HB4 delay cells, against
+2,177.
+
+The top, built in the same run, balanced its spine tree to the banks to
+-1.9 ps (on the riser through one BUFx4, trunk BUFx16f), hung the reset
+synchronizer's branch 7.1 ps from the mean, and ended the ECO stage at
++38.9 ps setup and +6.3 ps hold. Its sign-off fails only ``clocks``::
+
+    fail slew/func/TT: 67.992 ps (at most 60), u_cfg_decoder.error_count[0]$_SDFF_PN0_/CLK; 1 of 2734 pins over
+    figures: cell_area_um2=1591.1 power_mw=80.457 setup_slack_ns=0.038943 hold_slack_ns=0.006329
+    SIGNOFF FAIL dir_slice (not signed off): 28 passed; failed: clocks
+
+Port skew passes at 42.7, 43.9 and 45.2 ps (SS, TT, FF, limit 50 ps). Among
+the project's checks, the scan flush, the reset check of both levels and
+the memory paths pass (the worst SRAM input now keeps 67.8 ps of setup at
+SS, against 77.4 ps in release 1.1). The clock slew check fails at the top
+with 19 tree pins over 62 ps at SS (worst 111.2 ps at
+``clkbuf_leaf_0_clk_free/A``, 109.7 ps at TT), and passes the bank (59.4,
+47.9 and 43.4 ps at SS, TT and FF). Flat timing fails hold by 0.6 ps at FF
+on ``u_rsp_arbiter.gen_lane[2].entries[217]/D``, a path launched by a bank,
+with setup +28.1 ps.
+
+The top's 479 free-running registers hang on one branch beside 34 gates of
+59 to 72 registers each, so their subtree is a level deeper and its long
+nets along the 261 um channel carry the slew: the tree step keeps them
+under 82 ps on the placement estimate and the clock trim could not split
+them, since every load over the limit was a buffer and such loads were kept
+where they were after run 49. The flat hold miss is the class that the
+plan's comparison warned of: paths launched by a bank read up to 24.8 ps
+worse flat than through the bank's timing view, and the top repairs them
+like its own paths, to 3 ps.
+
+Run 51: the top's tree with grouped free-running registers
+----------------------------------------------------------
+
+A copy of the checkout with two changes, run through the top's tree and
+clock trim on run 50's bank: the free-running registers go behind eight
+buffers in groups of 64 along the channel (two levels below each, like the
+gated registers), and a slew branch may take buffers again, now that the
+new buffer goes halfway to them. On the global route estimate the clock
+trim ended at 56.1 ps (57 ps asked) and the port registers within 17.7 ps
+of the mean (45.3 ps in run 50). The target check on that database found
+one run of three buffers: a slew branch made on the root net before the
+balance, which then put the tree's root behind the delay buffer. The tip
+repairs slew only after the balance and never moves a buffer that drives
+one load alone. Neither change has been routed yet, and the top's hold
+repair does not yet count the bank-launched class.

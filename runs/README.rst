@@ -499,9 +499,42 @@ that decided something.
      - 0
      -
      - ``18_respin.rst``
+   * - 49
+     - bank
+     - the RTL fix in a copy of the checkout; after two stops in the tree step (a slew split's name, then five split buffers in series), mean insertion 204.2 ps and spread 59.8 ps on the estimate; routed +15.1 ps, +25.3 ps after the ECO stage
+     - +25.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 1,763.3
+     - ``18_respin.rst``
+   * - 50
+     - both levels
+     - ``make signoff`` at ``19b12b6`` on run 49's bank: ``dir_bank`` SIGNOFF PASS with every goal; ``dir_slice`` fails only ``clocks`` (68.0 ps at TT on one register), power 80.457 mW, area 1,591.1 um2; own checks: clock slew (top 111.2 ps at SS) and flat hold (-0.6 ps) fail
+     - +38.9 (top)
+     - 0
+     - +6.3 (top)
+     - 0
+     - 0
+     - 1,591.1 (top)
+     - ``18_respin.rst``
+   * - 51
+     - top
+     - the top's tree and clock trim again in a copy, with the free-running registers in groups of 64: port registers within 17.7 ps and clock slew 56.1 ps on global route; a run of three buffers found by the target check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``18_respin.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
 partitions, and the clock tree drawn from each driver to its loads) of run 23.
+``dir_bank_release13.png`` and ``dir_slice_release13.png`` are the final
+stage's tree pictures of run 50 (the bank of run 49 and the top of run 50),
+written by ``write_tree_picture`` in the flow's finish stage.
 The picture of run 41's ECO'd top spine, with its generator, is at commit
 ``e3518f8``; the ECO stage left the tip with release 1.3.

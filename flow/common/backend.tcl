@@ -654,10 +654,24 @@ proc trim_port_clocks {registers clock_name limit_ps radius_um estimate} {
 
 # Clock-path slew
 # A clock net whose loads see more than the limit gets a larger driver, up to
-# the largest buffer. Beyond that, its sinks and gates over the limit move
-# behind a new buffer halfway from the driver to their centre, which is a
-# branch of its own. Buffers over the limit stay where they are, so that no
-# new buffer drives a buffer alone.
+# the largest buffer. Beyond that, its loads over the limit move behind a new
+# buffer halfway from the driver to their centre, which is a branch of its
+# own, so that each round halves the wire in front of them. A buffer that
+# drives one load alone never moves, since the new buffer would make a run of
+# three in series.
+proc single_load_buffer {inst} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return [expr {$loads == 1}]
+}
+
 proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
     set ladder {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
     set block [ord::get_db_block]
@@ -680,7 +694,7 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
                 set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
                 set slew [get_property $pin slew_max]
                 set net_worst [expr {max($net_worst, $slew)}]
-                if {$slew > $limit_ps && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                if {$slew > $limit_ps && ![single_load_buffer [$iterm getInst]]} {
                     lappend over $iterm
                 }
             }
@@ -698,10 +712,6 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
             }
             # With every load over, the farther half moves, so that the driver
             # keeps a branch. A single load is left as it is.
-            if {[llength $over] < 1} {
-                puts [format "clock slew: %s at %.1f ps on buffers, driven by the largest size" [$net getName] $net_worst]
-                continue
-            }
             if {[llength $over] == [llength [$net getITerms]] - 1} {
                 if {[llength $over] < 2} {
                     puts [format "clock slew: %s at %.1f ps on its one load, driven by the largest size" [$net getName] $net_worst]
@@ -847,80 +857,6 @@ proc detach_register_clocks {names} {
         }
     }
     return $detached
-}
-
-# Registers far from the tree hang on the free-running leaf nearest to them,
-# through two buffers at most along the way, so that they stay near the
-# register mean without a chain of pads.
-proc hang_remote_registers {detached clock_name port_name prefix} {
-    set block [ord::get_db_block]
-    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    set x 0
-    set y 0
-    set pins {}
-    foreach pair $detached {
-        set iterm [lindex $pair 0]
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr x $load_x
-        incr y $load_y
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    set x [expr {$x / [llength $detached]}]
-    set y [expr {$y / [llength $detached]}]
-
-    # Nearest leaf of the free-running tree
-    set source_net ""
-    set nearest 1e30
-    foreach net [free_running_nets $port_name] {
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [sequential_inst [$iterm getInst]]} {
-                set leaf 1
-                break
-            }
-        }
-        if {!$leaf} continue
-        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set source_net $net
-        }
-    }
-    if {$source_net eq ""} {
-        error "no free-running leaf for the remote registers"
-    }
-    lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
-    set distance [expr {$nearest / double($dbu)}]
-    set count [expr {min(2, max(1, int(ceil($distance / 50.0))))}]
-
-    # Repeaters from the leaf to the registers
-    set feed $source_net
-    for {set index 0} {$index < $count} {incr index} {
-        set fraction [expr {($index + 1.0) / $count}]
-        set repeater [new_buffer BUFx4_ASAP7_75t_L ${prefix}_repeater_$index \
-            [expr {$source_x + $fraction * ($x - $source_x)}] [expr {$source_y + $fraction * ($y - $source_y)}]]
-        set output [odb::dbNet_create $block ${prefix}_repeater_net_$index]
-        $output setSigType CLOCK
-        [$repeater findITerm A] connect $feed
-        [$repeater findITerm Y] connect $output
-        set feed $output
-    }
-    foreach pair $detached {
-        [lindex $pair 0] connect $feed
-    }
-
-    estimate_parasitics -placement
-    lassign [::clock_arrival::measure $clock_name] name all_pins means
-    set target [expr {[dict get $means ss] * 1e12}]
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [clock_arrival_at $pin $clock_name ss] * 1e12}]
-    }
-    set error_ps [expr {$total / [llength $pins] - $target}]
-    puts [format "%s: %d registers on %d repeaters from %s, %.0f um away, %.1f ps from the register mean at ss" \
-        $prefix [llength $detached] $count [$source_net getName] $distance $error_ps]
-    return $error_ps
 }
 
 # Picture of a routed level: cells by kind, macros or partitions, clock

@@ -135,9 +135,47 @@ buffer_bare_outputs BUFx4_ASAP7_75t_R
 # Spine register tree
 # In the 12 um channel, clusters of 30 within 60 um gave one leaf that spanned
 # 192 um and a spread of 53 ps at SS; 20 within 30 um give 30 ps. As in the
-# bank, the free-running registers hang from a buffer of their own, a branch
+# bank, the free-running registers hang from buffers of their own, branches
 # beside the clock gates', and the builder's latency balancing is left off.
-buffer_free_running clk BUFx8_ASAP7_75t_L clk_free
+# The spine's gates clock 59 to 72 registers each, two levels of tree, and
+# the free-running registers are split into groups of that size along the
+# channel, so that they get two levels too. As one branch of 479 they sat a
+# level deeper, and the request port registers 67 ps after the mean (run 50).
+proc buffer_free_groups {port_name master_name name group_size} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port_name] getNet]
+    set registers {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![sequential_inst $inst]
+            || [string match ICG* [[$inst getMaster] getName]]} continue
+        lappend registers [list $iterm {*}[$inst getLocation]]
+    }
+    set registers [lsort -integer -index 1 $registers]
+    set groups [expr {max(1, int(ceil([llength $registers] / double($group_size))))}]
+    set size [expr {int(ceil([llength $registers] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $registers [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+            incr x [lindex $member 1]
+            incr y [lindex $member 2]
+        }
+        set net [odb::dbNet_create $block ${name}_$group]
+        $net setSigType CLOCK
+        foreach member $members {
+            [lindex $member 0] disconnect
+            [lindex $member 0] connect $net
+        }
+        set buffer [new_buffer $master_name ${name}_root_$group \
+            [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    }
+    puts "[llength $registers] free-running registers in $groups groups behind ${name}_root_*"
+}
+buffer_free_groups clk BUFx8_ASAP7_75t_L clk_free 64
 detailed_placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
@@ -188,10 +226,11 @@ global_connect
 # spine's tree at up to 80 ps where global route reads 56 ps (run 45's top
 # trial). Repaired to the limit here, their new branches made the spine's
 # registers 56 ps later than the banks' at the earliest tap (run 48), so the
-# tree is only kept under 20 ps over the limit here, and the clock trim on
-# global route repairs it to 5 ps under.
+# tree is only kept under 20 ps over the limit, once it hangs on the trunk,
+# and the clock trim on global route repairs it to 5 ps under. A branch made
+# on the root net before the balance put three buffers in series once the
+# tree moved behind the delay buffer (run 51).
 set tree_slew_ps [expr {$clock_path_slew_ps + 20}]
-repair_clock_slew $tree_slew_ps {estimate_parasitics -placement}
 
 # Balance to the banks
 # A bank's registers see its clock pin arrival plus its own insertion delay,

@@ -12,40 +12,57 @@ steering, the response arbiter, the configuration registers and the memory
 BIST controller. Memory BIST (March C-, four backgrounds) and full scan are
 built in.
 
-![dir_slice routed (run 23): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_route.png)
+![dir_slice routed (run 50, release 1.3): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_release13.png)
 
 ## Status
 
 Release 1.3 is a respin of both levels from RTL for less area and power,
 with release 1.2's function. `rtl/`, `tb/` and `model/` are release 1.1's
-frozen files with release 1.2's patches applied, exactly, so the
-`BIST_DIAG` record is synthesized with the rest of the spine and `ID`
-stays 0x4C44_0102. The ECO stage of release 1.2 and its configuration
-`dir_slice-eco` have left the tip. The plan for the respin is in
-`doc/plan.rst` (Release 1.3): a clock tree without delay chains, a
-clock-path slew limit in every SDC, scan chains put in leaf order after the
-tree, hold margins by endpoint class, SRAMs clocked ahead of the registers,
-and spare cells. No layout of release 1.3 is signed off at this commit: the
-figures below are release 1.2's and 1.1's.
+frozen files with release 1.2's patches applied, so the `BIST_DIAG` record
+is synthesized with the rest of the spine and `ID` stays 0x4C44_0102. One
+RTL change followed a power report: the in-flight table's age and
+predecessor bits now sit behind clock gates (`rtl/inflight_table.v`). The
+ECO stage of release 1.2 and its configuration `dir_slice-eco` have left the
+tip. The plan is in `doc/plan.rst` (Release 1.3): a clock tree without delay
+chains, a clock-path slew limit of 62 ps in every SDC, scan chains put in
+leaf order after the tree, hold margins by endpoint class, SRAMs clocked
+ahead of the registers, and spare cells.
 
-| Target | Limit | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
-|---|---|---|---|---|
-| Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | bench `workload` |
-| West-to-east latency, every bank | at most 11 cycles | 10 | 10 | bench `latency` |
-| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench; on the routed netlists all twelve macros pass and `BIST_DIAG` reads the expected record in 10 BIST runs | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
-| Clock, bank, routed | 1.0 GHz | +20.2 ps setup at SS, +8.8 ps hold at FF (the same bank) | +20.2 ps, +8.8 ps | sign-off, PASS |
-| Clock, top, routed | 1.0 GHz | +24.3 ps setup at SS, +5.2 ps hold at FF | +32.1 ps, +12.3 ps | sign-off, PASS |
-| Flat timing, both levels | 1.0 GHz | +24.1 ps setup at SS (in a bank), +5.2 ps hold at FF | +24.1 ps, +8.8 ps | `make flat-timing`, PASS |
-| Port skew, top | at most 50 ps | 16.6 ps SS, 15.0 ps TT, 18.3 ps FF | 14.8, 13.9, 17.4 ps | sign-off |
-| Clock slew at the registers, top | at most 60 ps at TT | 48.9 ps | 39.7 ps | sign-off |
-| Clock spread at the spine's registers, SS | | 50.3 ps | 48.9 ps | flow clock report |
-| Slew at SS, top | at most 320 ps | 304.9 ps | 277.1 ps | sign-off |
-| IR drop, top | 1.5% | 0.82% | 0.82% | sign-off |
-| Power, workload run | | 82.5 mW the slice | 82.3 mW | sign-off |
-| ECO: start cells moved, resized, removed | moved 0, resized at most 2 | 0, 0, 79 (old cone gates); 435 cells added, 1,168 nets rerouted | | sign-off `frozen`, goals |
-| Scan chains | at most 400 flops, balanced within 10% | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
-| Coverage | 90% of lines and branches | 99.6% and 99.6% (patched RTL) | 99.6% and 99.6% | sign-off |
-| DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
+**Release 1.3 is not signed off.** Run 50 (`make signoff` at commit
+`19b12b6` on the build of runs 49 and 50, eight threads) gives **SIGNOFF
+PASS at `dir_bank`** with every release 1.3 goal met: 19.433 mW against
+19.944 mW, 1,763.3 um2 against 1,925.8 um2, 405 hold cells against 2,177,
+setup +25.0 ps and hold +8.8 ps. The top misses sign-off's clock slew at
+one register (68.0 ps at TT against 60 ps), the project's clock slew check
+(a tree pin at 95.6 ps at SS against the SDC's 62 ps) and flat hold
+(-0.6 ps at FF on a path that a bank launches); `signoff/pending` lists
+each with its cause. The fixes after run 50 (the spine's free-running
+registers in groups of 64, slew branches that may take buffers) were tried
+to global route in run 51 (port registers within 17.7 ps, clock slew 56.1
+ps on the estimate) but not routed. The next run is one `make signoff`
+from an empty build at the tip.
+
+| Target | Limit | Release 1.3 (run 50, commit `19b12b6`) | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
+|---|---|---|---|---|---|
+| Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | 1000 | bench `workload` |
+| West-to-east latency, every bank | at most 11 cycles | 10 | 10 | 10 | bench `latency` |
+| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench | 10,514; `BIST_DIAG` read back on the routed netlists | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
+| Clock, bank, routed | 1.0 GHz; goal setup at least +20 ps | +25.0 ps setup at SS, +8.8 ps hold at FF | +20.2 ps, +8.8 ps | +20.2 ps, +8.8 ps | sign-off |
+| Clock, top, routed | 1.0 GHz; goal setup at least +20 ps | +38.9 ps setup at SS, +6.3 ps hold at FF | +24.3 ps, +5.2 ps | +32.1 ps, +12.3 ps | sign-off |
+| Flat timing, both levels | 1.0 GHz | +28.1 ps setup at SS, **-0.6 ps hold at FF** | +24.1 ps, +5.2 ps | +24.1 ps, +8.8 ps | `make flat-timing` |
+| Bank power, workload run | goal at most 19.80 mW | 19.433 mW | 19.944 mW | 19.944 mW | sign-off |
+| Slice power, workload run | goal at most 81.9 mW | 80.457 mW | 82.5 mW | 82.3 mW | sign-off |
+| Bank cell area, spares included | goal at most 1,830 um2 | 1,763.3 um2 | 1,925.8 um2 | 1,925.8 um2 | sign-off |
+| Top cell area, spares included | goal at most 1,680 um2 | 1,591.1 um2 | 1,761.4 um2 | 1,702.8 um2 | sign-off |
+| Hold cells, bank and top | goal at most 900 and 700 | 405 and 406 after the tree | 2,177 and 2,272 | 2,177 and 2,254 | target check, flow log |
+| Clock slew at the registers | at most 60 ps at TT | bank 47.9 ps, **top 68.0 ps** | 44.8 ps, 48.9 ps | 44.8 ps, 39.7 ps | sign-off |
+| Clock-path slew, every tree pin | SDC: 62 ps at SS, TT and FF | bank 59.4 ps at SS, **top 111.2 ps** | not limited | not limited | `make clock-slew` |
+| Port skew, top | at most 50 ps | 42.7 ps SS, 43.9 ps TT, 45.2 ps FF | 16.6, 15.0, 18.3 ps | 14.8, 13.9, 17.4 ps | sign-off |
+| SRAM input setup, worst | positive at SS | 67.8 ps | 77.4 ps | 77.4 ps | `make memory-paths` |
+| IR drop, top | 1.5% | 0.80% | 0.82% | 0.82% | sign-off |
+| Scan chains | at most 400 flops, balanced within 10% | 28 of 346 or 347, spine 341 to 343; order checked flop by flop | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
+| Spare cells | about 1% | 100 a bank, 60 at the top | none | none | target check |
+| DRC, LVS, routing, equivalence | clean | clean | clean | clean | sign-off |
 
 The requirements estimate 22,000 cells a bank and 12,000 at the top (about
 100,000 as placed). The design measures about 10,000 and 5,900 (about 46,000)
@@ -62,56 +79,45 @@ are the RTL.
 Closed:
 
 - The interface specification (with `BIST_DIAG`), the implementation plan
-  (with its release 1.2 section), the budget sheet, the design review table
-  (R1 to R10 and D1 to D5), the integration notes and the two Murphi models
-  (`make model`).
+  (with its release 1.2 and 1.3 sections), the budget sheet, the design
+  review table (R1 to R10, D1 to D5 and E1 to E5), the integration notes and
+  the two Murphi models (`make model`).
 - The full-size RTL of both levels, its self-checking bench and reference
-  model, with macro access counts and, in a load bench, the loads of the
-  read-data and payload registers checked against the model. The three
-  mutants that survived run 23 are caught by the load bench
-  (`doc/checks.rst`, Surviving mutants). The bench's assertions wait for
-  reset to reach the spine, and `make bench-seeds` runs it from 16 random
-  power-up states, 102 among them.
-- Both levels of release 1.1 through the make-driven flow to GDS, and, at
-  commit `6b5a273`, the release 1.2 ECO on the routed top, with hand-off views
-  (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, one self-contained SDC
-  a mode and level, scan chain descriptions, BIST results) in
-  `build/handoff/`.
-- Release 1.2: `dir_bank`, release 1.1's `dir_slice` and the ECO's
-  `dir_slice-eco` give SIGNOFF PASS in run 41 (commit `6b5a273`), with
-  nothing pending. Own checks on the bank and the ECO'd top in run 41:
-  scan flush (36 chains, 326 to 350 flops), four-state reset check, flat
-  timing, clock slew report, memory paths, netlist BIST with the
-  `BIST_DIAG` read-back, targets, and the hand-off SDC check on the copies
-  in `handoff/sdc/`, remade from run 41's database. CI (`make ci`) adds
-  the power-up seeds and the plain-OpenSTA read of the hand-off SDC files.
-- Run 42: one `make signoff` from an empty `build/` in a fresh clone at
-  commit `6b5a273`, eight threads, 2 hours 45 minutes, rebuilt release
-  1.1's layouts byte for byte as run 23's, applied the ECO with the same
-  layout as run 41, and gave SIGNOFF PASS at `dir_bank`, `dir_slice` and
-  `dir_slice-eco` with the same figures. Its own checks passed but for the
-  hand-off SDC check, which compared that commit's copies (run 36's); with
-  the copies committed after it the check passes on run 42's build.
-- Release 1.1: SIGNOFF PASS at both levels in runs 23, 27 and 41, with
-  `--release` in run 24; run 34 rebuilt its stages from an empty `build/`
-  byte for byte as run 23's.
+  model (locked as release 1.2 runs them), with macro access counts and, in
+  a load bench, the loads of the read-data and payload registers checked
+  against the model. `make bench-seeds` runs it from 16 random power-up
+  states.
+- Release 1.3's bank: SIGNOFF PASS in run 50 with every goal of the
+  release (power, area, setup) and the project's checks on it (scan flush,
+  reset check, clock slew at SS, TT and FF, targets with chain order,
+  clock runs and hold cells).
+- Release 1.3's top in run 50: every sign-off check but `clocks` passes,
+  with the slice's power (80.457 mW) and the top's area (1,591.1 um2) under
+  their goals; scan flush, reset check and memory paths pass on the final
+  netlists.
+- Release 1.2 (commit `6b5a273`, run 41) and release 1.1 (commit `e1d21e0`,
+  runs 23 and 24) are signed off; see Release.
 
 Open:
 
-- Release 1.3 (the respin): no layout of it exists at this commit. Its
-  goals (bank power at most 19.80 mW, slice 81.9 mW, cell area at most
-  1,830 um2 a bank and 1,680 um2 at the top, at most 900 and 700 hold
-  cells, setup at least +20 ps and hold at least 0 at every level and flat,
-  clock-path slew under the SDC limit at SS, TT and FF) are not yet met or
-  measured.
-- Release 1.2's top is below release 1.1's in setup and hold (+24.3 and
-  +5.2 ps in run 41 against +32.1 and +12.3 ps), and its worst data slew,
-  304.9 ps at SS against 320 ps, is a scan link between two ECO flops.
-  Release 1.3 replaces that layout.
+- Release 1.3's top: sign-off's clock slew at one register (68.0 ps at TT
+  against 60 ps), the project's clock-path slew check (19 tree pins over
+  62 ps at SS, worst 111.2 ps) and flat hold (-0.6 ps at FF on a path that a
+  bank launches); `signoff/pending` has each row with its cause. The slew
+  fix at the tip (the spine's free-running registers in groups of 64, slew
+  branches that may take buffers, no branch on the root net before the
+  balance) was run to global route only (run 51, which also showed a run of
+  three buffers that the last of these changes removes). The flat hold
+  miss needs the top's repair to count the up to 24.8 ps by which
+  bank-launched paths read worse flat (the plan's comparison); not yet done.
+- One `make signoff` from an empty build at the tip, which the release
+  needs; until then no figure above comes from one clean run.
+- The hand-off SDC copies in `handoff/sdc/` are release 1.2's; they are
+  remade from the release run.
 - At a release, extra benches do not count, so the load bench that kills
-  the three collar and payload mutants is not part of `signoff run
-  --release`; the bars pass without it. The bank's payload enable mutant
-  survives at the bars, and the testbench is locked for release 1.3.
+  the collar and payload mutants is not part of `signoff run --release`.
+  The bank's payload enable mutant survives at the bars, and the testbench
+  is locked for release 1.3, so it stays listed (`doc/checks.rst`).
 - Top detailed routing works with 15% of each layer kept back in global
   routing; the spine channel's horizontal tracks are the tightest resource.
 
