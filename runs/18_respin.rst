@@ -255,3 +255,18 @@ balance, which then put the tree's root behind the delay buffer. The tip
 repairs slew only after the balance and never moves a buffer that drives
 one load alone. Neither change has been routed yet, and the top's hold
 repair does not yet count the bank-launched class.
+
+Run 50's own checks, in full: scan flush (both levels), reset check (both
+levels, three views each), memory paths and the target checks on the placed
+and final databases pass (chain order as described on every chain, longest
+clock run two buffers, hold cells 405 in the bank and 434 at the top). Flat
+timing and clock slew fail as above. The netlist BIST did not build::
+
+    %Warning-PINMISSING: .../dir_bank/6_final.v:42174:22: Instance has missing pin: 'Y'
+    bist netlist: FAIL, 102 compiler warnings
+
+The spare gates' outputs are open by design, as the tree's dummy loads'
+are, which the check already let pass; it now lets the spare gates pass too
+and fails on any other warning. The hand-off SDC check compared release
+1.2's committed copies and failed, as expected before they are remade from
+the release run.

@@ -162,14 +162,14 @@ if {$fresh} {
 }
 
 # A warning mostly means a port of the wrong width or a pin left open, so
-# each one fails the check, except the clock tree's dummy loads, whose
-# outputs are open by design.
+# each one fails the check, except the clock tree's dummy loads and the spare
+# gates, whose outputs are open by design.
 set channel [open $build_log]
 set text [read $channel]
 close $channel
 set warnings {}
 foreach block [regexp -all -inline -line {^%Warning.*\n.*$} $text] {
-    if {![regexp {^%Warning-PINMISSING: .*missing pin: 'Y'\n\s*\d+ \|\s+\S+ clkload\d+ } $block]} {
+    if {![regexp {^%Warning-PINMISSING: .*missing pin: 'Y'\n\s*\d+ \|\s+\S+ (clkload\d+|spare_c\d+_\w+) } $block]} {
         lappend warnings [lindex [split $block "\n"] 0]
     }
 }

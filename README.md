@@ -110,6 +110,11 @@ Open:
   three buffers that the last of these changes removes). The flat hold
   miss needs the top's repair to count the up to 24.8 ps by which
   bank-launched paths read worse flat (the plan's comparison); not yet done.
+- Run 50's netlist BIST failed to build: Verilator warned of the spare
+  gates' open outputs, and the check fails on any warning but the clock
+  tree's dummy loads'. The check now lets the spare gates' open outputs
+  pass too; the BIST runs on run 50's netlists were started again after the
+  change (see the run record).
 - One `make signoff` from an empty build at the tip, which the release
   needs; until then no figure above comes from one clean run.
 - The hand-off SDC copies in `handoff/sdc/` are release 1.2's; they are
