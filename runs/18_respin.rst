@@ -270,3 +270,6 @@ are, which the check already let pass; it now lets the spare gates pass too
 and fails on any other warning. The hand-off SDC check compared release
 1.2's committed copies and failed, as expected before they are remade from
 the release run.
+Run again on run 50's netlists after the change, the check passes::
+
+    bist netlist: PASS, the clean run passes on all 12 macros and each of the 4 faulty runs flags exactly its faulted macros, ID reads 4c440102 and BIST_DIAG holds the expected record after all 10 BIST runs

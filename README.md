@@ -46,7 +46,7 @@ from an empty build at the tip.
 |---|---|---|---|---|---|
 | Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | 1000 | bench `workload` |
 | West-to-east latency, every bank | at most 11 cycles | 10 | 10 | 10 | bench `latency` |
-| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench | 10,514; `BIST_DIAG` read back on the routed netlists | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
+| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench; on run 50's netlists all twelve macros pass and `BIST_DIAG` reads as expected (check run again after run 50) | 10,514; `BIST_DIAG` read back on the routed netlists | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
 | Clock, bank, routed | 1.0 GHz; goal setup at least +20 ps | +25.0 ps setup at SS, +8.8 ps hold at FF | +20.2 ps, +8.8 ps | +20.2 ps, +8.8 ps | sign-off |
 | Clock, top, routed | 1.0 GHz; goal setup at least +20 ps | +38.9 ps setup at SS, +6.3 ps hold at FF | +24.3 ps, +5.2 ps | +32.1 ps, +12.3 ps | sign-off |
 | Flat timing, both levels | 1.0 GHz | +28.1 ps setup at SS, **-0.6 ps hold at FF** | +24.1 ps, +5.2 ps | +24.1 ps, +8.8 ps | `make flat-timing` |
@@ -113,8 +113,9 @@ Open:
 - Run 50's netlist BIST failed to build: Verilator warned of the spare
   gates' open outputs, and the check fails on any warning but the clock
   tree's dummy loads'. The check now lets the spare gates' open outputs
-  pass too; the BIST runs on run 50's netlists were started again after the
-  change (see the run record).
+  pass too, and run again on run 50's netlists it passes (all twelve
+  macros, every faulty run flags its macros, `BIST_DIAG` as expected in all
+  ten runs); `make signoff` has not run it in one pass yet.
 - One `make signoff` from an empty build at the tip, which the release
   needs; until then no figure above comes from one clean run.
 - The hand-off SDC copies in `handoff/sdc/` are release 1.2's; they are
