@@ -31,8 +31,9 @@ first and settled in the specification before the RTL was written.
        stop sending without pause, every lane always holds a response, so a
        BIST status read is never answered.
      - high
-     - The spine reply goes ahead of the lanes in the next cycle with a
-       response credit.
+     - A configuration reply goes ahead of the lanes in the next cycle with
+       a response credit. Busy and unknown-opcode rejects take turns with
+       the lanes (E6).
      - bench run ``cfg_lanes_full`` (reply two cycles after the next credit)
    * - R3
      - Traffic resumed after the BIST done flag but before the post-march
@@ -272,6 +273,19 @@ run records. The plan took each fix before its first run.
        paths from the bank's inputs keep 7 ps more.
      - the plan's comparison table; ``make flat-timing`` at ff on the final
        netlists
+   * - E6
+     - The spine reply register carries the slice's own rejects as well as
+       the configuration replies, and it went ahead of the lanes whatever it
+       held. A reject in every cycle, as cores that retry busy requests can
+       keep up, then held a bank's responses back without bound. A BIST run
+       started under load never left its drain, and four reads behind a
+       stream of unknown opcodes were answered only once it stopped.
+     - high
+     - A waiting reject and a non-empty lane take turns, while a
+       configuration reply still goes first. The in-flight table's credit
+       assertion is back, judged once a reset has reached the bank.
+     - bench runs ``bist`` and ``opcodes``, the pipeline model's reject
+       turn property, ``make credit-assertion-damaged``
 
 Checked and found to close
 --------------------------

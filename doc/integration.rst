@@ -229,9 +229,12 @@ more register stage in each bank.
 2. Reset the neighbours' credit state with the slice. The mesh stop sets its
    request credit count to 0, and the home agent empties its response buffer
    and resets its credit state.
-3. While ``rst_n`` is low and for the reset pipeline after it, the slice
-   ignores ``req_valid`` and ``rsp_credit`` and holds ``req_credit`` and
-   ``rsp_valid`` low. The banks leave reset four cycles after ``rst_n`` rises.
+3. From the fourth cycle after ``rst_n`` falls until the first ``req_credit``
+   pulse after the reset sweep, the slice ignores ``req_valid`` and
+   ``rsp_credit`` and holds ``req_credit`` and ``rsp_valid`` low. In the three
+   cycles before, responses and credit pulses can still leave. They belong to
+   the traffic that the reset discards. The banks leave reset four cycles
+   after ``rst_n`` rises.
 4. The slice writes zeros into every row of every macro (256 cycles) and then
    returns its 8 request credits, one ``req_credit`` pulse a cycle. The first
    request may enter in the cycle after the first pulse.
@@ -350,13 +353,15 @@ to the index and the register value in ``vaddr[31:0]``
      - bit 31 valid, [19:16] macro 3b+m, [13:12] background, [10:8] march
        element, [7:0] row of the first failing compare
 
-Requests that entered before the starting write finish first. Every
-coherence request after it is rejected as busy (REJECT, reason 0) until BIST
-is done, while configuration packets are still served, so the status can be
-polled. BIST then runs March C- over four backgrounds on all twelve macros
-and writes zeros into every row. On an idle slice it ends within 10,520
-cycles of the starting write, and the bench measured 10,514 cycles with every
-macro passing (run 23), and 10,502 cycles on the routed netlists of run 23. A second start while BIST runs is ignored, and
+Requests that entered before the starting write finish first. A coherence
+request that leaves the request buffer after the starting write and before
+done is rejected as busy (REJECT, reason 0), while configuration packets are
+still served, so the status can be polled. BIST then runs March C- over four
+backgrounds on all twelve macros and writes zeros into every row. On an idle
+slice it ends within 10,520 cycles of the starting write, and ``BIST_CYCLES``
+reads 10,502 there, in RTL and on the routed netlists of run 23. In the
+bench's ``bist`` run the start enters right behind three reads that the drain
+waits for, and ``BIST_CYCLES`` reads 10,514. A second start while BIST runs is ignored, and
 the status, fail and diagnosis registers keep their values until the next
 start.
 

@@ -308,7 +308,7 @@ described above. With no victim the victim bit and ``vaddr`` are zero.
      - ``rcore`` = victim's owner
    * - EVICT
      - shared, sharers S with c, three or more
-     - shared, sharers S - {c}
+     - shared, sharers S - {c}, way not touched
      - EVICT_ACK
      -
    * - EVICT
@@ -384,14 +384,15 @@ Requests to the same set are carried out in the order in which they entered
 on ``req_flit``, and each sees the directory state that all earlier requests
 to its set left. Requests to different sets, in the same bank or not, never
 affect each other, so their order is free. Responses can leave in any order;
-within one bank, the responses of one set leave in request order. Tags are
-the requester's to keep unique among its outstanding requests.
+within one bank, the responses of one set leave in request order. Busy and
+unknown-opcode rejects, which no bank handles, are not ordered with them.
+Tags must be unique among all requests outstanding at the slice.
 
-A configuration write takes effect for every request that entered after it.
-Configuration packets leave the request buffer in order with the coherence
-requests, so a BIST start always comes after every request that entered
-before it. Their replies do not wait for coherence responses and can
-overtake them.
+A configuration write takes effect for every request that entered after it,
+and for none that entered before it. Configuration packets leave the request
+buffer in order with the coherence requests, so a BIST start always comes
+after every request that entered before it. Their replies go ahead of the
+banks' responses and can overtake them (see `Throughput and latency`_).
 
 The neighbours must keep two rules for the directory to stay exact. The home
 agent completes the snoops of a response before it passes that response's
@@ -436,9 +437,11 @@ request a cycle. Credit pulses may arrive in every cycle.
 
 Credit state is only consistent when both ends start together. A reset of the
 slice must also reset the request credit count of the mesh stop (to 0) and
-the response buffer and credit state of the home agent. While ``rst_n`` is
-low and for the reset pipeline after it, ``req_valid`` and ``rsp_credit`` are
-ignored and ``req_credit`` and ``rsp_valid`` are low.
+the response buffer and credit state of the home agent. From the fourth
+cycle after ``rst_n`` falls until the first ``req_credit`` pulse after the
+reset sweep, ``req_valid`` and ``rsp_credit`` are ignored and ``req_credit``
+and ``rsp_valid`` are low. In the three cycles before, responses and credit
+pulses can still leave. They belong to the traffic that the reset discards.
 
 Throughput and latency
 ----------------------
@@ -453,10 +456,14 @@ every bank, when the slice holds a response credit and no other request is in
 the way. The limit is 11 cycles.
 
 A configuration request that enters in cycle 0 into an empty request buffer
-leaves its reply in cycle 4 if the slice holds a response credit. The reply
-goes ahead of every coherence response, so it never waits for the banks:
-with the response credits used up, it leaves in cycle n+2 when the next
-``rsp_credit`` pulse comes in cycle n.
+leaves its reply in cycle 4 if the slice holds a response credit.
+Configuration replies and the slice's own rejects (busy and unknown opcode)
+leave in entry order, and a configuration packet leaves the request buffer in
+order. A configuration reply goes ahead of every waiting response from the
+banks. A reject and a waiting bank response take turns, so once a reject has
+left while a bank response waited, a bank response leaves next. With the
+response credits used up and none of these ahead of it, a reply leaves in
+cycle n+2 when the next ``rsp_credit`` pulse comes in cycle n.
 
 Configuration registers
 -----------------------
@@ -495,7 +502,10 @@ after the write.
    * - 4
      - ``BIST_CYCLES``
      - read
-     - bits [15:0]: cycles from the starting write to done
+     - bits [15:0]: cycles to done, modulo 65,536, counted from the cycle
+       before the one in which the starting write leaves the request buffer,
+       which is the cycle in which it enters when it finds the buffer empty
+       and no reply waiting. During a run it reads the count so far.
    * - 5
      - ``PARITY_INJECT``
      - read, write
@@ -506,7 +516,10 @@ after the write.
      - read, write
      - bits [3:0]: bank b has rejected a request for a parity error; bits
        [15:8]: number of such rejections, held at 255. A write of any value
-       clears the register.
+       clears the register. A rejection is counted in the cycle in which its
+       bank finds the error, so a request that entered before a clear can be
+       counted after it, and the reply of a clear counts a rejection found in
+       its own cycle.
    * - 7
      - ``SCRATCH``
      - read, write
@@ -521,7 +534,11 @@ after the write.
      - read
      - 0; writes are ignored
 
-All registers are 0 after reset, except ``ID``. Release 1.1 of the slice
+A read, and the reply of a write, carry the register's value in the cycle in
+which the reply is formed, which can be after requests that entered later
+have taken effect. Writes to read-only registers are ignored. Bits that the
+table does not name read 0 and ignore writes. All registers are 0 after
+reset, except ``ID``. Release 1.1 of the slice
 reads ``ID`` as 0x4C44_0100 and has no ``BIST_DIAG``, so index 8 reads 0
 there.
 
@@ -530,9 +547,10 @@ Memory BIST
 
 BIST is started by a write of 1 to ``BIST_CTRL`` and runs these phases:
 
-1. Drain. Every coherence request that enters after the starting write is
-   rejected as busy, until the end. The slice waits until every request that
-   entered before the write has finished with its macros.
+1. Drain. A coherence request is rejected as busy when it leaves the
+   request buffer after the starting write and before done. One that enters
+   shortly before done can be served. The slice waits until every request
+   that entered before the write has finished with its macros.
 2. March. March C- runs on all twelve macros at once, for each of four data
    backgrounds: solid, checkerboard, column stripe and row stripe. The
    64-word macros take part only at addresses 0 to 63. A failing compare sets
@@ -621,7 +639,8 @@ A reset can come at any time, also in mid-traffic. Every request and response
 inside the slice is then lost, and the neighbours are reset with the slice
 (see `Credits`_). After reset the slice writes zeros into every row of every
 macro (the reset sweep, 256 cycles) and then returns its 8 request credits,
-one pulse a cycle. The first request may enter in the cycle after the first
+one pulse a cycle. The first pulse comes in cycle r+264 when ``rst_n`` is
+first sampled high in cycle r. The first request may enter in the cycle after the first
 credit pulse. The configuration registers hold their reset values, and every
 line is untracked.
 

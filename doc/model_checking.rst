@@ -119,9 +119,10 @@ eligible entry is older, and it waits in the table when it cannot. A read at
 edge c is not allowed when a read issued at c-3, and its write lands at c+3,
 where the entry is freed and returns its request credit. The response is
 loaded into the response register at the pins at c+3 and into the lane FIFO
-at c+4. The arbiter sends a waiting spine reply (busy or configuration)
-first and otherwise the head of the lane, when it holds a response credit,
-and each lane flit sent returns a lane credit to the bank one edge later.
+at c+4. When it holds a response credit, the arbiter sends a waiting
+configuration reply ahead of the lane. A waiting busy reject and a non-empty
+lane take turns, and each lane flit sent returns a lane credit to the bank
+one edge later.
 
 After reset the bank sweeps its rows before the spine sends the first
 request. A BIST start moves the spine into the drain. Coherence requests
@@ -158,6 +159,9 @@ normal operation resumes.
        BIST, and no functional read or write then
    * - parking
      - a parked entry waits on an older entry of its own set
+   * - reject turns
+     - a busy reject never leaves twice while the lane holds a flit and
+       sends none in between
    * - every accepted request responds
      - from every state, an idle bank in normal operation can be reached
        when the home agent frees its buffer (rumur liveness)
@@ -181,9 +185,9 @@ Both models pass at the sizes above, with two threads.
      - 23 s
      - no error
    * - bank_pipeline
-     - 23,470
-     - 195,706
-     - 2 s
+     - 44,112
+     - 378,519
+     - 3 s
      - no error
 
 The pipeline model at the plan's sizes (8 entries, 6 lane credits, 4
@@ -198,8 +202,9 @@ read slot that ignores the write three edges back (read meets a write slot),
 reads without lane credits (lane FIFO overflow), a parked entry released
 when its predecessor reads instead of when it writes (read passes an older
 same-set request), a drain that ends with one request credit still out
-(collars switch with a request unfinished), an RDX on a shared line without
-invalidations (copy not tracked), and the cases below.
+(collars switch with a request unfinished), an arbiter that always sends a
+waiting reply first (a lane waits behind two rejects), an RDX on a shared
+line without invalidations (copy not tracked), and the cases below.
 
 Findings
 --------

@@ -191,4 +191,19 @@ module inflight_table #(
     assign waiting_tag = waiting_payload[51:39];
     assign waiting_inject = waiting_payload[52];
 
+    // The spine sends a request only while it holds a credit for a free entry.
+    // The rule holds once a reset has reached this bank's reset register,
+    // which takes its reset one edge after the spine's; before that a
+    // power-up state can show any request and any table.
+    reg reset_reached;
+
+    initial reset_reached = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_reached <= 1'b1;
+        if (reset_reached && rst_n && request_valid)
+            assert (|free_mask);
+    end
+
 endmodule

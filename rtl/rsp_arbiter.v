@@ -1,8 +1,10 @@
 // Response lanes, spine reply register and the east output register.
 // Each bank writes its responses into its own lane FIFO, which its lane
-// credits keep from overflowing. A waiting spine reply always goes first, and
-// otherwise the non-empty lanes take turns. Nothing leaves without a response
-// credit, and every lane pop returns a lane credit to its bank.
+// credits keep from overflowing. A waiting configuration reply goes ahead of
+// the lanes. A waiting reject (busy or unknown opcode) and a non-empty lane
+// take turns, so no stream of rejects holds a bank's responses back, and the
+// non-empty lanes take turns among themselves. Nothing leaves without a
+// response credit, and every lane pop returns a lane credit to its bank.
 module rsp_arbiter (
     input  wire         clk,
     input  wire         rst_n,
@@ -43,18 +45,27 @@ module rsp_arbiter (
 
     // Spine reply register
     reg        reply_valid;
+    reg        reply_cfg;
     reg [71:0] reply_flit;
 
-    wire reply_send = reply_valid && credit_ready;
+    // Turn between the rejects and the lanes: set when a reject leaves while a
+    // lane waits, cleared when a lane pops.
+    wire [3:0] lane_ready;
+    reg        lane_turn;
+
+    wire reply_first = reply_valid && (reply_cfg || !lane_turn || (lane_ready == 4'd0));
+    wire reply_send = reply_first && credit_ready;
 
     assign reply_ready = !reply_valid || reply_send;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             reply_valid <= 1'b0;
+            reply_cfg <= 1'b0;
             reply_flit <= 72'd0;
         end else if (divert_valid && reply_ready) begin
             reply_valid <= 1'b1;
+            reply_cfg <= divert_cfg;
             reply_flit <= {divert_tag, 1'b0, divert_cfg ? ACTION_CFG : ACTION_REJECT, divert_rcore, 16'd0, 3'd0, divert_cfg ? cfg_read_data : 32'd0};
         end else if (reply_send) begin
             reply_valid <= 1'b0;
@@ -62,10 +73,19 @@ module rsp_arbiter (
     end
 
     // Lane FIFOs
-    wire [3:0]   lane_ready;
     wire [287:0] lane_head;
     reg  [3:0]   lane_grant;
-    wire [3:0]   lane_pop = lane_grant & {4{credit_ready && !reply_valid}};
+    wire [3:0]   lane_pop = lane_grant & {4{credit_ready && !reply_first}};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane_turn <= 1'b0;
+        end else if (lane_pop != 4'd0) begin
+            lane_turn <= 1'b0;
+        end else if (reply_send && !reply_cfg && (lane_ready != 4'd0)) begin
+            lane_turn <= 1'b1;
+        end
+    end
 
     genvar lane;
     genvar slot;
@@ -173,9 +193,9 @@ module rsp_arbiter (
     integer index;
 
     always @* begin
-        selected = reply_valid ? reply_flit : 72'd0;
+        selected = reply_first ? reply_flit : 72'd0;
         for (index = 0; index < 4; index = index + 1) begin
-            if (lane_grant[index] && !reply_valid) begin
+            if (lane_grant[index] && !reply_first) begin
                 selected = selected | lane_head[72*index +: 72];
             end
         end

@@ -47,6 +47,9 @@ var
   -- spine response side
   lane_count: 0..LANE_CREDITS;
   reply_valid: boolean;
+  reply_config: boolean;
+  lane_turn: boolean;
+  reject_passed_lane: boolean;
   east_credits: 0..RSP_CREDITS;
   east_pulse: boolean;
   home_count: 0..RSP_CREDITS;
@@ -243,16 +246,26 @@ ruleset offer: Offer; set: SetIndex; free: boolean do
       lane_credits := lane_credits + 1;
     end;
 
-    -- arbiter, spine reply first
+    -- arbiter, configuration reply first, reject and lane in turns
     sent_reply := false;
     lane_pulse := false;
     if east_credits > 0 then
-      if reply_valid then
+      if reply_valid & (reply_config | !lane_turn | lane_count = 0) then
+        if !reply_config & lane_count > 0 then
+          assert !reject_passed_lane "a lane waits behind two rejects";
+          reject_passed_lane := true;
+        end;
+        if !reply_config & lane_count > 0 then
+          lane_turn := true;
+        end;
         reply_valid := false;
+        undefine reply_config;
         sent_reply := true;
         east_credits := east_credits - 1;
         home_count := home_count + 1;
       elsif lane_count > 0 then
+        lane_turn := false;
+        reject_passed_lane := false;
         lane_count := lane_count - 1;
         lane_pulse := true;
         east_credits := east_credits - 1;
@@ -308,10 +321,12 @@ ruleset offer: Offer; set: SetIndex; free: boolean do
         bank_credits := bank_credits - 1;
       elsif !reply_valid then
         reply_valid := true;
+        reply_config := false;
       end;
     case CONFIG, BIST_START:
       if !reply_valid then
         reply_valid := true;
+        reply_config := true;
         if offer = BIST_START & old_phase = RUN then
           phase := DRAIN;
         end;
@@ -338,6 +353,9 @@ begin
   response_pin := false;
   lane_count := 0;
   reply_valid := false;
+  undefine reply_config;
+  lane_turn := false;
+  reject_passed_lane := false;
   east_credits := RSP_CREDITS;
   east_pulse := false;
   home_count := 0;
