@@ -32,7 +32,8 @@ Each question has a short script and a make target.
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - OpenSTA
-     - no negative setup or hold slack in any mode at ss or ff
+     - no negative setup or hold slack and no unconstrained endpoint in any
+       mode at ss or ff
    * - ``clock-slew``
      - ``scripts/clock_slew.tcl``
      - OpenSTA
@@ -214,14 +215,24 @@ session for every mode at ss and at ff, and each reports setup and hold:
    * - hold WNS, hold TNS
      - worst and total negative hold slack (ps)
    * - unconstrained
-     - endpoints without a constraint, shown but not judged, because the
-       shift mode leaves the functional ports free
+     - endpoints without a constraint, the first five of them named below
+       the table
 
 Below the table, each session names the endpoints of its worst setup and hold
-paths. Negative slack fails the check. So does a warning while the SDC is
-read, which mostly means a name that matches nothing in the flat view, and a
-driver that the SPEF files leave without parasitics (the dummy loads of a
-clock tree aside), since a stale or misplaced SPEF only makes paths faster.
+paths. Negative slack fails the check, and so does any unconstrained
+endpoint, since every mode constrains every functional port and clocks every
+register. A warning while the SDC is read fails it too, because it mostly
+means a name that matches nothing in the flat view. So does a driver that the
+SPEF files leave without parasitics (the dummy loads of a clock tree aside),
+since a stale or misplaced SPEF only makes paths faster.
+``make flat-timing-unconstrained`` runs the check with a configuration whose
+only mode leaves out the port budgets (``tests/cases/
+flat_no_port_budgets.toml``), which must fail on unconstrained endpoints.
+On the placed netlists of the release 1.3 respin it gives::
+
+    func ss unconstrained: req_credit, rsp_flit[0], rsp_flit[10], rsp_flit[11], rsp_flit[12]
+    flat timing: FAIL, func ss 203 unconstrained endpoints, func ff hold -2.8 ps, func ff 203 unconstrained endpoints (parasitics: none, wires have no load, clocks: ideal)
+
 The result line and the table header say which parasitics were read. Note that the fakeram
 views are typical-only, so every path through a macro is an estimate. With
 placement parasitics and ideal clocks, hold figures say little.
@@ -472,10 +483,22 @@ three rising edges. The bench turns them on at the next falling edge, so the
 fourth low edge is the first that they judge, and it is also the first edge
 that sees the spine's reset register low. That register and both synchronizer
 stages have no reset, so before then the qualifier of an assertion such as
-the lane check in ``rsp_arbiter.v`` (line 139) is itself a random power-up
-value. With every variable random at the start and the assertions left on,
+the lane check in ``rsp_arbiter.v`` (no push into a full lane) is itself a
+random power-up value. With every variable random at the start and the assertions left on,
 that assertion fires at 1 ns for Verilator seeds 102, 113 and 114 of 101 to
 116. Later resets leave the assertions on.
+
+The in-flight table asserts that the spine never sends a request while every
+entry is taken, since the table would drop it and the miss would show only as
+a lost response much later. The assertion judges only edges after a reset
+has reached the bank's own reset register. ``make credit-assertion-damaged``
+(CI step ``credit-assertion``) builds the bench from a copy of the RTL whose
+spine starts each bank with 13 request credits for the table's 12 entries,
+runs ``+test=credits_withheld``, and passes only when the run stops on that
+assertion::
+
+    [655000] %Error: inflight_table.v:206: Assertion failed in dir_slice_tb.dut.u_bank0.u_ift: 'assert' failed.
+    credit assertion: PASS, the damaged spine fails the table's assertion
 
 Load bench
 ----------
@@ -584,7 +607,7 @@ minutes at four threads (``BENCH_THREADS``), most of it the build, and writes
 to ``build/bench_seeds`` (``BENCH_WORK``). CI runs it at every landing.
 ``BENCH_EXTRA`` and ``BENCH_PLUSARGS`` add files and plusargs, so
 ``BENCH_EXTRA=tb/gate_load_monitor.sv BENCH_PLUSARGS=+gate_loads`` runs the
-load bench. With the bench's ``$assertoff`` removed it gives::
+load bench. With the bench's ``$assertoff`` removed, release 1.2's RTL gave::
 
     seed 102, +test=workload +seed=1: exit 1, [1000] %Error: rsp_arbiter.v:139: Assertion failed in dir_slice_tb.dut.u_rsp_arbiter.gen_lane[2]: 'assert' failed.
     ...

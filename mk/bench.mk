@@ -76,3 +76,31 @@ bench-seeds: $(BENCH_WORK)/obj/bench
 	  echo "bench seeds: FAIL, $$failed of $$runs runs failed, logs in $(BENCH_WORK)"; exit 1; \
 	fi; \
 	echo "bench seeds: PASS, $$runs runs from seeds $(firstword $(BENCH_SEEDS)) to $(lastword $(BENCH_SEEDS))"
+
+# Credit assertion on a damaged copy of the RTL
+# The spine starts each bank with one request credit more than the in-flight
+# table has entries, so a full table is sent a request. The run must stop on
+# the table's credit assertion.
+CREDIT_WORK := build/bench_credit
+CREDIT_RUN := +test=credits_withheld +seed=7
+
+.PHONY: credit-assertion-damaged
+
+credit-assertion-damaged: $(BENCH_WORK)/asap7_seq.v
+	rm -rf $(CREDIT_WORK) && mkdir -p $(CREDIT_WORK)/rtl
+	cp rtl/*.v rtl/*.vh $(CREDIT_WORK)/rtl/
+	sed -i 's/bank_credits\[index\] <= IFT_ENTRIES\[3:0\];/bank_credits[index] <= IFT_ENTRIES[3:0] + 4'"'"'d1;/' $(CREDIT_WORK)/rtl/req_steer.v
+	@if cmp -s rtl/req_steer.v $(CREDIT_WORK)/rtl/req_steer.v; then echo "credit assertion: FAIL, the damage was not applied"; exit 1; fi
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(CREDIT_WORK)/obj --cc --main --exe \
+	  --prefix Vbench --top-module $(BENCH_TOP) -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	  --output-split-cfuncs 1000 -I$(CREDIT_WORK)/rtl $(addprefix -I,$(filter-out rtl,$(BENCH_INC))) -I. \
+	  $(BENCH_WORK)/asap7_seq.v $(BENCH_MACROS) $(patsubst rtl/%,$(CREDIT_WORK)/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) \
+	  $(call logged,$(CREDIT_WORK)/verilate.log)
+	make -s -C $(CREDIT_WORK)/obj -f Vbench.mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  $(call logged,$(CREDIT_WORK)/compile.log)
+	timeout $(BENCH_RUN_LIMIT) $(CREDIT_WORK)/obj/bench $(CREDIT_RUN) +period_ns=$(BENCH_PERIOD) \
+	  +verilator+rand+reset+2 +verilator+seed+1 < /dev/null > $(CREDIT_WORK)/run.log 2>&1; \
+	line=$$(grep -m 1 'inflight_table.v:[0-9]*:.*Assertion failed' $(CREDIT_WORK)/run.log); \
+	if [ -n "$$line" ]; then echo "$$line"; echo "credit assertion: PASS, the damaged spine fails the table's assertion"; \
+	else tail -n 5 $(CREDIT_WORK)/run.log; echo "credit assertion: FAIL, the damaged spine did not fail the table's assertion"; exit 1; fi

@@ -31,7 +31,7 @@ CHECKS_RTL := $(sort $(wildcard rtl/*.v))
 # SPEF from the flow is read as it is and never remade by a check.
 CHECKS_EXPORTS = $(filter $(CHECKS_BUILD)/%,$(1))
 
-.PHONY: scan-flush-bank scan-flush-slice reset-xcheck-bank reset-xcheck-slice flat-timing clock-slew
+.PHONY: scan-flush-bank scan-flush-slice reset-xcheck-bank reset-xcheck-slice flat-timing flat-timing-unconstrained clock-slew
 
 # Placed levels
 # The commands go through a file, because openroad reading them from a pipe
@@ -117,6 +117,12 @@ flat-timing: $(call CHECKS_EXPORTS,$(BANK_NETLIST) $(SLICE_NETLIST) $(BANK_SPEF)
 	tclsh scripts/flat_timing.tcl -work $(CHECKS_BUILD)/flat_timing \
 	  -top_netlist $(SLICE_NETLIST) -bank_netlist $(BANK_NETLIST) -top_spef $(SLICE_SPEF) -bank_spef $(BANK_SPEF) \
 	  -clocks $(CHECKS_CLOCKS) -parasitics "$(CHECKS_PARASITICS)"
+
+# The same without parasitics on a configuration whose one mode gives the
+# ports no budgets, which must fail on unconstrained endpoints
+flat-timing-unconstrained: $(call CHECKS_EXPORTS,$(BANK_NETLIST) $(SLICE_NETLIST))
+	tclsh scripts/flat_timing.tcl -work $(CHECKS_BUILD)/flat_timing_unconstrained -config tests/cases/flat_no_port_budgets.toml \
+	  -top_netlist $(SLICE_NETLIST) -bank_netlist $(BANK_NETLIST) -clocks $(CHECKS_CLOCKS)
 
 # Clock slew
 # CLOCK_SLEW_SDC is read after the SDC files of every mode, for example a

@@ -48,6 +48,9 @@ step function-bank signoff run signoff/dir_bank.toml --only lock,design,bench,co
 # Bench from random power-up states
 step bench-seeds make bench-seeds BENCH_THREADS="$threads"
 
+# The in-flight table's credit assertion on a spine with one credit too many
+step credit-assertion make credit-assertion-damaged BENCH_THREADS="$threads"
+
 # Merge of the slew-indexed timing views, on small models
 step view-merge tclsh tests/views/merge_test.tcl
 

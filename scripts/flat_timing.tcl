@@ -146,6 +146,11 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
             if {$hold_wns < 0} {
                 lappend misses "$mode $corner hold $hold_wns ps"
             }
+            if {$unconstrained > 0} {
+                set names [regexp -all -inline -line {^flat unconstrained \S+$} $text]
+                lappend endpoints "$mode $corner unconstrained: [join [lmap name [lrange $names 0 4] {lindex $name 2}] {, }]"
+                lappend misses "$mode $corner $unconstrained unconstrained endpoints"
+            }
         }
     }
 
@@ -156,7 +161,7 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
     if {[llength $misses] > 0} {
         fail "[join $misses {, }] (parasitics: $parasitics, clocks: [dict get $options -clocks])"
     }
-    puts "flat timing: PASS, no negative setup or hold slack in [dict size $modes] modes at ss and ff\
+    puts "flat timing: PASS, no negative setup or hold slack and no unconstrained endpoint in [dict size $modes] modes at ss and ff\
         (parasitics: $parasitics, clocks: [dict get $options -clocks])"
     exit 0
 }
@@ -250,7 +255,11 @@ if {[regexp -nocase {warning|error} $sdc_text]} {
 # Results
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set unconstrained [llength [regexp -all -inline -line {^\s+\S+$} [sta::redirect_string_end]]]
+set unconstrained_names [lmap name [regexp -all -inline -line {^\s+\S+$} [sta::redirect_string_end]] {string trim $name}]
+set unconstrained [llength $unconstrained_names]
+foreach name [lrange $unconstrained_names 0 49] {
+    puts "flat unconstrained $name"
+}
 
 foreach side {max min} {
     set worst($side) [expr {[sta::worst_slack_cmd $side] * 1e12}]
