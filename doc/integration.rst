@@ -478,6 +478,13 @@ Views
      -
      - port and partition pin budgets, modes
 
+The timing views table each input check over the input slew and hold every
+data input to 320 ps. Their clock-to-output arcs are the slowest path as
+``write_timing_model`` gives them, at nominal delay, except in the fast view.
+That view serves hold, so each output's arc there is the level's earliest
+arrival at the pin divided by the parent's early derate of 0.95, and hold
+through it reads as it does in flat timing.
+
 An integrator reads one SDC file for each mode and level:
 ``dir_slice_func.sdc``, ``dir_slice_mbist.sdc`` and ``dir_slice_shift.sdc``
 for the slice, and ``dir_bank_func.sdc``, ``dir_bank_mbist.sdc`` and

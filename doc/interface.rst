@@ -460,8 +460,9 @@ leaves its reply in cycle 4 if the slice holds a response credit.
 Configuration replies and the slice's own rejects (busy and unknown opcode)
 leave in entry order, and a configuration packet leaves the request buffer in
 order. A configuration reply goes ahead of every waiting response from the
-banks. A reject and a waiting bank response take turns, so once a reject has
-left while a bank response waited, a bank response leaves next. With the
+banks. A reject goes ahead of them too, except right after a reject has left
+while a bank response waited. A bank response then leaves next, so the two
+take turns. With the
 response credits used up and none of these ahead of it, a reply leaves in
 cycle n+2 when the next ``rsp_credit`` pulse comes in cycle n.
 

@@ -1198,6 +1198,103 @@ module dir_slice_tb;
     tick(300);
     gen_mode = GEN_OFF;
     bist_diag_runs();
+    bist_under_load();
+  endtask
+
+  // BIST started behind a backed-up bank, with busy requests in every free slot
+  localparam int BIST_LOAD_READS = 30;
+  localparam int BIST_LOAD_POLL = 500;
+
+  task automatic bist_under_load();
+    logic [12:0] reads [BIST_LOAD_READS];
+    bit answered [BIST_LOAD_READS];
+    logic [12:0] start_tag;
+    logic [12:0] tag;
+    int start;
+    int next_poll;
+    int drained;
+    int missing;
+    int first_missing;
+
+    watchdog_cycles = cycle + WATCHDOG_CYCLES;
+    bist_done_cycle = -1;
+    bist_running_entry = -1;
+    bist_cycles_seen = -1;
+    ha_mode = HA_PROMPT;
+    start_slice();
+    use_cores(16);
+
+    // One private set each in bank 0, and the starting write right behind them
+    for (int i = 0; i < BIST_LOAD_READS; i++) begin
+      reads[i] = send(OP_RD, make_addr(0, i, 21'(random32())), 4'd1);
+      answered[i] = 1'b0;
+    end
+    start_tag = cfg_write(REG_BIST_CTRL, 32'h1);
+
+    // The read tags are freed on their responses and may come back in the stream, so each answer is taken
+    // in the cycle it arrives, ahead of the next send.
+    start = -1;
+    next_poll = 0;
+    drained = -1;
+    while (start < 0 || cycle + 1 < start + BIST_SWEEP_END) begin
+      for (int i = 0; i < BIST_LOAD_READS; i++)
+        if (!answered[i] && !tag_sent[reads[i]] && !tag_busy[reads[i]]) begin
+          answered[i] = 1'b1;
+          drained = seen_cycle[reads[i]];
+          if (seen_flit[reads[i]][57:55] == ACT_REJECT)
+            fail({"read ahead of the BIST start rejected: ", describe(seen_flit[reads[i]])});
+        end
+      if (start < 0 && send_queue.size() == 0) begin
+        start = sent_cycle[start_tag];
+        next_poll = start + BIST_LOAD_POLL;
+      end
+      if (start >= 0 && send_queue.size() == 0 && credits > 0) begin
+        if (cycle + 1 >= next_poll) begin
+          tag = cfg_read(REG_BIST_STATUS);
+          next_poll = next_poll + BIST_LOAD_POLL;
+        end else begin
+          tag = send(OP_RD, make_addr(1 + urand(3), urand(256), 21'(random32())), random_core());
+        end
+      end
+      tick(1);
+    end
+
+    // Every read ahead of the start has left before the sweep's end
+    missing = 0;
+    first_missing = 0;
+    for (int i = 0; i < BIST_LOAD_READS; i++)
+      if (!answered[i]) begin
+        if (missing == 0)
+          first_missing = i;
+        missing = missing + 1;
+      end
+    if (missing > 0)
+      fail($sformatf("%0d of the %0d reads ahead of the BIST start have no response %0d cycles after it, the first %s",
+                     missing, BIST_LOAD_READS, cycle - start, describe_request(sent_flit[reads[first_missing]])));
+
+    // Unknown opcodes fill the slots between the status reads until done
+    gen_offer_percent = 100;
+    gen_unknown_percent = 100;
+    gen_cfg_percent = 0;
+    gen_mode = GEN_RANDOM;
+    await_bist(start);
+    gen_mode = GEN_OFF;
+    gen_unknown_percent = 0;
+
+    // BIST_CYCLES counts from the cycle before the start leaves the request buffer, which bank 0 holds back
+    // here, so the idle slice's bounds do not apply. Requests are served again.
+    tag = cfg_read(REG_BIST_CYCLES);
+    for (int b = 0; b < BANKS; b++)
+      tag = send(OP_RD, make_addr(b, urand(256), 21'(random32())), random_core());
+    wait_idle();
+    if (bist_cycles_seen < 0)
+      fatal("BIST_CYCLES was not read after done");
+    $display("BIST under load: reads drained %0d cycles after the start, done seen after %0d, BIST_CYCLES %0d",
+             drained - start, bist_done_cycle - start, bist_cycles_seen);
+    if (bist_cycles_seen < BIST_SWEEP_END || bist_cycles_seen > bist_done_cycle - start + 2)
+      fail($sformatf("BIST_CYCLES %0d is outside %0d to %0d", bist_cycles_seen, BIST_SWEEP_END,
+                     bist_done_cycle - start + 2));
+    model_set_bist_cycles(16'(bist_cycles_seen));
   endtask
 
   // BIST over macros with stuck cells, twice. No coherence request may reach the directory afterwards,
@@ -1780,6 +1877,74 @@ module dir_slice_tb;
     tick(600);
     gen_mode = GEN_OFF;
     require_outcome(OUT_REJECT_OPCODE, "unknown opcode");
+    reject_stream();
+  endtask
+
+  // Bank responses among unknown opcodes, which the spine rejects. A read can wait for the other three reads
+  // and for one reject ahead of each of the four, which adds two cycles a bank to the latency limit.
+  localparam int REJECT_STREAM_CYCLES = 2000;
+  localparam int REJECT_STREAM_LATENCY = LATENCY_LIMIT + 2 * BANKS;
+
+  task automatic reject_stream();
+    logic [12:0] reads [BANKS];
+    bit answered [BANKS];
+    bit late [BANKS];
+    int latency [BANKS];
+    int start;
+    int responses;
+    int rejects;
+
+    wait_idle();
+    ha_mode = HA_PROMPT;
+    start_slice();
+    use_cores(8);
+
+    // One read to each bank, then an unknown opcode in every cycle with a credit
+    for (int b = 0; b < BANKS; b++) begin
+      reads[b] = send(OP_RD, make_addr(b, urand(256), 21'(random32())), random_core());
+      answered[b] = 1'b0;
+      late[b] = 1'b0;
+      latency[b] = -1;
+    end
+    gen_offer_percent = 100;
+    gen_unknown_percent = 100;
+    gen_cfg_percent = 0;
+    gen_mode = GEN_RANDOM;
+    start = cycle;
+    responses = rsp_received;
+    while (cycle - start < REJECT_STREAM_CYCLES) begin
+      tick(1);
+      for (int b = 0; b < BANKS; b++)
+        if (!answered[b] && tag_sent[reads[b]]) begin
+          if (cycle - sent_cycle[reads[b]] >= REJECT_STREAM_LATENCY && !late[b]) begin
+            late[b] = 1'b1;
+            fail($sformatf("%s has no response %0d cycles after it entered, with unknown opcodes behind it",
+                           describe_request(sent_flit[reads[b]]), cycle - sent_cycle[reads[b]]));
+          end
+        end else if (!answered[b] && !tag_busy[reads[b]]) begin
+          answered[b] = 1'b1;
+          latency[b] = seen_cycle[reads[b]] - sent_cycle[reads[b]];
+          if (latency[b] > REJECT_STREAM_LATENCY && !late[b])
+            fail($sformatf("%s answered after %0d cycles among unknown opcodes, %0d allowed",
+                           describe_request(sent_flit[reads[b]]), latency[b], REJECT_STREAM_LATENCY));
+        end
+    end
+    gen_mode = GEN_OFF;
+    gen_unknown_percent = 0;
+    rejects = rsp_received - responses;
+    for (int b = 0; b < BANKS; b++)
+      if (answered[b])
+        rejects = rejects - 1;
+
+    // The rejects go on at least every other cycle meanwhile
+    if (rejects < REJECT_STREAM_CYCLES / 2)
+      fail($sformatf("%0d rejects left in the %0d cycles of unknown opcodes", rejects, REJECT_STREAM_CYCLES));
+    wait_idle();
+    for (int b = 0; b < BANKS; b++)
+      if (!answered[b])
+        latency[b] = seen_cycle[reads[b]] - sent_cycle[reads[b]];
+    $display("unknown opcodes for %0d cycles: %0d rejects left, the reads answered after %0d, %0d, %0d and %0d cycles",
+             REJECT_STREAM_CYCLES, rejects, latency[0], latency[1], latency[2], latency[3]);
   endtask
 
   // A line that is tracked and has nothing in flight
