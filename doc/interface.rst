@@ -462,9 +462,9 @@ leave in entry order, and a configuration packet leaves the request buffer in
 order. A configuration reply goes ahead of every waiting response from the
 banks. A reject goes ahead of them too, except right after a reject has left
 while a bank response waited. A bank response then leaves next, so the two
-take turns. With the
-response credits used up and none of these ahead of it, a reply leaves in
-cycle n+2 when the next ``rsp_credit`` pulse comes in cycle n.
+take turns. With the response credits used up and none of these ahead of
+it, a reply leaves in cycle n+2 when the next ``rsp_credit`` pulse comes in
+cycle n.
 
 Configuration registers
 -----------------------

@@ -726,6 +726,11 @@ proc repair_clock_slew {limit_ps estimate {registers_only 0}} {
                 set sorted [lsort -real -index 0 $by_distance]
                 set over [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
             }
+            if {[llength $over] == 0} {
+                puts [format "clock slew: %s at %.1f ps only at buffers that drive one load, left as it is" \
+                    [$net getName] $net_worst]
+                continue
+            }
             set x 0
             set y 0
             foreach iterm $over {

@@ -152,3 +152,70 @@ proc merge_slew_models {models slews limit_ps clock_names path} {
     }
     puts "$path: $indexed input constraints indexed by slew at [llength $slews] points, $limited inputs held to $limit_ps ps"
 }
+
+# Early clock-to-output arcs for the fast view
+# write_timing_model gives each clock-to-output arc the slowest path at
+# nominal delay, and the top takes the same arc for hold, scaled by its early
+# derate. The bank's own earliest arrival at the pin is earlier still: the
+# early clock tree and the faster of rise and fall paths (11.6 ps at
+# req_credit on the tree's placement estimate, up to 24.8 ps after routing
+# in run 41, where flat timing then missed hold at the top). The fast view,
+# which the top reads for hold, therefore has each output's delay tables
+# moved down so that the top's early derate of the arc gives the bank's own
+# earliest arrival at the table's first load. Arcs are never moved later.
+proc early_output_arcs {path top_early_derate} {
+    set channel [open $path]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pin ""
+    set output 0
+    set table ""
+    set index ""
+    set moved 0
+    set tables 0
+    set shifts {}
+    set result {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+            set pin $name
+            set output 0
+        } elseif {[regexp {^\s*direction\s*:\s*output;} $line]} {
+            set output 1
+        } elseif {$output && [regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+            set index ""
+        } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> value]} {
+            set index [lindex [split $value ,] 0]
+        } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value]} {
+            set values [lmap item [split $value ,] {string trim $item}]
+            set port [get_ports $pin]
+            set_load [string trim $index] $port
+            set path_end [lindex [find_timing_paths -to $port -path_delay min -${table}_to $port] 0]
+            set_load 0 $port
+            if {$path_end eq ""} {
+                error "$path: no path reaches output $pin ($table)"
+            }
+            set earliest [expr {[$path_end data_arrival_time] * 1e12}]
+            incr tables
+            set shift [expr {[lindex $values 0] - $earliest / $top_early_derate}]
+            if {$shift > 0} {
+                set values [lmap item $values {format %.5f [expr {$item - $shift}]}]
+                incr moved
+                lappend shifts $shift
+            }
+            set line "${indent}values(\"[join $values ,]\");"
+            set table ""
+        }
+        lappend result $line
+    }
+    set channel [open $path w]
+    puts -nonewline $channel [join $result "\n"]
+    close $channel
+    if {$tables == 0} {
+        error "$path: no output delay table found"
+    } elseif {[llength $shifts] == 0} {
+        puts "$path: none of $tables output delay tables moved"
+    } else {
+        puts [format "%s: %d of %d output delay tables moved earlier, by %.1f ps at most and %.1f ps on average" \
+            $path $moved $tables [tcl::mathfunc::max {*}$shifts] [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]]
+    }
+}

@@ -33,6 +33,11 @@ if {$view eq "lib"} {
     set_propagated_clock [all_clocks]
     set name [dict get $names $corner]
     write_slew_model ${design}_$name $design $views_dir/${design}_$name.lib $view_input_slews $kit_max_transition_ps
+    # The fast view serves hold, so its outputs take the earliest arrival,
+    # for the early derate of 0.95 that a parent applies to the arc.
+    if {$corner eq "ff"} {
+        early_output_arcs $views_dir/${design}_$name.lib 0.95
+    }
     report_clock_tree $report_dir/6_final_clock_$corner.txt clk
     exit
 }
