@@ -663,8 +663,13 @@ proc single_load_buffer {inst} {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         return 0
     }
+    # A dummy load of the tree drives nothing.
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
     set loads 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             incr loads
         }
