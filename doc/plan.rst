@@ -783,9 +783,13 @@ spine's own endpoints read the same flat, the paths launched by a bank read
 up to 24.8 ps worse flat but kept 29.2 ps in release 1.1, and the bank input
 pins keep 24.6 ps flat, so the top keeps its 8 ps after the tree and on
 global route, and 3 ps in its routed ECO. Flat timing at FF is the check.
-In run 50 a bank-launched path into an arbiter lane ended at -0.6 ps flat,
-so that class needs its 24.8 ps at the top too, which the flow does not yet
-give it.
+In run 50 a bank-launched path into an arbiter lane ended at -0.6 ps flat.
+The cause is the fast view: ``write_timing_model`` gives each output the
+slowest path to it, and the top derates that arc like its own cells, while
+the bank's earliest arrival there is some 10 ps earlier still (15.4 ps at
+most on the routed bank). The fast view's outputs now carry the earliest
+arrival, for the top's early derate, so the top repairs that class on the
+same figures as flat timing.
 
 Spare cells
 ~~~~~~~~~~~
