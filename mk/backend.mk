@@ -151,8 +151,7 @@ $(BACKEND_SLICE)/5_eco.odb: $(BACKEND_SLICE)/5_eco.stamp
 	FLOW_LEVEL=dir_slice $(OPENROAD) flow/common/eco.tcl $(call logged,$(BACKEND_SLICE)/logs/5_eco.log)
 
 $(BACKEND_SLICE)/6_final.stamp: $(BACKEND_SLICE)/5_eco.odb FORCE
-	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl flow/common/spares.tcl \
-	  flow/common/clock_cleanup.tcl scripts/tree_picture.py \
+	$(call content_stamp,$@,$< $(BACKEND_COMMON) flow/dir_slice/setup.tcl flow/dir_slice/finish.tcl flow/common/spares.tcl scripts/tree_picture.py \
 	  $(SLICE_SDC_FILES),$(NUM_THREADS))
 
 $(BACKEND_SLICE)/6_final.odb: $(BACKEND_SLICE)/6_final.stamp

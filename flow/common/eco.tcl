@@ -53,6 +53,9 @@ eco_lock_cells
 set port_registers [port_registers {clk scan_en}]
 lassign [trim_port_clocks $port_registers clk 30 30 {}] port_before port_after
 remove_unloaded_clock_buffers
+# Pad buffers take their names from the port registers, and an escaped
+# bus bit leaves backslashes that the SPEF reader refuses (STA-1670).
+clean_clock_names
 repair_clock_slew [expr {$clock_path_slew_ps - 2}] {}
 # Slew and load on extracted parasitics, 10% inside the cells' limits.
 # Sign-off judges each driver against its cell's limit (320 ps at SS), and

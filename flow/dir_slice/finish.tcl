@@ -1,7 +1,6 @@
 # dir_slice final database, netlist and parasitics
 source $::env(FLOW_ROOT)/flow/common/openroad.tcl
 source $flow_root/flow/common/backend.tcl
-source $flow_root/flow/common/clock_cleanup.tcl
 source $flow_root/flow/common/timing_model.tcl
 source $flow_root/flow/dir_slice/setup.tcl
 set model_libs [dict create ss $bank_build/views/dir_bank_slow.lib ff $bank_build/views/dir_bank_fast.lib]
@@ -69,9 +68,6 @@ foreach net [$block getNets] {
     }
 }
 puts "$renamed nets renamed apart from instances"
-# The routed ECO's pad buffers take their names from the port registers,
-# whose escaped bus bits leave backslashes that the SPEF reader refuses.
-clean_clock_names
 
 # Database, netlist and DEF for streaming
 save_stage 6_final
