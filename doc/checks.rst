@@ -488,6 +488,15 @@ random power-up value. With every variable random at the start and the assertion
 that assertion fires at 1 ns for Verilator seeds 102, 113 and 114 of 101 to
 116. Later resets leave the assertions on.
 
+The ``bist`` run also starts BIST behind 30 reads to bank 0 with a busy read
+in every free slot, and the ``opcodes`` run sends one read to each bank inside
+2,000 cycles of unknown opcodes. Both fail on an arbiter that lets the spine
+reply register go first whatever it holds. Two parts of the reply order are
+not checked: that configuration replies and rejects leave in entry order
+(the scoreboard matches responses by tag, not by order across tags), and the
+reject stream against lanes that are full, since each bank has only one
+read in flight there.
+
 The in-flight table asserts that the spine never sends a request while every
 entry is taken, since the table would drop it and the miss would show only as
 a lost response much later. The assertion judges only edges after a reset

@@ -359,11 +359,11 @@ done is rejected as busy (REJECT, reason 0), while configuration packets are
 still served, so the status can be polled. BIST then runs March C- over four
 backgrounds on all twelve macros and writes zeros into every row. On an idle
 slice it ends within 10,520 cycles of the starting write, and ``BIST_CYCLES``
-reads 10,502 there, in RTL and on the routed netlists of run 23. In the
-bench's ``bist`` run the start enters right behind three reads that the drain
-waits for, and ``BIST_CYCLES`` reads 10,514. A second start while BIST runs is ignored, and
-the status, fail and diagnosis registers keep their values until the next
-start.
+reads 10,502 there in the netlist BIST check on the routed netlists (run 23).
+In the bench's ``bist`` run the start enters right behind three reads that
+the drain waits for, and ``BIST_CYCLES`` reads 10,514. A second start while
+BIST runs is ignored, and the status, fail and diagnosis registers keep their
+values until the next start.
 
 Release 1.2 adds ``BIST_DIAG``, which tells where a failing part failed
 first: the macro, the data background, the March C- element and the row of

@@ -539,9 +539,8 @@ A read, and the reply of a write, carry the register's value in the cycle in
 which the reply is formed, which can be after requests that entered later
 have taken effect. Writes to read-only registers are ignored. Bits that the
 table does not name read 0 and ignore writes. All registers are 0 after
-reset, except ``ID``. Release 1.1 of the slice
-reads ``ID`` as 0x4C44_0100 and has no ``BIST_DIAG``, so index 8 reads 0
-there.
+reset, except ``ID``. Release 1.1 of the slice reads ``ID`` as 0x4C44_0100
+and has no ``BIST_DIAG``, so index 8 reads 0 there.
 
 Memory BIST
 -----------
@@ -641,9 +640,9 @@ inside the slice is then lost, and the neighbours are reset with the slice
 (see `Credits`_). After reset the slice writes zeros into every row of every
 macro (the reset sweep, 256 cycles) and then returns its 8 request credits,
 one pulse a cycle. The first pulse comes in cycle r+264 when ``rst_n`` is
-first sampled high in cycle r. The first request may enter in the cycle after the first
-credit pulse. The configuration registers hold their reset values, and every
-line is untracked.
+first sampled high in cycle r. The first request may enter in the cycle after
+the first credit pulse. The configuration registers hold their reset values,
+and every line is untracked.
 
 Macro access
 ------------
