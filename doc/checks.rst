@@ -597,9 +597,18 @@ which fails at its first comparison (cycle 273).
        reset
      - the payload count (1, 0, 0 and 0 loads for 0 requests)
 
-A release counts only the main bench, so ``signoff run --release`` will still
-list these three as survivors. Both levels meet the mutant bars with them, at
-29 of 30 for the slice and 18 of 20 control mutants for the bank.
+A release counts only the main bench, so ``signoff run --release`` of
+release 1.1 listed these three as survivors. Both levels met the mutant bars
+with them, at 29 of 30 for the slice and 18 of 20 control mutants for the
+bank.
+
+The RTL of release 1.3 gives another draw. In CI at commit ``00f9bf4`` every
+drawn mutant of the slice was caught by the main bench (30 of 30, and 20 of
+20 control mutants with one set aside for scan mode). The bank's main bench
+caught 30 of 30 and 20 control mutants, and the check marks two more
+equivalent: ``~rst_n`` stuck at 0 in an entry's payload enable
+(``rtl/inflight_table.v:152``) and ``look_valid`` stuck at 1 in the update's
+write enable (``rtl/dir_update.v:315``). No mutant survives in that draw.
 
 Power-up seeds
 --------------

@@ -10,12 +10,13 @@ Lesser-DIR interface specification and the budgets in Lesser-DIR port
 budgets.
 
 Every measured figure below names the run that produced it, numbered as in
-the Runs table. Release 1.3 (run 50) is not signed off yet, and the
+the Runs table. Release 1.3 (run 53) is not signed off yet, and the
 sections below still give release 1.2's and 1.1's figures where they name
 runs 23 and 41: release 1.2's top (run 41) is release 1.1's (run 23) with
 the ECO of the BIST failure record, and the bank is the same in both.
 Release 1.3 keeps the outline, pins, modes and port budgets. Its clock tree,
-spare cells and chain order are described here as built in run 50.
+spare cells, chain order, timing views and hand-off files are described
+here as built in run 53.
 
 Outline and pins
 ----------------
@@ -359,7 +360,8 @@ done is rejected as busy (REJECT, reason 0), while configuration packets are
 still served, so the status can be polled. BIST then runs March C- over four
 backgrounds on all twelve macros and writes zeros into every row. On an idle
 slice it ends within 10,520 cycles of the starting write, and ``BIST_CYCLES``
-reads 10,502 there in the netlist BIST check on the routed netlists (run 23).
+reads 10,502 there in the netlist BIST check on the routed netlists (runs 23
+and 53).
 In the bench's ``bist`` run the start enters right behind three reads that
 the drain waits for, and ``BIST_CYCLES`` reads 10,514. A second start while
 BIST runs is ignored, and the status, fail and diagnosis registers keep their
@@ -396,8 +398,9 @@ change; to use a spare flop, also take it out of its chain and join its
 neighbours, and write the chain description again. The hand-off lists every
 spare with its master, cluster and position in
 ``build/handoff/dir_bank/dir_bank_spares.txt`` and
-``build/handoff/dir_slice/dir_slice_spares.txt``. The clusters of run 50
-(centres in um, from each level's lower left corner as drawn; a south bank
+``build/handoff/dir_slice/dir_slice_spares.txt``. The clusters of run 50,
+which run 53's hand-off lists within 0.5 um of the same centres (centres in
+um, from each level's lower left corner as drawn; a south bank
 is mirrored about its horizontal axis):
 
 .. list-table::
@@ -442,21 +445,20 @@ Views
    * - layout
      - ``dir_slice.gds``
      -
-     - the bank layout is merged in (run 41, the bank's as in run 23)
+     - the bank layout is merged in (run 53)
    * - abstract
      - ``dir_slice.lef``
      -
-     - written by the flow's hand-off step (run 41)
+     - written by the flow's hand-off step (run 53)
    * - timing
      - ``dir_slice_slow.lib``, ``dir_slice_fast.lib``,
        ``dir_slice_typical.lib``
      - SS, FF, TT
-     - written by the flow's hand-off step (run 41), one corner a session
+     - written by the flow's hand-off step (run 53), one corner a session
    * - netlist
      - ``dir_slice.v`` with ``dir_bank.v``
      -
-     - final netlists (the ECO'd top of run 41 and the bank, as in run 23), the
-       banks as instances of ``dir_bank``
+     - final netlists of run 53, the banks as instances of ``dir_bank``
    * - parasitics
      - ``dir_slice_ss.spef``, ``dir_slice_ff.spef``, ``dir_slice_tt.spef``,
        and the same three for ``dir_bank``
@@ -472,7 +474,7 @@ Views
        ``dir_bank_fast.lib``, ``dir_bank_typical.lib``,
        ``dir_bank_func.sdc``, ``dir_bank_mbist.sdc``, ``dir_bank_shift.sdc``
      - SS, FF, TT
-     - for flat timing with the bank netlists (run 23)
+     - for flat timing with the bank netlists (run 53)
    * - budgets
      - Lesser-DIR port budgets
      -

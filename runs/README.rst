@@ -529,12 +529,32 @@ that decided something.
      - 
      - 
      - ``18_respin.rst``
+   * - 52
+     - both levels
+     - from an empty build in a copy of the checkout: bank to GDS (sign-off PASS, 19.407 mW, 1,760.3 um2), rebuilt identical after a tree-stage fix; top through its routed ECO, which stopped in its own extraction on backslashed pad names (STA-1670)
+     - +27.9 (bank)
+     - 0
+     - +7.4 (bank)
+     - 0
+     - 0
+     - 1,760.3 (bank)
+     - ``19_reject_turns.rst``
+   * - 53
+     - both levels
+     - ``make signoff`` at ``a7df4a1`` on run 52's stages: ``dir_bank`` SIGNOFF PASS; ``dir_slice`` fails only ``clocks`` on a stale pending row, rerun after the row left: SIGNOFF PASS (80.815 mW, 1,628.6 um2); own checks: clock slew (top 79.1 ps at SS, 4 pins) and flat hold (-8.1 ps) fail
+     - +40.6 (top)
+     - 0
+     - +0.1 (top)
+     - 0
+     - 0
+     - 1,628.6 (top)
+     - ``19_reject_turns.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
 partitions, and the clock tree drawn from each driver to its loads) of run 23.
 ``dir_bank_release13.png`` and ``dir_slice_release13.png`` are the final
-stage's tree pictures of run 50 (the bank of run 49 and the top of run 50),
-written by ``write_tree_picture`` in the flow's finish stage.
-The picture of run 41's ECO'd top spine, with its generator, is at commit
-``e3518f8``; the ECO stage left the tip with release 1.3.
+stage's tree pictures of run 53, written by ``write_tree_picture`` in the
+flow's finish stage.
+``dir_slice_eco_spine.png`` is run 41's ECO'd top spine, drawn by
+``eco/picture.py``, which runs at commit ``6b5a273``.

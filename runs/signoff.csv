@@ -2,34 +2,34 @@ name,figure,value
 dir_bank,bench_bist_cycles,10514
 dir_bank,bench_latency_cycles,10
 dir_bank,bench_requests_per_kcycle,1000
-dir_bank,cell_area_um2,1763.33
+dir_bank,cell_area_um2,1760.26
 dir_bank,core_area_um2,11441.5
 dir_bank,die_area_um2,11910.6
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,3
-dir_bank,hold_slack_ns,0.008767
+dir_bank,hold_slack_ns,0.007447
 dir_bank,period_ns,1
-dir_bank,power_mw,19.4333
-dir_bank,setup_slack_ns,0.024994
-dir_bank,synth_cells,9568
+dir_bank,power_mw,19.4073
+dir_bank,setup_slack_ns,0.027934
+dir_bank,synth_cells,9619
 dir_bank,timed_endpoints,18843
-dir_bank,wire_length_um,87388
+dir_bank,wire_length_um,88203.5
 dir_slice,bench_bist_cycles,10514
 dir_slice,bench_latency_cycles,10
 dir_slice,bench_requests_per_kcycle,1000
-dir_slice,cell_area_um2,1591.07
+dir_slice,cell_area_um2,1628.57
 dir_slice,core_area_um2,55987.2
 dir_slice,die_area_um2,57018.3
 dir_slice,excepted_endpoints,6
 dir_slice,exceptions,5
-dir_slice,hold_slack_ns,0.006329
+dir_slice,hold_slack_ns,0.000121
 dir_slice,max_delays_ns,0.5
 dir_slice,period_ns,1
-dir_slice,power_mw,80.4573
-dir_slice,setup_slack_ns,0.038943
-dir_slice,synth_cells,6152
-dir_slice,timed_endpoints,20521
-dir_slice,wire_length_um,100019
+dir_slice,power_mw,80.8146
+dir_slice,setup_slack_ns,0.040556
+dir_slice,synth_cells,6192
+dir_slice,timed_endpoints,20535
+dir_slice,wire_length_um,101455
 dir_slice-eco,bench_bist_cycles,10514
 dir_slice-eco,bench_latency_cycles,10
 dir_slice-eco,bench_requests_per_kcycle,1000

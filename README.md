@@ -12,63 +12,62 @@ steering, the response arbiter, the configuration registers and the memory
 BIST controller. Memory BIST (March C-, four backgrounds) and full scan are
 built in.
 
-![dir_slice routed (run 50, release 1.3): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_release13.png)
+![dir_slice routed (run 53, release 1.3): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_release13.png)
 
 ## Status
 
 Release 1.3 is a respin of both levels from RTL for less area and power,
-with release 1.2's function. `rtl/`, `tb/` and `model/` are release 1.1's
-frozen files with release 1.2's patches applied, so the `BIST_DIAG` record
-is synthesized with the rest of the spine and `ID` stays 0x4C44_0102. One
-RTL change followed a power report: the in-flight table's age and
-predecessor bits now sit behind clock gates (`rtl/inflight_table.v`). The
-ECO stage of release 1.2 and its configuration `dir_slice-eco` have left the
-tip. The plan is in `doc/plan.rst` (Release 1.3): a clock tree without delay
-chains, a clock-path slew limit of 62 ps in every SDC, scan chains put in
-leaf order after the tree, hold margins by endpoint class, SRAMs clocked
-ahead of the registers, and spare cells.
+with release 1.2's function and one repair. `rtl/`, `tb/` and `model/` are
+release 1.1's frozen files with release 1.2's patches applied, so the
+`BIST_DIAG` record is synthesized with the rest of the spine and `ID` stays
+0x4C44_0102. Two RTL changes followed: the in-flight table's age and
+predecessor bits sit behind clock gates (a power report), and the response
+arbiter lets a busy or unknown-opcode reject take turns with the banks'
+responses instead of always going first, which could hold a bank's responses
+and a BIST drain without bound under a stream of rejects (the bench's
+`bist` and `opcodes` runs now include both cases). The in-flight table's
+credit assertion is back. The plan is in `doc/plan.rst` (Release 1.3).
 
-**Release 1.3 is not signed off.** Run 50 (`make signoff` at commit
-`19b12b6` on the build of runs 49 and 50, eight threads) gives **SIGNOFF
-PASS at `dir_bank`** with every release 1.3 goal met: 19.433 mW against
-19.944 mW, 1,763.3 um2 against 1,925.8 um2, 405 hold cells against 2,177,
-setup +25.0 ps and hold +8.8 ps. The top misses sign-off's clock slew at
-one register (68.0 ps at TT against 60 ps), the project's clock slew check
-(a tree pin at 95.6 ps at SS against the SDC's 62 ps) and flat hold
-(-0.6 ps at FF on a path that a bank launches); `signoff/pending` lists
-each with its cause. The fixes after run 50 (the spine's free-running
-registers in groups of 64, slew branches that may take buffers) were tried
-to global route in run 51 (port registers within 17.7 ps, clock slew 56.1
-ps on the estimate) but not routed. The next run is one `make signoff`
-from an empty build at the tip.
+**Release 1.3 is not signed off.** Run 53 (`make signoff` at commit
+`a7df4a1`, from the stage databases of run 52, which began from an empty
+build; eight threads) gives **SIGNOFF PASS at `dir_bank` and at
+`dir_slice`** with every release 1.3 goal. The top's first sign-off in that
+run failed only `clocks`, on a pending row that no longer had anything to
+hold; with the row gone it passed on the same build. Two of the project's
+own checks fail at the top, both listed in `signoff/pending`: the
+clock-path slew check (4 clock-gate pins of one response lane at 79.1 ps at
+SS against the SDC's 62 ps) and flat timing (hold -8.1 ps at FF on a path
+that a bank launches, where the check itself reads boundary nets early, see
+Open).
 
-| Target | Limit | Release 1.3 (run 50, commit `19b12b6`) | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
+| Target | Limit | Release 1.3 (run 53, commit `a7df4a1`) | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|---|
 | Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | 1000 | bench `workload` |
-| West-to-east latency, every bank | at most 11 cycles | 10 | 10 | 10 | bench `latency` |
-| Memory BIST, start to done | at most 12,000 cycles | 10,514 in the bench; on run 50's netlists all twelve macros pass and `BIST_DIAG` reads as expected (check run again after run 50) | 10,514; `BIST_DIAG` read back on the routed netlists | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
-| Clock, bank, routed | 1.0 GHz; goal setup at least +20 ps | +25.0 ps setup at SS, +8.8 ps hold at FF | +20.2 ps, +8.8 ps | +20.2 ps, +8.8 ps | sign-off |
-| Clock, top, routed | 1.0 GHz; goal setup at least +20 ps | +38.9 ps setup at SS, +6.3 ps hold at FF | +24.3 ps, +5.2 ps | +32.1 ps, +12.3 ps | sign-off |
-| Flat timing, both levels | 1.0 GHz | +28.1 ps setup at SS, **-0.6 ps hold at FF** | +24.1 ps, +5.2 ps | +24.1 ps, +8.8 ps | `make flat-timing` |
-| Bank power, workload run | goal at most 19.80 mW | 19.433 mW | 19.944 mW | 19.944 mW | sign-off |
-| Slice power, workload run | goal at most 81.9 mW | 80.457 mW | 82.5 mW | 82.3 mW | sign-off |
-| Bank cell area, spares included | goal at most 1,830 um2 | 1,763.3 um2 | 1,925.8 um2 | 1,925.8 um2 | sign-off |
-| Top cell area, spares included | goal at most 1,680 um2 | 1,591.1 um2 | 1,761.4 um2 | 1,702.8 um2 | sign-off |
-| Hold cells, bank and top | goal at most 900 and 700 | 405 and 406 after the tree | 2,177 and 2,272 | 2,177 and 2,254 | target check, flow log |
-| Clock slew at the registers | at most 60 ps at TT | bank 47.9 ps, **top 68.0 ps** | 44.8 ps, 48.9 ps | 44.8 ps, 39.7 ps | sign-off |
-| Clock-path slew, every tree pin | SDC: 62 ps at SS, TT and FF | bank 59.4 ps at SS, **top 111.2 ps** | not limited | not limited | `make clock-slew` |
-| Port skew, top | at most 50 ps | 42.7 ps SS, 43.9 ps TT, 45.2 ps FF | 16.6, 15.0, 18.3 ps | 14.8, 13.9, 17.4 ps | sign-off |
-| SRAM input setup, worst | positive at SS | 67.8 ps | 77.4 ps | 77.4 ps | `make memory-paths` |
-| IR drop, top | 1.5% | 0.80% | 0.82% | 0.82% | sign-off |
-| Scan chains | at most 400 flops, balanced within 10% | 28 of 346 or 347, spine 341 to 343; order checked flop by flop | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
+| West-to-east latency, every bank | at most 11 cycles | 9 alone; at most 10 with a second request 1 to 8 cycles behind | 9; 10 | 9; 10 | bench `latency` |
+| Memory BIST, start to done | at most 12,000 cycles | `BIST_CYCLES` 10,514 in the bench (start behind three reads); 10,524 with the start behind 30 reads under a stream of busy requests; 10,502 on run 53's routed netlists, where all twelve macros pass and `BIST_DIAG` reads as expected | 10,514; `BIST_DIAG` read back on the routed netlists | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
+| Clock, bank, routed | 1.0 GHz; goal setup at least +20 ps | +27.9 ps setup at SS, +7.4 ps hold at FF | +20.2 ps, +8.8 ps | +20.2 ps, +8.8 ps | sign-off |
+| Clock, top, routed | 1.0 GHz; goal setup at least +20 ps | +40.6 ps setup at SS, +0.1 ps hold at FF (estimates where a path runs through a macro) | +24.3 ps, +5.2 ps | +32.1 ps, +12.3 ps | sign-off |
+| Flat timing, both levels | 1.0 GHz | +28.0 ps setup at SS, **-8.1 ps hold at FF** (estimates where a path runs through a macro) | +24.1 ps, +5.2 ps | +24.1 ps, +8.8 ps | `make flat-timing` |
+| Bank power, workload run | goal at most 19.80 mW | 19.407 mW (estimate: typical-only macro views) | 19.944 mW | 19.944 mW | sign-off |
+| Slice power, workload run | goal at most 81.9 mW | 80.815 mW (estimate: typical-only macro views) | 82.5 mW | 82.3 mW | sign-off |
+| Bank cell area, spares included | goal at most 1,830 um2 | 1,760.3 um2 | 1,925.8 um2 | 1,925.8 um2 | sign-off |
+| Top cell area, spares included | goal at most 1,680 um2 | 1,628.6 um2 | 1,761.4 um2 | 1,702.8 um2 | sign-off |
+| Hold cells, bank and top | goal at most 900 and 700 | 357 and 605 | 2,177 and 2,272 | 2,177 and 2,254 | target check |
+| Clock slew at the registers | at most 60 ps at TT | bank 37.3 ps, top 37.2 ps | 44.8 ps, 48.9 ps | 44.8 ps, 39.7 ps | sign-off |
+| Clock-path slew, every tree pin | SDC: 62 ps at SS, TT and FF | bank 50.0 ps at SS, **top 79.1 ps at SS** (4 pins) | not limited | not limited | `make clock-slew` |
+| Port skew | at most 50 ps | bank 23.7 ps SS, top 42.0 ps SS, 32.7 ps TT, 27.9 ps FF (functional port registers) | 16.6, 15.0, 18.3 ps | 14.8, 13.9, 17.4 ps | sign-off |
+| SRAM input setup, worst | positive at SS | 65.2 ps (estimate: typical-only macro views) | 77.4 ps (estimate) | 77.4 ps (estimate) | `make memory-paths` |
+| IR drop | 1.5% | bank 0.72%, top 0.80% | 0.82% | 0.82% | sign-off |
+| Scan chains | at most 400 flops, balanced within 10% | 28 of 346 or 347, spine 8 of 341 to 343; order checked flop by flop | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
 | Spare cells | about 1% | 100 a bank, 60 at the top | none | none | target check |
 | DRC, LVS, routing, equivalence | clean | clean | clean | clean | sign-off |
 
 The requirements estimate 22,000 cells a bank and 12,000 at the top (about
-100,000 as placed). The design measures about 10,000 and 5,900 (about 46,000)
-with the in-flight table at its largest accepted size, 12 entries, and no
-logic is added to reach the estimate. `doc/plan.rst` has the table of cells
-and flops by unit (`make unit-cells`).
+100,000 as placed). The design synthesizes to about 9,600 and 6,200 cells
+(about 45,000), and places about 10,600 a bank, with the in-flight table at
+its largest accepted size, 12 entries; no logic is added to reach the
+estimate. `doc/plan.rst` has the table of
+cells and flops by unit (`make unit-cells`).
 
 The RTL of release 1.1 was frozen at commit `e73dc03`. Release 1.2 changed
 it by a patch applied in its ECO stage; from release 1.3 the patched files
@@ -78,52 +77,51 @@ are the RTL.
 
 Closed:
 
-- The interface specification (with `BIST_DIAG`), the implementation plan
-  (with its release 1.2 and 1.3 sections), the budget sheet, the design
-  review table (R1 to R10, D1 to D5 and E1 to E5), the integration notes and
-  the two Murphi models (`make model`).
+- The interface specification (with `BIST_DIAG` and the order of replies,
+  rejects and bank responses), the implementation plan (with its release
+  1.2 and 1.3 sections), the budget sheet, the design review table (R1 to
+  R10, D1 to D5 and E1 to E6), the integration notes and the two Murphi
+  models (`make model`).
 - The full-size RTL of both levels, its self-checking bench and reference
-  model (locked as release 1.2 runs them), with macro access counts and, in
-  a load bench, the loads of the read-data and payload registers checked
-  against the model. `make bench-seeds` runs it from 16 random power-up
-  states.
-- Release 1.3's bank: SIGNOFF PASS in run 50 with every goal of the
-  release (power, area, setup) and the project's checks on it (scan flush,
-  reset check, clock slew at SS, TT and FF, targets with chain order,
-  clock runs and hold cells).
-- Release 1.3's top in run 50: every sign-off check but `clocks` passes,
-  with the slice's power (80.457 mW) and the top's area (1,591.1 um2) under
-  their goals; scan flush, reset check and memory paths pass on the final
-  netlists.
+  model, with macro access counts and, in a load bench, the loads of the
+  read-data and payload registers checked against the model. `make
+  bench-seeds` runs it from 16 random power-up states. In CI at `00f9bf4`
+  no drawn mutant survives at either level.
+- Release 1.3's bank: SIGNOFF PASS in run 53 with every goal of the release
+  (power, area, setup) and the project's checks on it (scan flush, reset
+  check, clock slew at SS, TT and FF, targets).
+- Release 1.3's top in run 53: SIGNOFF PASS with the slice's power
+  (80.815 mW) and the top's area (1,628.6 um2) under their goals; scan
+  flush, reset check, memory paths, netlist BIST and the targets (hold
+  cells, clock runs, chain order) pass on the final netlists and databases.
 - Release 1.2 (commit `6b5a273`, run 41) and release 1.1 (commit `e1d21e0`,
   runs 23 and 24) are signed off; see Release.
 
 Open:
 
-- Release 1.3's top: sign-off's clock slew at one register (68.0 ps at TT
-  against 60 ps), the project's clock-path slew check (19 tree pins over
-  62 ps at SS, worst 111.2 ps) and flat hold (-0.6 ps at FF on a path that a
-  bank launches); `signoff/pending` has each row with its cause. The slew
-  fix at the tip (the spine's free-running registers in groups of 64, slew
-  branches that may take buffers, no branch on the root net before the
-  balance) was run to global route only (run 51, which also showed a run of
-  three buffers that the last of these changes removes). The flat hold
-  miss needs the top's repair to count the up to 24.8 ps by which
-  bank-launched paths read worse flat (the plan's comparison); not yet done.
-- Run 50's netlist BIST failed to build: Verilator warned of the spare
-  gates' open outputs, and the check fails on any warning but the clock
-  tree's dummy loads'. The check now lets the spare gates' open outputs
-  pass too, and run again on run 50's netlists it passes (all twelve
-  macros, every faulty run flags its macros, `BIST_DIAG` as expected in all
-  ten runs); `make signoff` has not run it in one pass yet.
-- One `make signoff` from an empty build at the tip, which the release
-  needs; until then no figure above comes from one clean run.
-- The hand-off SDC copies in `handoff/sdc/` are release 1.2's; they are
-  remade from the release run.
-- At a release, extra benches do not count, so the load bench that kills
-  the collar and payload mutants is not part of `signoff run --release`.
-  The bank's payload enable mutant survives at the bars, and the testbench
-  is locked for release 1.3, so it stays listed (`doc/checks.rst`).
+- Clock-path slew at the top: the clock pins of four entry gates of
+  response lane 1 read 79.1 ps at SS (77.6 at TT, 79.5 at FF) against the
+  SDC's 62 ps. The routed ECO's slew repair read the tree at 59.6 ps at most,
+  but it measures before its full reroute, and the near-equal figure at every
+  corner puts the rest in the rerouted wire. The ECO needs a slew check after
+  its route, and a round of repair when it fails.
+- Flat timing: hold -8.1 ps at FF (TNS -65.7 ps) on paths from `u_bank3`
+  into lane 3. The check reads each level's SPEF on its own, so a boundary
+  net's driver sees only its own level's part: 6.1 fF at `u_bank3/_15164_/Y`,
+  where the top's part adds 3.0 fF of wire and two pins. The check therefore
+  reads arrivals across the boundary early, which makes its hold pessimistic
+  and its setup optimistic by some 10 ps on such a net; the top's own timing
+  through the bank's fast view reads +4.6 ps on that path (read on run 53's
+  database). The miss stands until the check joins the two parts of each
+  boundary net.
+- The top keeps 0.1 ps of hold at FF in sign-off, on a scan path into a
+  lane entry; its routed ECO repairs hold to 3 ps, and the full reroute that
+  follows took most of that back.
+- The release run, `signoff run --release`, has not been run on release 1.3
+  at the top.
+- Reply order checks: the bench does not check that configuration replies
+  and rejects leave in entry order, nor a reject stream against full lanes
+  (`doc/checks.rst`, Testbench checks).
 - Top detailed routing works with 15% of each layer kept back in global
   routing; the spine channel's horizontal tracks are the tightest resource.
 
@@ -133,7 +131,12 @@ Release 1.2 is commit `6b5a273` (run 41: SIGNOFF PASS at `dir_bank`,
 `dir_slice` and `dir_slice-eco`; `signoff run --release` of the three in
 run 43), with records and the hand-off SDC copies in the commits after it.
 At that commit `make signoff` rebuilds release 1.1 and applies the ECO of
-the routed top (`make eco`, patches and scripts in `eco/`). Release 1.1 is
+the routed top (`make eco`, patches and scripts in `eco/`). The tip keeps
+those scripts and patches in `eco/`, with the ECO's make rules
+(`eco/eco.mk`) and its configuration (`eco/dir_slice_eco.toml`,
+`eco/dir_slice_eco.json`), outside the build and CI; they run only at
+`6b5a273`, where the rules and the configuration sit in `mk/`, `signoff/`
+and `designs/`. Release 1.1 is
 commit `e1d21e0` (run 23, with `--release` in run 24), rebuilt there by
 `make signoff`. At both commits `signoff lock` now reports the bench files
 as changed, because the locked testbench is release 1.2's (the release 1.1
