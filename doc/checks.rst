@@ -602,13 +602,20 @@ release 1.1 listed these three as survivors. Both levels met the mutant bars
 with them, at 29 of 30 for the slice and 18 of 20 control mutants for the
 bank.
 
-The RTL of release 1.3 gives another draw. In CI at commit ``00f9bf4`` every
-drawn mutant of the slice was caught by the main bench (30 of 30, and 20 of
-20 control mutants with one set aside for scan mode). The bank's main bench
-caught 30 of 30 and 20 control mutants, and the check marks two more
-equivalent: ``~rst_n`` stuck at 0 in an entry's payload enable
-(``rtl/inflight_table.v:152``) and ``look_valid`` stuck at 1 in the update's
-write enable (``rtl/dir_update.v:315``). No mutant survives in that draw.
+The RTL of release 1.3 gives other draws. In CI at commit ``00f9bf4`` every
+drawn mutant of the slice was caught (30 of 30, and 20 of 20 control
+mutants with one set aside for scan mode). The bank's bench caught 30 of 30
+and 20 control mutants, and the check marks two more equivalent: ``~rst_n``
+stuck at 0 in an entry's payload enable (``rtl/inflight_table.v:152``) and
+``look_valid`` stuck at 1 in the update's write enable
+(``rtl/dir_update.v:315``). The release runs of run 53 (``--release``, the
+main bench alone) drew the same kind of three as release 1.1 and left them:
+``~rst_n`` inverted in bank 0's payload enable (``rtl/bank_egress.v:31``) at
+the slice, and at the bank P1's ``read_pending`` next value stuck at 1
+(``rtl/mem_collar.v:80``) and ``rst_n`` stuck at 0 in P0's ``read_enable``
+(``rtl/mem_collar.v:85``). Each only adds loads to a register behind a clock
+gate, which the main bench cannot see without reaching inside the design,
+and both levels meet the mutant bars with them.
 
 Power-up seeds
 --------------

@@ -157,3 +157,8 @@ own, with the bank's under ``-path``, and a boundary net's driver then sees
 only its own level's part, so flat hold across the boundary reads early and
 flat setup late. The figure stands as a miss until the check joins both parts
 of every boundary net.
+
+``signoff run --release`` of both levels on the same build then gave
+``SIGNOFF PASS dir_bank: 29 passed`` and ``SIGNOFF PASS dir_slice: 30
+passed``. The release draws leave three mutants that only the load bench
+kills (one at the slice, two at the bank), within the bars.

@@ -541,7 +541,7 @@ that decided something.
      - ``19_reject_turns.rst``
    * - 53
      - both levels
-     - ``make signoff`` at ``a7df4a1`` on run 52's stages: ``dir_bank`` SIGNOFF PASS; ``dir_slice`` fails only ``clocks`` on a stale pending row, rerun after the row left: SIGNOFF PASS (80.815 mW, 1,628.6 um2); own checks: clock slew (top 79.1 ps at SS, 4 pins) and flat hold (-8.1 ps) fail
+     - ``make signoff`` at ``a7df4a1`` on run 52's stages: ``dir_bank`` SIGNOFF PASS; ``dir_slice`` fails only ``clocks`` on a stale pending row, rerun after the row left: SIGNOFF PASS (80.815 mW, 1,628.6 um2); ``--release`` PASS at both levels; own checks: clock slew (top 79.1 ps at SS, 4 pins) and flat hold (-8.1 ps) fail
      - +40.6 (top)
      - 0
      - +0.1 (top)

@@ -87,6 +87,8 @@ Closed:
   read-data and payload registers checked against the model. `make
   bench-seeds` runs it from 16 random power-up states. In CI at `00f9bf4`
   no drawn mutant survives at either level.
+- `signoff run --release` of both levels on run 53's build: SIGNOFF PASS
+  at `dir_bank` and at `dir_slice`.
 - Release 1.3's bank: SIGNOFF PASS in run 53 with every goal of the release
   (power, area, setup) and the project's checks on it (scan flush, reset
   check, clock slew at SS, TT and FF, targets).
@@ -117,8 +119,10 @@ Open:
 - The top keeps 0.1 ps of hold at FF in sign-off, on a scan path into a
   lane entry; its routed ECO repairs hold to 3 ps, and the full reroute that
   follows took most of that back.
-- The release run, `signoff run --release`, has not been run on release 1.3
-  at the top.
+- At a release, extra benches do not count, so the load bench that kills
+  the collar and payload mutants is not part of `signoff run --release`:
+  run 53's release runs leave one such mutant at the slice and two at the
+  bank, and both levels meet the bars with them (`doc/checks.rst`).
 - Reply order checks: the bench does not check that configuration replies
   and rejects leave in entry order, nor a reject stream against full lanes
   (`doc/checks.rst`, Testbench checks).
