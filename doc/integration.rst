@@ -230,9 +230,10 @@ more register stage in each bank.
 2. Reset the neighbours' credit state with the slice. The mesh stop sets its
    request credit count to 0, and the home agent empties its response buffer
    and resets its credit state.
-3. From the fourth cycle after ``rst_n`` falls until the first ``req_credit``
-   pulse after the reset sweep, the slice ignores ``req_valid`` and
-   ``rsp_credit`` and holds ``req_credit`` and ``rsp_valid`` low. In the three
+3. From the fourth cycle after ``rst_n`` falls, the slice ignores
+   ``req_valid`` and ``rsp_credit`` through cycle r+2, when ``rst_n`` is first
+   sampled high in cycle r, and holds ``req_credit`` and ``rsp_valid`` low
+   until the first ``req_credit`` pulse after the reset sweep. In the three
    cycles before, responses and credit pulses can still leave. They belong to
    the traffic that the reset discards. The banks leave reset four cycles
    after ``rst_n`` rises.

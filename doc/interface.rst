@@ -438,9 +438,10 @@ request a cycle. Credit pulses may arrive in every cycle.
 Credit state is only consistent when both ends start together. A reset of the
 slice must also reset the request credit count of the mesh stop (to 0) and
 the response buffer and credit state of the home agent. From the fourth
-cycle after ``rst_n`` falls until the first ``req_credit`` pulse after the
-reset sweep, ``req_valid`` and ``rsp_credit`` are ignored and ``req_credit``
-and ``rsp_valid`` are low. In the three cycles before, responses and credit
+cycle after ``rst_n`` falls, ``req_valid`` and ``rsp_credit`` are ignored
+through cycle r+2, when ``rst_n`` is first sampled high in cycle r, and
+``req_credit`` and ``rsp_valid`` are low until the first ``req_credit`` pulse
+after the reset sweep. In the three cycles before, responses and credit
 pulses can still leave. They belong to the traffic that the reset discards.
 
 Throughput and latency
