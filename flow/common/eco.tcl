@@ -47,96 +47,156 @@ if {![info exists route_layer_adjustment]} {
     set route_layer_adjustment 0.25
 }
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
-global_route -start_incremental
-set before [eco_snapshot]
-eco_lock_cells
-set port_registers [port_registers {clk scan_en}]
-lassign [trim_port_clocks $port_registers clk 30 30 {}] port_before port_after
-remove_unloaded_clock_buffers
-# Pad buffers take their names from the port registers, and an escaped
-# bus bit leaves backslashes that the SPEF reader refuses (STA-1670).
-clean_clock_names
-repair_clock_slew [expr {$clock_path_slew_ps - 2}] {}
-# Slew and load on extracted parasitics, 10% inside the cells' limits.
-# Sign-off judges each driver against its cell's limit (320 ps at SS), and
-# after the route of run 17 four drivers of long top-level nets stood at 325
-# to 346 ps. The top design gets the cells' limit for its ports as well.
-# The banks' pins had no limit in their views until run 20, and long nets
-# into the banks reached 1.45 ns at a bank pin in run 17 and 1.10 ns in run
-# 18; the views now hold every data pin to 320 ps (timing_model.tcl).
-if {$design eq "dir_slice"} {
-    set_max_transition 320 [current_design]
-}
-set_dont_use [get_lib_cells $slvt_cells]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
 if {$design eq "dir_bank"} {
     set hold_margins {3 10}
 } else {
     set hold_margins {3 3}
 }
-repair_hold_by_class {*}$hold_margins -setup_margin 20 -max_utilization $max_repair_utilization
-unset_dont_use [get_lib_cells $slvt_cells]
-# Setup is judged again after the other edits, and repaired under 25 ps.
-set setup_now [expr {[sta::worst_slack_scene $ss max] * 1e12}]
-puts [format "eco: setup %.1f ps at ss after the slew and hold edits" $setup_now]
-if {$setup_now < 25.0} {
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 25 -max_utilization $max_repair_utilization
-    unset_case_analysis [get_ports scan_en]
-}
-set freed [eco_free_changed $before]
-set touched [eco_touched_nets $before]
-puts "eco: [llength $touched] nets touched, $freed cells new or resized"
-if {[llength $touched] == 0} {
-    exit
-}
-
-# Legalize and route the changes
-# Fill and decaps leave the rows before legalization and are put back after.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-    }
-}
-detailed_placement
-eco_unlock_cells
-
-global_route -end_incremental -congestion_iterations 50
-
-# Every wire is routed again along the guides: the old ones for the nets that
-# the edits left alone, new ones for the rest. A fresh global route of every
-# net (run 14) moved the top's hold by 15 ps, since the clock nets took other
-# tracks, and took back the repair's margin. The router's incremental mode,
-# with only the touched nets' wires taken out, left 390,000 violations on the
-# bank for three resized clock buffers.
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength [eco_touched_nets $before]] nets touched, every net routed again along its guides"
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
-fill_rows
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco detailed route violations: $violations"
-if {$violations > 0} {
-    save_stage 5_eco_failed
-    error "$violations routing violations left after the ECO, see $report_dir/5_eco_drc.rpt"
-}
-check_supply_connections
-save_stage 5_eco
 
-# Extracted timing after the ECO
-extract_corners $spef_pattern {ss ff}
-read_corner_spefs $spef_pattern {ss ff}
-reread_constraints
+# Worst slew at a clock net's loads, and the number of loads over the limit,
+# on the parasitics that the session holds
+proc clock_load_slew {limit_ps} {
+    set worst 0.0
+    set over 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $limit_ps} {
+                incr over
+            }
+        }
+    }
+    return [list $worst $over]
+}
+
+# One round: the edits on the session's extracted parasitics, legalization,
+# a route of every net along its guides, and extraction. The first round
+# makes every edit. A later round only repairs clock slew and hold again: a
+# clock net that the first round split or resized has no extracted wire
+# until it is routed, so its slew is known only after the route (run 53:
+# 59.6 ps before the route, 79.5 after it, at four clock gates behind a
+# new branch).
+proc eco_round {round} {
+    global design clock_path_slew_ps max_repair_utilization slvt_cells hold_margins spef_pattern report_dir ss ff
+    global_route -start_incremental
+    set before [eco_snapshot]
+    eco_lock_cells
+    if {$round == 1} {
+        set port_registers [port_registers {clk scan_en}]
+        lassign [trim_port_clocks $port_registers clk 30 30 {}] port_before port_after
+        remove_unloaded_clock_buffers
+        # Pad buffers take their names from the port registers, and an escaped
+        # bus bit leaves backslashes that the SPEF reader refuses (STA-1670).
+        clean_clock_names
+    }
+    repair_clock_slew [expr {$clock_path_slew_ps - 2}] {}
+    if {$round == 1} {
+        # Slew and load on extracted parasitics, 10% inside the cells' limits.
+        # Sign-off judges each driver against its cell's limit (320 ps at SS), and
+        # after the route of run 17 four drivers of long top-level nets stood at 325
+        # to 346 ps. The top design gets the cells' limit for its ports as well.
+        # The banks' pins had no limit in their views until run 20, and long nets
+        # into the banks reached 1.45 ns at a bank pin in run 17 and 1.10 ns in run
+        # 18; the views now hold every data pin to 320 ps (timing_model.tcl).
+        if {$design eq "dir_slice"} {
+            set_max_transition 320 [current_design]
+        }
+        set_dont_use [get_lib_cells $slvt_cells]
+        repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
+    } else {
+        set_dont_use [get_lib_cells $slvt_cells]
+    }
+    repair_hold_by_class {*}$hold_margins -setup_margin 20 -max_utilization $max_repair_utilization
+    unset_dont_use [get_lib_cells $slvt_cells]
+    # Setup is judged again after the other edits, and repaired under 25 ps.
+    set setup_now [expr {[sta::worst_slack_scene $ss max] * 1e12}]
+    puts [format "eco round %d: setup %.1f ps at ss after the slew and hold edits" $round $setup_now]
+    if {$setup_now < 25.0} {
+        set_case_analysis 0 [get_ports scan_en]
+        repair_timing -setup -setup_margin 25 -max_utilization $max_repair_utilization
+        unset_case_analysis [get_ports scan_en]
+    }
+    set freed [eco_free_changed $before]
+    set touched [eco_touched_nets $before]
+    puts "eco round $round: [llength $touched] nets touched, $freed cells new or resized"
+    if {[llength $touched] == 0} {
+        eco_unlock_cells
+        global_route -end_incremental -congestion_iterations 50
+        return 0
+    }
+
+    # Legalize and route the changes
+    # Fill and decaps leave the rows before legalization and are put back after.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    detailed_placement
+    eco_unlock_cells
+
+    global_route -end_incremental -congestion_iterations 50
+
+    # Every wire is routed again along the guides: the old ones for the nets that
+    # the edits left alone, new ones for the rest. A fresh global route of every
+    # net (run 14) moved the top's hold by 15 ps, since the clock nets took other
+    # tracks, and took back the repair's margin. The router's incremental mode,
+    # with only the touched nets' wires taken out, left 390,000 violations on the
+    # bank for three resized clock buffers.
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco round $round: [llength [eco_touched_nets $before]] nets touched, every net routed again along its guides"
+    fill_rows
+    detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco round $round: detailed route violations: $violations"
+    if {$violations > 0} {
+        save_stage 5_eco_failed
+        error "$violations routing violations left after round $round of the ECO, see $report_dir/5_eco_drc.rpt"
+    }
+    check_supply_connections
+    save_stage 5_eco
+
+    # Extracted timing after the round
+    extract_corners $spef_pattern {ss ff}
+    read_corner_spefs $spef_pattern {ss ff}
+    reread_constraints
+    return [llength $touched]
+}
+
+# Up to three rounds: another follows while a clock load is over the limit
+# at SS or hold is negative at FF after a round's route.
+set rounds 0
+for {set round 1} {$round <= 3} {incr round} {
+    if {[eco_round $round] == 0} {
+        break
+    }
+    set rounds $round
+    lassign [clock_load_slew $clock_path_slew_ps] slew_worst slew_over
+    set hold_now [expr {[sta::worst_slack_scene $ff min] * 1e12}]
+    set setup_now [expr {[sta::worst_slack_scene $ss max] * 1e12}]
+    puts [format "eco round %d routed: setup %.1f ps at ss, hold %.1f ps at ff, worst clock load slew %.1f ps, %d loads over %.0f ps" \
+        $round $setup_now $hold_now $slew_worst $slew_over $clock_path_slew_ps]
+    if {$slew_over == 0 && $hold_now >= 0} {
+        break
+    }
+}
+if {$rounds == 0} {
+    exit
+}
 report_stage_timing 5_eco
 report_clock_tree $report_dir/5_eco_clock.txt clk
-puts [format "after eco: setup %.1f ps at ss, hold %.1f ps at ff" \
+puts [format "after eco (%d rounds): setup %.1f ps at ss, hold %.1f ps at ff" $rounds \
     [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}]]

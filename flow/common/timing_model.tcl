@@ -162,13 +162,39 @@ proc merge_slew_models {models slews limit_ps clock_names path} {
 # in run 41, where flat timing then missed hold at the top). The fast view,
 # which the top reads for hold, therefore has each output's delay tables
 # moved down so that the top's early derate of the arc gives the bank's own
-# earliest arrival at the table's first load. Arcs are never moved later.
+# earliest arrival. Arcs are never moved later.
+#
+# The earliest arrival is taken at the load that the constraints give the
+# port, and it is matched to the table where the parent indexes it for that
+# load: the port's load plus the pin capacitance that the view gives the
+# output (the bank's own wire), since the parent adds that capacitance to its
+# net. The session's load is not changed: the timer keeps the reduced
+# parasitics of a net from its first delay calculation, so an arrival after
+# set_load on an extracted net still belongs to the old load (run 53's fast
+# view gave each arc at 0.72 fF the arrival at the constraints' 4 fF, and the
+# top read hold on the bank's outputs up to 13 ps later than flat timing).
+# Linear in load between the table's points and beyond its ends, as the
+# timer reads a table.
+proc table_at {index values load} {
+    set count [llength $index]
+    for {set i 1} {$i < $count - 1} {incr i} {
+        if {$load <= [lindex $index $i]} break
+    }
+    set x0 [lindex $index $i-1]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values $i-1]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
 proc early_output_arcs {path top_early_derate} {
     set channel [open $path]
     set lines [split [read $channel] "\n"]
     close $channel
+    set cap_unit [sta::capacitance_ui_sta 1.0]
     set pin ""
     set output 0
+    set pin_cap ""
     set table ""
     set index ""
     set moved 0
@@ -179,24 +205,30 @@ proc early_output_arcs {path top_early_derate} {
         if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
             set pin $name
             set output 0
+            set pin_cap ""
         } elseif {[regexp {^\s*direction\s*:\s*output;} $line]} {
             set output 1
+        } elseif {$output && [regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+);} $line -> value]} {
+            set pin_cap $value
         } elseif {$output && [regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
             set index ""
         } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> value]} {
-            set index [lindex [split $value ,] 0]
+            set index [lmap item [split $value ,] {string trim $item}]
         } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value]} {
             set values [lmap item [split $value ,] {string trim $item}]
+            if {$pin_cap eq "" || [llength $index] != [llength $values]} {
+                error "$path: output $pin ($table) has no pin capacitance or a table of another length"
+            }
             set port [get_ports $pin]
-            set_load [string trim $index] $port
+            set port_load [expr {[sta::port_ext_pin_cap $port min] / $cap_unit}]
             set path_end [lindex [find_timing_paths -to $port -path_delay min -${table}_to $port] 0]
-            set_load 0 $port
             if {$path_end eq ""} {
                 error "$path: no path reaches output $pin ($table)"
             }
             set earliest [expr {[$path_end data_arrival_time] * 1e12}]
             incr tables
-            set shift [expr {[lindex $values 0] - $earliest / $top_early_derate}]
+            set load [expr {$port_load + $pin_cap}]
+            set shift [expr {[table_at $index $values $load] - $earliest / $top_early_derate}]
             if {$shift > 0} {
                 set values [lmap item $values {format %.5f [expr {$item - $shift}]}]
                 incr moved
