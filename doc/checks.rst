@@ -201,7 +201,11 @@ Flat timing
 Each session of ``sta`` reads the Liberty of one corner for all three
 threshold flavours and the fakeram views, the bank netlist and the top
 netlist, and links ``dir_slice``. It reads the top's SPEF, and the bank's SPEF
-once for each of ``u_bank0`` to ``u_bank3`` with ``-path``. Then it sources the
+once for each of ``u_bank0`` to ``u_bank3`` with ``-path``. The timer joins
+the two parts of a net that crosses a bank's edge at the bank's pin: on run
+53's netlists the bank output driver ``u_bank3/_15164_/Y`` sees 6.1 fF, its
+whole net, and one SPEF with both levels' parts joined there gave the same
+slack to 0.1 ps. Then it sources the
 SDC files of one mode as ``signoff/dir_slice.toml`` lists them. There is one
 session for every mode at ss and at ff, and each reports setup and hold:
 
@@ -491,11 +495,48 @@ that assertion fires at 1 ns for Verilator seeds 102, 113 and 114 of 101 to
 The ``bist`` run also starts BIST behind 30 reads to bank 0 with a busy read
 in every free slot, and the ``opcodes`` run sends one read to each bank inside
 2,000 cycles of unknown opcodes. Both fail on an arbiter that lets the spine
-reply register go first whatever it holds. Two parts of the reply order are
-not checked: that configuration replies and rejects leave in entry order
-(the scoreboard matches responses by tag, not by order across tags), and the
-reject stream against lanes that are full, since each bank has only one
-read in flight there.
+reply register go first whatever it holds.
+
+Every run also holds the spine's own responses to their entry order
+(interface specification, Throughput and latency). The bench queues each
+configuration packet, and each request that the model rejects as busy or for
+an unknown opcode, as it enters. A reply or reject that leaves while an
+earlier one of them still waits fails the run. Bank responses, parity rejects
+included, stay out of the queue, since nothing orders them with these.
+
+At its end the ``cfg_lanes_full`` run fills the lanes again with 14 reads to
+every bank while the home agent frees nothing, so that 16 responses leave and
+the rest wait in the banks. Behind them it queues configuration packets and
+unknown opcodes in random order and releases them one credit at a time, then
+in random bursts. It then sends an unknown opcode whenever it holds a request
+credit and returns 24 credits one at a time, several cycles apart, so that a
+bank response and a reject both wait at every credit. The response before
+them came from a bank, so a reject must leave first and the two must then
+alternate. Last, every credit comes back at once while the rejects go on.
+Each bank response may then have at most one reject ahead of it, so the
+backlog must be out within two cycles a response from the first usable
+credit. The 11-cycle latency limit is added for a response that is still in
+its bank when its lane frees. A credit that no response takes within 200
+cycles stops the run. On the current RTL from seed 101, the 28 waiting
+responses left in 57 of the 68 cycles allowed, in turns with 28 rejects.
+
+A copy of the arbiter that lets the spine reply register go first whatever it
+holds fails both parts of the lane test::
+
+    ERROR cycle 1160: one credit at a time with bank responses and rejects waiting, 23 of 24 responses out of turn, the first: reject tag 212 ... in cycle 970 right after reject tag 211 ... in cycle 961
+    ERROR cycle 1253: 40 of 40 bank responses still held 92 cycles after the credits came back, 92 allowed
+
+A copy that keeps rejects in a register of their own and lets configuration
+replies pass them fails the entry order in ``opcodes`` and ``cfg_lanes_full``::
+
+    ERROR cycle 453: op f addr 07229870f core 0 tag 161 entered in cycle 449 and left in cycle 453, ahead of op 0 addr 7e8491266 core 10 tag 160, which entered in cycle 448
+
+Two parts of the order are still not checked. The bench sends no
+configuration packet into the reject stream, so a configuration reply that
+goes first while a reject waits its turn is not seen. With every credit back at once, the turns are judged
+only through the bound, because the port does not show when a lane is briefly
+empty between two responses. The order among the lanes is left alone, since
+responses to different sets may leave in any order.
 
 The in-flight table asserts that the spine never sends a request while every
 entry is taken, since the table would drop it and the miss would show only as

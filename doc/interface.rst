@@ -462,8 +462,9 @@ Configuration replies and the slice's own rejects (busy and unknown opcode)
 leave in entry order, and a configuration packet leaves the request buffer in
 order. A configuration reply goes ahead of every waiting response from the
 banks. A reject goes ahead of them too, except right after a reject has left
-while a bank response waited. A bank response then leaves next, so the two
-take turns. With the response credits used up and none of these ahead of
+while a bank response waited. The next reject then waits until a bank
+response has left, so the two take turns, while a configuration reply still
+goes first. With the response credits used up and none of these ahead of
 it, a reply leaves in cycle n+2 when the next ``rsp_credit`` pulse comes in
 cycle n.
 

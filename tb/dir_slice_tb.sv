@@ -130,6 +130,21 @@ module dir_slice_tb;
   int set_sent_order [256];
   int set_done_order [256];
 
+  // The spine's replies and rejects still to leave, in entry order
+  logic [12:0] spine_queue [$];
+  int spine_ordered = 0;
+
+  // The last response to leave, and runs of spine responses
+  bit departed_spine = 1'b0;
+  int departed_cycle = -1;
+  logic [71:0] departed_flit = 72'd0;
+  int spine_run = 0;
+  int spine_run_longest = 0;
+
+  // Bank responses held back behind full lanes
+  bit backlog_tag [TAGS];
+  int backlog_left = 0;
+
   // Macro accesses, counted from the bank's reset on and compared whenever nothing is in flight
   bit access_counting = 1'b0;
   bit access_failed = 1'b0;
@@ -215,6 +230,12 @@ module dir_slice_tb;
     return $sformatf("op %0h addr %09h core %0d tag %0d", flit[55:52], flit[51:17], flit[16:13], flit[12:0]);
   endfunction
 
+  // Configuration replies and busy or unknown-opcode rejects, which the spine forms without a bank
+  function automatic bit spine_response(input logic [71:0] flit);
+    return flit[57:55] == ACT_CFG ||
+           (flit[57:55] == ACT_REJECT && (flit[54:51] == REASON_BUSY || flit[54:51] == REASON_OPCODE));
+  endfunction
+
   // Scoreboard housekeeping
   task automatic clear_scoreboard();
     for (int i = 0; i < TAGS; i++) begin
@@ -228,6 +249,7 @@ module dir_slice_tb;
       seen_flit[i] = 72'd0;
       tag_set[i] = -1;
       tag_order[i] = 0;
+      backlog_tag[i] = 1'b0;
     end
     for (int i = 0; i < 256; i++) begin
       set_busy[i] = 0;
@@ -236,6 +258,9 @@ module dir_slice_tb;
     end
     outstanding = 0;
     send_queue.delete();
+    spine_queue.delete();
+    spine_run = 0;
+    backlog_left = 0;
   endtask
 
   // A reset of the slice also resets the mesh stop, the home agent and the model
@@ -545,6 +570,8 @@ module dir_slice_tb;
     sent_cycle[tag] = cycle;
     seen_cycle[tag] = -1;
     tag_set[tag] = -1;
+    if (spine_response(response))
+      spine_queue.push_back(tag);
     if (flit[55:52] == OP_RD || flit[55:52] == OP_RDX || flit[55:52] == OP_EVICT) begin
       set = shared_row(flit[51:17]);
       set_busy[set] = set_busy[set] + 1;
@@ -633,9 +660,11 @@ module dir_slice_tb;
   // One response
   task automatic check_response();
     logic [12:0] tag;
+    logic [12:0] head;
     int latency;
     logic [31:0] value;
     int set;
+    int place;
 
     tag = rsp_flit[71:59];
     if (drop_cycle >= 0 && tag == drop_flit[12:0] && !tag_sent[tag]) begin
@@ -676,6 +705,34 @@ module dir_slice_tb;
                          describe(rsp_flit)));
       end
     endcase
+
+    // Configuration replies and the spine's rejects leave in entry order
+    if (spine_response(expected[tag])) begin
+      head = spine_queue.size() > 0 ? spine_queue[0] : tag;
+      if (head != tag)
+        fail({$sformatf("%s entered in cycle %0d and left in cycle %0d, ", describe_request(sent_flit[tag]),
+                        sent_cycle[tag], cycle),
+              $sformatf("ahead of %s, which entered in cycle %0d", describe_request(sent_flit[head]),
+                        sent_cycle[head])});
+      place = 0;
+      while (place < spine_queue.size() && spine_queue[place] != tag)
+        place = place + 1;
+      if (place < spine_queue.size())
+        spine_queue.delete(place);
+      spine_ordered = spine_ordered + 1;
+      spine_run = spine_run + 1;
+      if (spine_run > spine_run_longest)
+        spine_run_longest = spine_run;
+    end else begin
+      spine_run = 0;
+    end
+    departed_spine = spine_response(expected[tag]);
+    departed_cycle = cycle;
+    departed_flit = rsp_flit;
+    if (backlog_tag[tag]) begin
+      backlog_tag[tag] = 1'b0;
+      backlog_left = backlog_left - 1;
+    end
 
     // Same-set order within a bank
     set = tag_set[tag];
@@ -949,6 +1006,7 @@ module dir_slice_tb;
     else if (!access_failed)
       check_macro_access();
     $display("macro accesses compared in %0d cycles", access_checks);
+    $display("spine replies and rejects in entry order: %0d", spine_ordered);
     print_outcomes();
     $display("cycles %0d, requests %0d, largest coherence latency %0d", cycle, sent_total, max_latency);
     finishing = 1'b1;
@@ -1337,20 +1395,30 @@ module dir_slice_tb;
     end
   endtask
 
-  task automatic test_cfg_lanes_full();
-    logic [12:0] tag;
-    logic [12:0] burst [4];
-    logic [55:0] flit;
-    bit ok;
-    int start;
+  // Reads to every bank while the home agent frees nothing, so that every response credit is used and the
+  // rest of the reads wait behind the full lanes
+  localparam int FILL_READS = 14;
 
-    start_slice();
-    build_spread_pool();
-    use_cores(16);
+  task automatic fill_lanes(input int first);
+    logic [12:0] tag;
+    int start;
+    int received;
+
+    // Every credit back at the slice
+    ha_mode = HA_PROMPT;
+    wait_idle();
+    while (ha_occupancy > 0)
+      tick(1);
+    tick(2);
+
     ha_mode = HA_HOLD;
-    for (int i = 0; i < 14; i++)
-      for (int b = 0; b < 4; b++)
-        tag = send(OP_RD, pool[b * 64 + i], random_core());
+    received = rsp_received;
+    for (int i = first; i < first + FILL_READS; i++)
+      for (int b = 0; b < 4; b++) begin
+        tag = send(OP_RD, pool[b * 64 + i % pool_size[b]], random_core());
+        backlog_tag[tag] = 1'b1;
+        backlog_left = backlog_left + 1;
+      end
     while (send_queue.size() > 0)
       tick(1);
 
@@ -1362,8 +1430,176 @@ module dir_slice_tb;
       if (cycle - start > 1000)
         fatal("responses keep flowing without credits");
     end
-    if (rsp_received != RESPONSE_CREDITS)
-      fail($sformatf("%0d responses left with %0d credits", rsp_received, RESPONSE_CREDITS));
+    if (rsp_received - received != RESPONSE_CREDITS)
+      fail($sformatf("%0d responses left with %0d credits", rsp_received - received, RESPONSE_CREDITS));
+  endtask
+
+  // One response credit, and the response that takes it
+  localparam int CREDIT_WAIT = 200;
+
+  task automatic release_one();
+    int received;
+    int start;
+    received = rsp_received;
+    ha_grant = 1'b1;
+    start = cycle;
+    while (rsp_received == received) begin
+      tick(1);
+      if (cycle - start > CREDIT_WAIT)
+        fatal({$sformatf("no response took the credit of cycle %0d within %0d cycles, ", ha_grant_cycle, CREDIT_WAIT),
+               $sformatf("with %0d bank responses and %0d spine responses waiting", backlog_left, spine_queue.size())});
+    end
+  endtask
+
+  // Configuration packets and unknown opcodes mixed, queued behind the full lanes
+  localparam int SPINE_BURST = 12;
+
+  task automatic spine_burst();
+    logic [12:0] tag;
+    for (int i = 0; i < SPINE_BURST; i++)
+      if (urand(2) == 0)
+        tag = send(unknown_opcode(urand(12)), pool[urand(4) * 64 + urand(32)], random_core());
+      else
+        case (urand(4))
+          0: tag = cfg_read(REG_ID);
+          1: tag = cfg_write(REG_SCRATCH, random32());
+          2: tag = cfg_read(REG_SCRATCH);
+          default: tag = cfg_read(4'(9 + urand(7)));
+        endcase
+  endtask
+
+  task automatic spine_order_behind_lanes();
+    int start;
+    int ordered;
+
+    // Released one credit at a time
+    fill_lanes(FILL_READS);
+    ordered = spine_ordered;
+    spine_burst();
+    tick(30);
+    while (send_queue.size() > 0 || spine_queue.size() > 0) begin
+      release_one();
+      tick(urand(4));
+    end
+
+    // Released in random bursts, bank responses included
+    spine_burst();
+    spine_burst();
+    tick(30);
+    ha_mode = HA_RANDOM;
+    ha_percent = 50;
+    start = cycle;
+    while (send_queue.size() > 0 || spine_queue.size() > 0) begin
+      tick(1);
+      if (cycle - start > 2000)
+        fatal($sformatf("%0d configuration replies and rejects still waiting", spine_queue.size()));
+    end
+    ha_mode = HA_PROMPT;
+    wait_idle();
+    $display("configuration replies and rejects behind full lanes: %0d", spine_ordered - ordered);
+  endtask
+
+  // Unknown opcodes in every cycle with a request credit, against lanes that stay full
+  localparam int TURN_CREDITS = 24;
+
+  function automatic string departure(input bit spine, input logic [71:0] flit, input int when);
+    string kind;
+    if (spine)
+      kind = "reject";
+    else
+      kind = "bank response";
+    return $sformatf("%s %s in cycle %0d", kind, describe(flit), when);
+  endfunction
+
+  task automatic rejects_behind_lanes();
+    bit previous_spine;
+    int previous_cycle;
+    logic [71:0] previous_flit;
+    int backlog;
+    int release_cycle;
+    int deadline;
+    int drained;
+    int rejects;
+    int longest;
+    int held;
+    int turns_start;
+    int missed;
+    string first_miss;
+
+    fill_lanes(2 * FILL_READS);
+    if (departed_spine)
+      fatal("testbench error: the lanes were filled behind a spine response");
+    previous_spine = departed_spine;
+    previous_cycle = departed_cycle;
+    previous_flit = departed_flit;
+    gen_offer_percent = 100;
+    gen_unknown_percent = 100;
+    gen_cfg_percent = 0;
+    gen_mode = GEN_RANDOM;
+    tick(30);
+    turns_start = cycle + 1;
+
+    // One credit at a time, so that bank responses and rejects both wait at every credit. The last response
+    // was a bank's, so a reject leaves first and the two take turns from then on.
+    missed = 0;
+    first_miss = "";
+    for (int i = 0; i < TURN_CREDITS; i++) begin
+      if (backlog_left == 0 || spine_queue.size() < 2)
+        fatal($sformatf("testbench error: %0d bank responses and %0d rejects waiting", backlog_left,
+                        spine_queue.size()));
+      release_one();
+      if (departed_spine == previous_spine) begin
+        if (missed == 0)
+          first_miss = {departure(departed_spine, departed_flit, departed_cycle), " right after ",
+                        departure(previous_spine, previous_flit, previous_cycle)};
+        missed = missed + 1;
+      end
+      previous_spine = departed_spine;
+      previous_cycle = departed_cycle;
+      previous_flit = departed_flit;
+      tick(4 + urand(5));
+    end
+    if (missed > 0)
+      fail({"one credit at a time with bank responses and rejects waiting, ",
+            $sformatf("%0d of %0d responses out of turn, the first: ", missed, TURN_CREDITS), first_miss});
+    $display("rejects against full lanes: %0d credits one at a time from cycle %0d to %0d, %0d out of turn",
+             TURN_CREDITS, turns_start, departed_cycle, missed);
+
+    // Every credit back at once. Each bank response can have at most one reject ahead of it, so the backlog
+    // needs two slots a response from the first usable credit, two cycles after the first pulse. A response
+    // that is still in its bank when its lane frees may take one latency limit more.
+    backlog = backlog_left;
+    rejects = spine_ordered;
+    spine_run = 0;
+    spine_run_longest = 0;
+    ha_mode = HA_PROMPT;
+    release_cycle = cycle + 1;
+    deadline = release_cycle + 2 + 2 * backlog + LATENCY_LIMIT - 1;
+    while (backlog_left > 0 && cycle < deadline)
+      tick(1);
+    drained = cycle - release_cycle;
+    rejects = spine_ordered - rejects;
+    longest = spine_run_longest;
+    held = backlog_left;
+    if (held > 0)
+      fail($sformatf("%0d of %0d bank responses still held %0d cycles after the credits came back, %0d allowed",
+                     held, backlog, drained, deadline - release_cycle));
+    gen_mode = GEN_OFF;
+    gen_unknown_percent = 0;
+    wait_idle();
+    $display("rejects against full lanes: %0d of %0d bank responses out after %0d cycles, %0d allowed",
+             backlog - held, backlog, drained, deadline - release_cycle);
+    $display("rejects against full lanes: %0d rejects meanwhile, at most %0d in a row", rejects, longest);
+  endtask
+
+  task automatic test_cfg_lanes_full();
+    logic [12:0] tag;
+    logic [12:0] burst [4];
+
+    start_slice();
+    build_spread_pool();
+    use_cores(16);
+    fill_lanes(0);
 
     // Each configuration reply takes the next credit, two cycles after its pulse
     for (int i = 0; i < 3; i++) begin
@@ -1405,6 +1641,9 @@ module dir_slice_tb;
     tick(60);
     ha_mode = HA_PROMPT;
     wait_idle();
+
+    spine_order_behind_lanes();
+    rejects_behind_lanes();
   endtask
 
   // Every bank at random, with collisions and a slow home agent, then BIST on the macros that +sram_fault
