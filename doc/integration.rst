@@ -485,8 +485,11 @@ The timing views table each input check over the input slew and hold every
 data input to 320 ps. Their clock-to-output arcs are the slowest path as
 ``write_timing_model`` gives them, at nominal delay, except in the fast view.
 That view serves hold, so each output's arc there is the level's earliest
-arrival at the pin divided by the parent's early derate of 0.95, and hold
-through it reads as it does in flat timing.
+arrival at the pin divided by the parent's early derate of 0.95, taken at
+the constraints' output load of 4 fF and placed in the table at that load
+plus the pin's capacitance (the level's own wire), where a parent indexes
+it. Hold through it reads up to 2 ps earlier than in flat timing, since the
+level's arrival is read with an ideal clock edge at its clock pin.
 
 An integrator reads one SDC file for each mode and level:
 ``dir_slice_func.sdc``, ``dir_slice_mbist.sdc`` and ``dir_slice_shift.sdc``

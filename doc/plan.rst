@@ -789,7 +789,12 @@ slowest path to it, and the top derates that arc like its own cells, while
 the bank's earliest arrival there is some 10 ps earlier still (15.4 ps at
 most on the routed bank). The fast view's outputs now carry the earliest
 arrival, for the top's early derate, so the top repairs that class on the
-same figures as flat timing.
+same figures as flat timing. In run 53 they did not: the arrival had been
+read at the constraints' 4 fF and placed at the table's first load of
+0.72 fF, so the top read hold on a lane entry 13.4 ps later than flat timing
+did (+4.6 against -8.1 ps). Read at the constraints' load and placed at that
+load plus the pin's capacitance, the view reads -10.0 ps on run 53's top
+there, 1.9 ps earlier than flat timing.
 
 Spare cells
 ~~~~~~~~~~~

@@ -139,7 +139,7 @@ rather than in a driver. The ECO needs to measure again after its route.
 
 Flat timing fails hold by 8.1 ps at FF (TNS -65.7 ps), on paths from
 ``u_bank3`` into lane 3's entries, with setup +28.0 ps and no unconstrained
-endpoint. We followed the worst path at all three views:
+endpoint. The worst path was read at all three views:
 
 .. code-block:: text
 
@@ -147,16 +147,17 @@ endpoint. We followed the worst path at all three views:
    flat timing                 99.0            ~235      240.2       -8.1
    top, through the fast view  99.0            252.4     253.6       +4.6
    (the top's flow timing on its final database, read with the views)
-   bank alone (0.72 fF load)   0.0             139.1     -           -
+   bank alone (4 fF load)      0.0             139.1     -           -
 
-In flat timing the bank's output inverter ``u_bank3/_15164_/Y`` drives 6.1
-fF, which is the bank's own part of the net, while the top's SPEF gives the
-net 3.0 fF of wire and two more pins (``u_rsp_arbiter.gen_lane[3].
-entries[399]`` and a hold buffer). The check reads each level's SPEF on its
-own, with the bank's under ``-path``, and a boundary net's driver then sees
-only its own level's part, so flat hold across the boundary reads early and
-flat setup late. The figure stands as a miss until the check joins both parts
-of every boundary net.
+The cause is the fast view, not the check (found in run 54). The view's
+arc for ``rsp_flit[49]`` was 13.4 ps later than the bank's own logic: the
+early arrival that ``early_output_arcs`` matched to the table's first load
+(0.72 fF) had been read at the constraints' 4 fF, because the timer kept the
+net's reduced parasitics from before ``set_load``. A first reading here,
+that flat timing left the top's part of each boundary net off its driver,
+was wrong: the driver sees 6.1 fF in flat timing, the whole net, and a
+single flat SPEF with both levels' parts joined at each bank pin gives the
+same slack to 0.1 ps.
 
 ``signoff run --release`` of both levels on the same build then gave
 ``SIGNOFF PASS dir_bank: 29 passed`` and ``SIGNOFF PASS dir_slice: 30
