@@ -99,22 +99,21 @@ proc eco_round {round} {
         clean_clock_names
     }
     repair_clock_slew [expr {$clock_path_slew_ps - 2}] {}
-    if {$round == 1} {
-        # Slew and load on extracted parasitics, 10% inside the cells' limits.
-        # Sign-off judges each driver against its cell's limit (320 ps at SS), and
-        # after the route of run 17 four drivers of long top-level nets stood at 325
-        # to 346 ps. The top design gets the cells' limit for its ports as well.
-        # The banks' pins had no limit in their views until run 20, and long nets
-        # into the banks reached 1.45 ns at a bank pin in run 17 and 1.10 ns in run
-        # 18; the views now hold every data pin to 320 ps (timing_model.tcl).
-        if {$design eq "dir_slice"} {
-            set_max_transition 320 [current_design]
-        }
-        set_dont_use [get_lib_cells $slvt_cells]
-        repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
-    } else {
-        set_dont_use [get_lib_cells $slvt_cells]
+    # Slew and load on extracted parasitics, 10% inside the cells' limits.
+    # Sign-off judges each driver against its cell's limit (320 ps at SS), and
+    # after the route of run 17 four drivers of long top-level nets stood at 325
+    # to 346 ps. The top design gets the cells' limit for its ports as well.
+    # The banks' pins had no limit in their views until run 20, and long nets
+    # into the banks reached 1.45 ns at a bank pin in run 17 and 1.10 ns in run
+    # 18; the views now hold every data pin to 320 ps (timing_model.tcl).
+    # Every round repairs them, since a route can lengthen a net that was
+    # inside the margin (run 54: a scan-in port buffer at 325 ps after the
+    # second round's route).
+    if {$design eq "dir_slice"} {
+        set_max_transition 320 [current_design]
     }
+    set_dont_use [get_lib_cells $slvt_cells]
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
     repair_hold_by_class {*}$hold_margins -setup_margin 20 -max_utilization $max_repair_utilization
     unset_dont_use [get_lib_cells $slvt_cells]
     # Setup is judged again after the other edits, and repaired under 25 ps.
@@ -176,8 +175,9 @@ proc eco_round {round} {
     return [llength $touched]
 }
 
-# Up to three rounds: another follows while a clock load is over the limit
-# at SS or hold is negative at FF after a round's route.
+# Up to three rounds: another follows while a clock load is over the limit,
+# a pin is over its slew or load limit, or hold is negative at FF after a
+# round's route.
 set rounds 0
 for {set round 1} {$round <= 3} {incr round} {
     if {[eco_round $round] == 0} {
@@ -187,9 +187,14 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [clock_load_slew $clock_path_slew_ps] slew_worst slew_over
     set hold_now [expr {[sta::worst_slack_scene $ff min] * 1e12}]
     set setup_now [expr {[sta::worst_slack_scene $ss max] * 1e12}]
-    puts [format "eco round %d routed: setup %.1f ps at ss, hold %.1f ps at ff, worst clock load slew %.1f ps, %d loads over %.0f ps" \
-        $round $setup_now $hold_now $slew_worst $slew_over $clock_path_slew_ps]
-    if {$slew_over == 0 && $hold_now >= 0} {
+    if {$design eq "dir_slice"} {
+        set_max_transition 320 [current_design]
+    }
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    reread_constraints
+    puts [format "eco round %d routed: setup %.1f ps at ss, hold %.1f ps at ff, worst clock load slew %.1f ps, %d loads over %.0f ps, %d slew or load violations" \
+        $round $setup_now $hold_now $slew_worst $slew_over $clock_path_slew_ps $electrical]
+    if {$slew_over == 0 && $hold_now >= 0 && $electrical == 0} {
         break
     }
 }
