@@ -549,6 +549,16 @@ that decided something.
      - 0
      - 1,628.6 (top)
      - ``19_reject_turns.rst``
+   * - 54
+     - both levels
+     - ``make signoff`` at ``ababa84`` on run 53's build: fast view read at the constraints' load, top rebuilt from its tree stage, routed ECO in two rounds; ``dir_bank`` SIGNOFF PASS (again with the bench of ``188dd97``); ``dir_slice`` fails only ``electrical`` (one scan-in pin at 325.2 ps at SS); own checks: flat timing (+28.0/+4.5 ps) and clock slew (top 59.1 ps) pass, hold cells (802 at the top) and the hand-off SDC copies fail
+     - +48.2 (top)
+     - 0
+     - +3.8 (top)
+     - 0
+     - 0
+     - 1,643.6 (top)
+     - ``20_view_load_eco_rounds.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or

@@ -75,7 +75,7 @@ set_load -pin_load 4.0000 [get_ports {\
     scan_out[33] scan_out[34] scan_out[35]}]
 
 # West edge, mesh stop
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     req_flit[0] req_flit[1] req_flit[2] req_flit[3] req_flit[4] req_flit[5] req_flit[6] req_flit[7] \
     req_flit[8] req_flit[9] req_flit[10] req_flit[11] req_flit[12] req_flit[13] req_flit[14] \
     req_flit[15] req_flit[16] req_flit[17] req_flit[18] req_flit[19] req_flit[20] req_flit[21] \
@@ -84,7 +84,7 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin 
     req_flit[36] req_flit[37] req_flit[38] req_flit[39] req_flit[40] req_flit[41] req_flit[42] \
     req_flit[43] req_flit[44] req_flit[45] req_flit[46] req_flit[47] req_flit[48] req_flit[49] \
     req_flit[50] req_flit[51] req_flit[52] req_flit[53] req_flit[54] req_flit[55] req_valid}]
-set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     req_flit[0] req_flit[1] req_flit[2] req_flit[3] req_flit[4] req_flit[5] req_flit[6] req_flit[7] \
     req_flit[8] req_flit[9] req_flit[10] req_flit[11] req_flit[12] req_flit[13] req_flit[14] \
     req_flit[15] req_flit[16] req_flit[17] req_flit[18] req_flit[19] req_flit[20] req_flit[21] \
@@ -93,13 +93,13 @@ set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pi
     req_flit[36] req_flit[37] req_flit[38] req_flit[39] req_flit[40] req_flit[41] req_flit[42] \
     req_flit[43] req_flit[44] req_flit[45] req_flit[46] req_flit[47] req_flit[48] req_flit[49] \
     req_flit[50] req_flit[51] req_flit[52] req_flit[53] req_flit[54] req_flit[55] req_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {req_credit}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {req_credit}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {req_credit}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {req_credit}]
 
 # East edge, home agent
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {rsp_credit}]
-set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {rsp_credit}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {rsp_credit}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {rsp_credit}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     rsp_flit[0] rsp_flit[1] rsp_flit[2] rsp_flit[3] rsp_flit[4] rsp_flit[5] rsp_flit[6] rsp_flit[7] \
     rsp_flit[8] rsp_flit[9] rsp_flit[10] rsp_flit[11] rsp_flit[12] rsp_flit[13] rsp_flit[14] \
     rsp_flit[15] rsp_flit[16] rsp_flit[17] rsp_flit[18] rsp_flit[19] rsp_flit[20] rsp_flit[21] \
@@ -111,7 +111,7 @@ set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin
     rsp_flit[57] rsp_flit[58] rsp_flit[59] rsp_flit[60] rsp_flit[61] rsp_flit[62] rsp_flit[63] \
     rsp_flit[64] rsp_flit[65] rsp_flit[66] rsp_flit[67] rsp_flit[68] rsp_flit[69] rsp_flit[70] \
     rsp_flit[71] rsp_valid}]
-set_output_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_output_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     rsp_flit[0] rsp_flit[1] rsp_flit[2] rsp_flit[3] rsp_flit[4] rsp_flit[5] rsp_flit[6] rsp_flit[7] \
     rsp_flit[8] rsp_flit[9] rsp_flit[10] rsp_flit[11] rsp_flit[12] rsp_flit[13] rsp_flit[14] \
     rsp_flit[15] rsp_flit[16] rsp_flit[17] rsp_flit[18] rsp_flit[19] rsp_flit[20] rsp_flit[21] \
@@ -128,25 +128,25 @@ set_output_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_p
 # The chiplet's test controller takes 30% of the period for its route. The
 # spine's route to a bank pin takes up to 10% more, which gives the 40% that
 # the bank's scan pins assume.
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] \
     scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] \
     scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] \
     scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] \
     scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] \
     scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] \
     scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] \
     scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] \
     scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {\
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {\
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] \
     scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] \
@@ -169,5 +169,5 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 500.0000
 # we launch it there, and setup and hold are checked from scan_en to every scan
 # flop, clock gate, chip-enable gate and bank scan_en pin. The controller's
 # route takes a tenth of the period and the spine's route to the banks another.
-set_input_delay 0.0000 -clock [get_clocks {clk}] -clock_fall -min -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 1000.0000 -clock [get_clocks {clk}] -clock_fall -max -add_delay -reference_pin [get_pins {u_req_ingress.input_valid$_SDFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -clock_fall -min -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 1000.0000 -clock [get_clocks {clk}] -clock_fall -max -add_delay -reference_pin [get_pins {u_rsp_arbiter.gen_lane[2].entries[130]$_DFF_P_/CLK}] [get_ports {scan_en}]
