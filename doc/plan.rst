@@ -690,7 +690,12 @@ limit, since run 36's leaf 12 read 50.2 ps there and 68.0 ps routed at TT)
 gets a larger driver, and where the largest is not enough its loads over
 the limit move behind a new buffer of their own. The top repeats this on a
 global route at 57 ps, and the routed ECO stage of both levels sizes clock
-buffers at 60 ps on extracted parasitics. ``scripts/clock_slew.tcl`` reads
+buffers at 60 ps on extracted parasitics. A net that the ECO splits has no
+extracted wire until it is routed, so the ECO works in rounds. After each
+round's route and extraction it reads the clock loads, the pins' slew and
+load and hold again, and another round of repair follows while a clock load
+is over 62 ps, a pin is over its limit or hold is negative, at most three
+rounds (two in run 55). ``scripts/clock_slew.tcl`` reads
 every pin of the tree at SS, TT and FF in each mode on the final layout and
 fails where a pin is over its mode's limit, or where a mode's SDC sets no
 limit.

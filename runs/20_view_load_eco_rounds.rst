@@ -105,3 +105,26 @@ which the honest view now makes the top pay for in hold cells (some 200 more
 than in run 53). Clocking the lane entries earlier, or the banks' output
 registers later within their setup margin, would address it, and either needs
 a new tree.
+
+Run 55: the routed ECO again, and ``make signoff`` at ``9963c39``
+-----------------------------------------------------------------
+
+The top's routed ECO ran again from run 54's route (the bank's ECO touched
+nothing again). Its first round repeated run 54's to the picosecond, and the
+route check now saw the scan-in net:
+
+.. code-block:: text
+
+   eco round 1 routed: setup 41.7 ps at ss, hold -4.9 ps at ff, worst clock load slew 60.4 ps, 0 loads over 62 ps, 1 slew or load violations
+   eco round 2: 28 nets touched, 14 cells new or resized
+   eco round 2 routed: setup 43.2 ps at ss, hold 2.0 ps at ff, worst clock load slew 59.9 ps, 0 loads over 62 ps, 0 slew or load violations
+
+The hand-off SDC copies were remade from this build before ``make signoff``,
+which then gave ``SIGNOFF PASS dir_bank: 28 passed`` and ``SIGNOFF PASS
+dir_slice: 29 passed`` (80.846 mW, 1,643.9 um2, setup +43.2 ps, hold
++2.0 ps, port skew 44.8 ps at SS). Scan flush, reset check, flat timing
+(+28.0 ps setup, +2.0 ps hold), clock-path slew (top 59.9 ps at SS, 54.4 at
+TT, 52.0 at FF), memory paths (worst SRAM input 65.2 ps, an estimate),
+netlist BIST and hand-off SDC pass. The target check fails on 803 hold
+cells at the top, the miss that run 54 explains, and it stands in
+``signoff/pending``. ``signoff run --release`` was not run on this build.

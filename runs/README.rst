@@ -559,12 +559,22 @@ that decided something.
      - 0
      - 1,643.6 (top)
      - ``20_view_load_eco_rounds.rst``
+   * - 55
+     - both levels
+     - ``make signoff`` at ``9963c39`` on run 54's build, the top's routed ECO run again at ``d7be11a`` (slew and load repaired in every round, two rounds): ``dir_bank`` and ``dir_slice`` SIGNOFF PASS (80.846 mW, 1,643.9 um2); own checks pass (flat timing +28.0/+2.0 ps, clock slew top 59.9 ps) but hold cells (803 at the top)
+     - +43.2 (top)
+     - 0
+     - +2.0 (top)
+     - 0
+     - 0
+     - 1,643.9 (top)
+     - ``20_view_load_eco_rounds.rst``
 
 The pictures ``dir_bank_place.png`` and ``dir_slice_place.png`` are of runs 5
 and 6, and ``dir_bank_route.png`` and ``dir_slice_route.png`` (cells, macros or
 partitions, and the clock tree drawn from each driver to its loads) of run 23.
 ``dir_bank_release13.png`` and ``dir_slice_release13.png`` are the final
-stage's tree pictures of run 53, written by ``write_tree_picture`` in the
+stage's tree pictures of runs 53 and 55, written by ``write_tree_picture`` in the
 flow's finish stage.
 ``dir_slice_eco_spine.png`` is run 41's ECO'd top spine, drawn by
 ``eco/picture.py``, which runs at commit ``6b5a273``.

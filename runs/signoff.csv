@@ -17,19 +17,19 @@ dir_bank,wire_length_um,88203.5
 dir_slice,bench_bist_cycles,10514
 dir_slice,bench_latency_cycles,10
 dir_slice,bench_requests_per_kcycle,1000
-dir_slice,cell_area_um2,1628.57
+dir_slice,cell_area_um2,1643.87
 dir_slice,core_area_um2,55987.2
 dir_slice,die_area_um2,57018.3
 dir_slice,excepted_endpoints,6
 dir_slice,exceptions,5
-dir_slice,hold_slack_ns,0.000121
+dir_slice,hold_slack_ns,0.002027
 dir_slice,max_delays_ns,0.5
 dir_slice,period_ns,1
-dir_slice,power_mw,80.8146
-dir_slice,setup_slack_ns,0.040556
+dir_slice,power_mw,80.8455
+dir_slice,setup_slack_ns,0.043191
 dir_slice,synth_cells,6192
 dir_slice,timed_endpoints,20535
-dir_slice,wire_length_um,101455
+dir_slice,wire_length_um,101520
 dir_slice-eco,bench_bist_cycles,10514
 dir_slice-eco,bench_latency_cycles,10
 dir_slice-eco,bench_requests_per_kcycle,1000

@@ -12,7 +12,7 @@ steering, the response arbiter, the configuration registers and the memory
 BIST controller. Memory BIST (March C-, four backgrounds) and full scan are
 built in.
 
-![dir_slice routed (run 53, release 1.3): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_release13.png)
+![dir_slice routed (run 55, release 1.3): four banks around the spine, the spine's cells and its clock tree](runs/dir_slice_release13.png)
 
 ## Status
 
@@ -28,34 +28,34 @@ and a BIST drain without bound under a stream of rejects (the bench's
 `bist` and `opcodes` runs now include both cases). The in-flight table's
 credit assertion is back. The plan is in `doc/plan.rst` (Release 1.3).
 
-**Release 1.3 is not signed off.** Run 53 (`make signoff` at commit
-`a7df4a1`, from the stage databases of run 52, which began from an empty
-build; eight threads) gives **SIGNOFF PASS at `dir_bank` and at
-`dir_slice`** with every release 1.3 goal. The top's first sign-off in that
-run failed only `clocks`, on a pending row that no longer had anything to
-hold; with the row gone it passed on the same build. Two of the project's
-own checks fail at the top, both listed in `signoff/pending`: the
-clock-path slew check (4 clock-gate pins of one response lane at 79.1 ps at
-SS against the SDC's 62 ps) and flat timing (hold -8.1 ps at FF on a path
-that a bank launches, where the check itself reads boundary nets early, see
-Open).
+**Release 1.3 is not signed off.** Run 55 (`make signoff` at commit
+`9963c39`, from run 54's build with the top's routed ECO run again; eight
+threads) gives **SIGNOFF PASS at `dir_bank` and at `dir_slice`**, and the
+project's own checks pass (scan flush, reset check, flat timing, clock-path
+slew, memory paths, netlist BIST, hand-off SDC) but one: the target check
+counts 803 hold cells at the top against the release's goal of 700, listed in
+`signoff/pending`. Run 53's top had 605, on a bank fast view whose outputs
+were up to 13 ps late, so that its hold held in the top's timing and missed
+by 8.1 ps flat. With the view mended the top repairs those paths, which
+carry some 60 ps of clock skew from the banks' output registers to the
+lanes' entries (see Open).
 
-| Target | Limit | Release 1.3 (run 53, commit `a7df4a1`) | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
+| Target | Limit | Release 1.3 (run 55, commit `9963c39`) | Release 1.2 (run 41, commit `6b5a273`) | Release 1.1 (run 23, commit `e1d21e0`) | Source |
 |---|---|---|---|---|---|
 | Sustained rate, migration-heavy traffic | at least 1000 requests per kcycle | 1000 | 1000 | 1000 | bench `workload` |
 | West-to-east latency, every bank | at most 11 cycles | 9 alone; at most 10 with a second request 1 to 8 cycles behind | 9; 10 | 9; 10 | bench `latency` |
-| Memory BIST, start to done | at most 12,000 cycles | `BIST_CYCLES` 10,514 in the bench (start behind three reads); 10,524 with the start behind 30 reads under a stream of busy requests; 10,502 on run 53's routed netlists, where all twelve macros pass and `BIST_DIAG` reads as expected | 10,514; `BIST_DIAG` read back on the routed netlists | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
+| Memory BIST, start to done | at most 12,000 cycles | `BIST_CYCLES` 10,514 in the bench (start behind three reads); 10,524 with the start behind 30 reads under a stream of busy requests; 10,502 on run 55's routed netlists, where all twelve macros pass and `BIST_DIAG` reads as expected | 10,514; `BIST_DIAG` read back on the routed netlists | 10,514 in the bench, 10,502 on the routed netlists | bench `bist`, `make bist-netlist` |
 | Clock, bank, routed | 1.0 GHz; goal setup at least +20 ps | +27.9 ps setup at SS, +7.4 ps hold at FF | +20.2 ps, +8.8 ps | +20.2 ps, +8.8 ps | sign-off |
-| Clock, top, routed | 1.0 GHz; goal setup at least +20 ps | +40.6 ps setup at SS, +0.1 ps hold at FF (estimates where a path runs through a macro) | +24.3 ps, +5.2 ps | +32.1 ps, +12.3 ps | sign-off |
-| Flat timing, both levels | 1.0 GHz | +28.0 ps setup at SS, **-8.1 ps hold at FF** (estimates where a path runs through a macro) | +24.1 ps, +5.2 ps | +24.1 ps, +8.8 ps | `make flat-timing` |
+| Clock, top, routed | 1.0 GHz; goal setup at least +20 ps | +43.2 ps setup at SS, +2.0 ps hold at FF (estimates where a path runs through a macro) | +24.3 ps, +5.2 ps | +32.1 ps, +12.3 ps | sign-off |
+| Flat timing, both levels | 1.0 GHz | +28.0 ps setup at SS, +2.0 ps hold at FF (estimates where a path runs through a macro) | +24.1 ps, +5.2 ps | +24.1 ps, +8.8 ps | `make flat-timing` |
 | Bank power, workload run | goal at most 19.80 mW | 19.407 mW (estimate: typical-only macro views) | 19.944 mW | 19.944 mW | sign-off |
-| Slice power, workload run | goal at most 81.9 mW | 80.815 mW (estimate: typical-only macro views) | 82.5 mW | 82.3 mW | sign-off |
+| Slice power, workload run | goal at most 81.9 mW | 80.846 mW (estimate: typical-only macro views) | 82.5 mW | 82.3 mW | sign-off |
 | Bank cell area, spares included | goal at most 1,830 um2 | 1,760.3 um2 | 1,925.8 um2 | 1,925.8 um2 | sign-off |
-| Top cell area, spares included | goal at most 1,680 um2 | 1,628.6 um2 | 1,761.4 um2 | 1,702.8 um2 | sign-off |
-| Hold cells, bank and top | goal at most 900 and 700 | 357 and 605 | 2,177 and 2,272 | 2,177 and 2,254 | target check |
-| Clock slew at the registers | at most 60 ps at TT | bank 37.3 ps, top 37.2 ps | 44.8 ps, 48.9 ps | 44.8 ps, 39.7 ps | sign-off |
-| Clock-path slew, every tree pin | SDC: 62 ps at SS, TT and FF | bank 50.0 ps at SS, **top 79.1 ps at SS** (4 pins) | not limited | not limited | `make clock-slew` |
-| Port skew | at most 50 ps | bank 23.7 ps SS, top 42.0 ps SS, 32.7 ps TT, 27.9 ps FF (functional port registers) | 16.6, 15.0, 18.3 ps | 14.8, 13.9, 17.4 ps | sign-off |
+| Top cell area, spares included | goal at most 1,680 um2 | 1,643.9 um2 | 1,761.4 um2 | 1,702.8 um2 | sign-off |
+| Hold cells, bank and top | goal at most 900 and 700 | 357 and **803** | 2,177 and 2,272 | 2,177 and 2,254 | target check |
+| Clock slew at the registers | at most 60 ps at TT | bank 37.3 ps, top 35.9 ps | 44.8 ps, 48.9 ps | 44.8 ps, 39.7 ps | sign-off |
+| Clock-path slew, every tree pin | SDC: 62 ps at SS, TT and FF | bank 50.0 ps at SS, top 59.9 ps at SS | not limited | not limited | `make clock-slew` |
+| Port skew | at most 50 ps | bank 23.7 ps SS, top 44.8 ps SS, 33.1 ps TT, 26.8 ps FF (functional port registers) | 16.6, 15.0, 18.3 ps | 14.8, 13.9, 17.4 ps | sign-off |
 | SRAM input setup, worst | positive at SS | 65.2 ps (estimate: typical-only macro views) | 77.4 ps (estimate) | 77.4 ps (estimate) | `make memory-paths` |
 | IR drop | 1.5% | bank 0.72%, top 0.80% | 0.82% | 0.82% | sign-off |
 | Scan chains | at most 400 flops, balanced within 10% | 28 of 346 or 347, spine 8 of 341 to 343; order checked flop by flop | 28 of 343, spine 326 to 350 | 28 of 343, 8 of 326 or 327 | scan flush, targets |
@@ -89,45 +89,48 @@ Closed:
   no drawn mutant survives at either level.
 - `signoff run --release` of both levels on run 53's build: SIGNOFF PASS
   at `dir_bank` and at `dir_slice`.
-- Release 1.3's bank: SIGNOFF PASS in run 53 with every goal of the release
+- Release 1.3's bank: SIGNOFF PASS in run 55 with every goal of the release
   (power, area, setup) and the project's checks on it (scan flush, reset
   check, clock slew at SS, TT and FF, targets).
-- Release 1.3's top in run 53: SIGNOFF PASS with the slice's power
-  (80.815 mW) and the top's area (1,628.6 um2) under their goals; scan
-  flush, reset check, memory paths, netlist BIST and the targets (hold
-  cells, clock runs, chain order) pass on the final netlists and databases.
+- Release 1.3's top in run 55: SIGNOFF PASS with the slice's power
+  (80.846 mW) and the top's area (1,643.9 um2) under their goals; scan
+  flush, reset check, flat timing, clock-path slew, memory paths, netlist
+  BIST, the hand-off SDC copies and the targets other than hold cells
+  (clock runs, chain order) pass on the final netlists and databases.
+- The bank's fast view gives each output the bank's earliest arrival at the
+  constraints' load (run 54), so hold at the top through the view reads
+  within 2 ps of flat timing, on the safe side.
 - Release 1.2 (commit `6b5a273`, run 41) and release 1.1 (commit `e1d21e0`,
   runs 23 and 24) are signed off; see Release.
 
 Open:
 
-- Clock-path slew at the top: the clock pins of four entry gates of
-  response lane 1 read 79.1 ps at SS (77.6 at TT, 79.5 at FF) against the
-  SDC's 62 ps. The routed ECO's slew repair read the tree at 59.6 ps at most,
-  but it measures before its full reroute, and the near-equal figure at every
-  corner puts the rest in the rerouted wire. The ECO needs a slew check after
-  its route, and a round of repair when it fails.
-- Flat timing: hold -8.1 ps at FF (TNS -65.7 ps) on paths from `u_bank3`
-  into lane 3. The check reads each level's SPEF on its own, so a boundary
-  net's driver sees only its own level's part: 6.1 fF at `u_bank3/_15164_/Y`,
-  where the top's part adds 3.0 fF of wire and two pins. The check therefore
-  reads arrivals across the boundary early, which makes its hold pessimistic
-  and its setup optimistic by some 10 ps on such a net; the top's own timing
-  through the bank's fast view reads +4.6 ps on that path (read on run 53's
-  database). The miss stands until the check joins the two parts of each
-  boundary net.
-- The top keeps 0.1 ps of hold at FF in sign-off, on a scan path into a
-  lane entry; its routed ECO repairs hold to 3 ps, and the full reroute that
-  follows took most of that back.
+- Hold cells at the top: 803 in run 55 against the release's goal of 700
+  (target check). The paths from a bank's output registers into its
+  response lane carry some 60 ps of clock skew at FF (run 53's worst path:
+  182.5 ps at the bank's register, 245.2 ps at the lane entry behind its
+  clock gate), and the top buys it back with hold buffers. Until run 54 the
+  bank's fast view hid most of those misses (its outputs read up to 13 ps
+  late, see `runs/20_view_load_eco_rounds.rst`). Clocking the lane entries
+  earlier, or the banks' output registers later within their setup margin,
+  needs a new tree at the top and was not tried.
+- The top keeps 2.0 ps of hold at FF in sign-off. Its routed ECO repairs to
+  3 ps and then routes every net again, which moves hold by a few
+  picoseconds either way; it takes a further round only when hold is
+  negative.
 - At a release, extra benches do not count, so the load bench that kills
   the collar and payload mutants is not part of `signoff run --release`:
   run 53's release runs leave one such mutant at the slice and two at the
-  bank, and both levels meet the bars with them (`doc/checks.rst`).
-- Reply order checks: the bench does not check that configuration replies
-  and rejects leave in entry order, nor a reject stream against full lanes
-  (`doc/checks.rst`, Testbench checks).
+  bank, and both levels meet the bars with them (`doc/checks.rst`). The
+  release runs were not repeated on run 55's build.
+- Reply order: the bench does not send a configuration packet into a reject
+  stream that is taking turns with a lane, and with every credit back at
+  once it judges the turns only through a bound (`doc/checks.rst`,
+  Testbench checks).
 - Top detailed routing works with 15% of each layer kept back in global
   routing; the spine channel's horizontal tracks are the tightest resource.
+- CI took 36 minutes on this machine when run beside a layout run (13 of 13
+  passed at `d7be11a`), against an aim of 20 minutes.
 
 ## Release
 
